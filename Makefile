@@ -251,7 +251,7 @@ $(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt
 # Each Liberty view is written in a session with its corner alone, from the final extraction.
 TILE_VIEWS := $(TILE)/views
 .PHONY: tile-views
-tile-views: $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_ss.lib $(TILE_VIEWS)/bfn_tile_ff.lib \
+tile-views: $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_ss.lib $(TILE_VIEWS)/bfn_tile_ff.lib $(TILE_VIEWS)/bfn_tile_tt.lib \
 	$(TILE_VIEWS)/bfn_tile.v $(TILE_VIEWS)/bfn_tile.spef $(TILE_VIEWS)/bfn_tile.gds \
 	$(TILE_VIEWS)/bfn_tile.func.sdc $(TILE_VIEWS)/bfn_tile.shift.sdc
 
@@ -262,6 +262,11 @@ $(TILE_VIEWS)/bfn_tile_ss.lib $(TILE_VIEWS)/bfn_tile.lef &: $(TILE)/final.odb $(
 $(TILE_VIEWS)/bfn_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
 	$(call logged,bfn_tile,views_ff,TILE_VIEW_CORNER=FF $(OPENROAD) flow/bfn_tile/views.tcl)
 	@grep "^views:" $(TILE)/logs/views_ff.log
+
+# The typical view serves the engine's power and clock slew checks, and is not handed off.
+$(TILE_VIEWS)/bfn_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
+	$(call logged,bfn_tile,views_tt,TILE_VIEW_CORNER=TT $(OPENROAD) flow/bfn_tile/views.tcl)
+	@grep "^views:" $(TILE)/logs/views_tt.log
 
 $(TILE_VIEWS)/bfn_tile.v: $(TILE)/final.v
 	@mkdir -p $(TILE_VIEWS)

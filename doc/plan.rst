@@ -248,3 +248,8 @@ Budgets
    * - SRAM power
      - 44 mW
      - 3 mW for each 16-kbit macro (8), 5 mW for each 256 x 128 macro (4)
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``035da03``, once both levels had been synthesized and placed at full size. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.

@@ -54,3 +54,9 @@ handoff: tile-views engine-views
 		$(TILE)/views/bfn_tile.func.sdc $(TILE)/views/bfn_tile.shift.sdc $(HANDOFF)/
 	cp $(ENGINE)/views/* $(HANDOFF)/
 	@ls -l $(HANDOFF)
+
+# Both levels from their sources to GDS, sign-off and the project's own checks
+# It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/run_signoff.sh

@@ -3,6 +3,10 @@
 include = "signoff/bfn_engine.limits.toml"
 design = "design.json"
 
+# The top takes about 23,000 placed cells, eight tiles and twelve SRAMs, so every tool gets four
+# times its usual time.
+patience = 4
+
 # The tile's hand-off views; CI points this at the views of the placed tile
 [vars]
 tile_views = "build/bfn_tile/views"

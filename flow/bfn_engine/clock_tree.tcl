@@ -48,52 +48,21 @@ foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
-# Split core_clk into a tile branch and a register branch at the port
-# Left together, the tiles would join the clock gates on the tree builder's macro tree, which
-# is balanced against the registers by its mean over 437 pins, so the tiles' insertion delay
-# would be lost. Each branch gets a tree of its own here, and delay stages then balance the
-# two. The branch roots stand 6 um apart, because the tree builder drops one of two sinks that
-# share a place.
-set port_net [[$block findBTerm core_clk] getNet]
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set root_x [expr {[$pin_box xMax] + 2 * $units}]
-set root_y [$pin_box yMin]
-proc branch_root {name source x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${name}_root]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-set tile_clock [branch_root tile_clock $port_net $root_x [expr {$root_y + 3 * $units}]]
-set register_clock [branch_root register_clock $port_net $root_x [expr {$root_y - 3 * $units}]]
-foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || [string match *_clock_root [$inst getName]]} {
-        continue
-    }
-    $iterm disconnect
-    $iterm connect [expr {[[$inst getMaster] getName] eq "bfn_tile" ? $tile_clock : $register_clock}]
-}
-puts "clocks: [llength [$tile_clock getITerms]] pins on tile_clock, [llength [$register_clock getITerms]] on register_clock"
-
 # Build the trees of core_clk and fabric_clk
-# The clock gates form the tree builder's macro tree, which it balances against the free
-# registers with delay buffers, and -balance_levels evens the levels behind the gates. Gates
-# are clustered like registers (10 a buffer within 50 um), not like macros. BUFx12 drives the
-# trunks and BUFx4 to BUFx8 the clusters, which keeps every clock pin well under 60 ps of slew
-# at the typical corner. No dummy loads are added, since every cell must serve the function.
+# The tree builder takes the tiles' insertion delay from their slow views and balances them, the
+# clock gates and the free registers against each other. BUFx16f drives the levels of the tree,
+# which span up to 220 um from its root in the middle of the spine, and BUFx4 to BUFx12f the
+# clusters, which keeps every clock pin well under 60 ps of slew at the typical corner. The tiles
+# and clock gates are clustered 20 to a buffer within 80 um, which took two levels off their
+# tree and 50 ps off the latest register at the slow corner. No dummy loads are added, since
+# every cell must serve the function.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -tree_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -macro_clustering_size 10 \
-    -macro_clustering_max_diameter 50 \
-    -balance_levels \
+    -macro_clustering_size 20 \
+    -macro_clustering_max_diameter 80 \
     -dont_use_dummy_load \
     -repair_clock_nets
 report_cts
@@ -135,6 +104,66 @@ proc remove_delay {buffer} {
     $load connect $net
 }
 
+# Arrival of core_clk at every top register at the slow corner, and their mean
+proc register_arrivals {} {
+    set arrivals {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        dict set arrivals [sta::sta_to_db_inst [$pin instance]] [sta::time_sta_ui [dict get $scenes ss]]
+    }
+    return $arrivals
+}
+
+# Clock gate ahead of a register, or NULL for a free register
+proc register_gate {inst} {
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set head [$driver getInst]
+        if {[string match ICG* [[$head getMaster] getName]]} {
+            return $head
+        }
+        set iterm [$head findITerm A]
+    }
+    return NULL
+}
+
+# Bring the early gated groups up to the mean
+# The tree builder balances the gates and the free registers only coarsely: the registers of the
+# large gated groups (the corner turn's sample clock, the beam lanes) arrive up to 100 ps before
+# the mean at the slow corner, and every step from them to a later register needs hold buffers.
+# Each gate whose registers arrive on average more than 15 ps early gets BUFx2 stages in front of
+# its clock pin, one for every 18 ps. Late groups stay as they are, so the latest arrival and the
+# insertion delay do not grow.
+set arrivals [register_arrivals]
+set target [mean [dict values $arrivals]]
+set groups {}
+dict for {inst arrival} $arrivals {
+    set gate [register_gate $inst]
+    if {$gate ne "NULL"} {
+        dict lappend groups $gate $arrival
+    }
+}
+set padding 0
+set padded 0
+dict for {gate values} $groups {
+    set stages [expr {int(($target - [mean $values] - 5.0) / 18.0)}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr padding
+        delay_pin [$gate findITerm CLK] clock_pad_$padding
+    }
+    if {$stages > 0} {
+        incr padded
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set values [dict values [register_arrivals]]
+puts [format "clocks: %d stages in front of %d clock gates, registers %.1f to %.1f ps, mean %.1f ps at the slow corner (mean %.1f before)" \
+    $padding $padded [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] $target]
+
 # Clock arrival at each tile pin at the slow corner
 proc tile_arrivals {} {
     set arrivals {}
@@ -146,110 +175,128 @@ proc tile_arrivals {} {
     return $arrivals
 }
 
-# Even out the tile pins
-# The tile tree has eight pins across the whole die, and the tree builder leaves them up to
-# 70 ps apart. Stages go in front of each early pin while they bring it nearer the latest.
+# Bring each tile's registers to the top's mean
+# A tile's registers take the clock one insertion delay, from its slow view, after its pin. One
+# stage goes in front of each early tile pin first, to measure what a stage adds there, and the
+# rest follow together. Each timing update takes about 20 s here, so the stages are not tried
+# one at a time.
+set register_mean [mean [dict values [register_arrivals]]]
+set insertion [tile_insertion_delay ss]
+set early {}
 dict for {tile arrival} [tile_arrivals] {
-    set stages 0
-    while {$stages < 12} {
-        set latest [tcl::mathfunc::max {*}[dict values [tile_arrivals]]]
-        set before [expr {$latest - [dict get [tile_arrivals] $tile]}]
-        if {$before < 4.0} {
-            break
-        }
-        incr stages
-        set buffer [delay_pin [$tile findITerm core_clk] [$tile getName]_clock_delay_$stages]
-        estimate_parasitics -placement
-        if {abs($latest - [dict get [tile_arrivals] $tile]) >= $before} {
-            remove_delay $buffer
-            estimate_parasitics -placement
-            break
-        }
+    if {$register_mean - $arrival - $insertion >= 5.0} {
+        dict set early $tile $arrival
+        delay_pin [$tile findITerm core_clk] [$tile getName]_clock_delay_1
     }
 }
-puts "clocks: tile pins [join [lmap {tile arrival} [tile_arrivals] {format %.1f $arrival}] {, }] ps at the slow corner"
-
-# Pad the early register groups
-# The tree builder leaves about 110 ps between the earliest and latest registers at the slow
-# corner, mostly between free registers and the branches behind clock gates, and every step
-# from an early to a late register then needs hold buffers. Each group of registers that one
-# leaf buffer or clock gate drives gets BUFx2 stages in front of that driver, about one for
-# every 15 ps that its mean lies before the mean of all registers. Late groups stay as they are.
-proc register_groups {} {
-    set groups {}
-    dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-        set driver [[[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            dict lappend groups [$driver getInst] [sta::time_sta_ui [dict get $scenes ss]]
-        }
+estimate_parasitics -placement
+set measured [tile_arrivals]
+dict for {tile arrival} $early {
+    set stage [expr {[dict get $measured $tile] - $arrival}]
+    set rest [expr {$register_mean - [dict get $measured $tile] - $insertion}]
+    set stages [expr {min(11, max(0, round($rest / $stage)))}]
+    for {set count 2} {$count < $stages + 2} {incr count} {
+        delay_pin [$tile findITerm core_clk] [$tile getName]_clock_delay_$count
     }
-    return $groups
-}
-set padding 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set groups [register_groups]
-    set target [mean [concat {*}[dict values $groups]]]
-    set padded 0
-    dict for {driver arrivals} $groups {
-        set stages [expr {round(($target - [mean $arrivals]) / 15.0)}]
-        set head [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            incr padding
-            delay_pin $head clock_pad_$padding
-        }
-        if {$stages > 0} {
-            incr padded
-        }
-    }
-    estimate_parasitics -placement
-    set arrivals [concat {*}[dict values [register_groups]]]
-    puts [format "clocks: pass %d padded %d groups, registers %.1f to %.1f ps, mean %.1f ps at the slow corner" \
-        $pass $padded [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
-    if {!$padded} {
-        break
-    }
+    puts [format "clocks: %s takes %d stages of %.1f ps" [$tile getName] [expr {$stages + 1}] $stage]
 }
 detailed_placement
 estimate_parasitics -placement
+puts "clocks: tile registers [join [lmap {tile arrival} [tile_arrivals] {format %+.1f [expr {$arrival + $insertion - $register_mean}]}] {, }] ps from the top's mean at the slow corner"
 
-# Balance the branches
-# The tiles' registers take the clock one insertion delay, from their slow view, after their
-# pins. Stages in front of the earlier branch's root close the gap at the slow corner, to
-# within half a stage.
-proc branch_gap {} {
-    set registers [lmap {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-        sta::time_sta_ui [dict get $scenes ss]}]
-    return [expr {[mean [dict values [tile_arrivals]]] + [tile_insertion_delay ss] - [mean $registers]}]
-}
-set gap [branch_gap]
-puts [format "clocks: tile registers %+.1f ps from the top's at the slow corner before balancing" $gap]
-set late_root [$block findInst [expr {$gap > 0 ? "register_clock_root" : "tile_clock_root"}]]
-set stages 0
-while {$stages < 40} {
-    incr stages
-    set buffer [delay_pin [$late_root findITerm A] [$late_root getName]_delay_$stages]
-    estimate_parasitics -placement
-    set next [branch_gap]
-    if {abs($next) >= abs($gap)} {
-        remove_delay $buffer
-        estimate_parasitics -placement
-        incr stages -1
-        break
-    }
-    set crossed [expr {($next > 0) != ($gap > 0)}]
-    set gap $next
-    if {$crossed} {
-        break
+# Clock gate or port ahead of a clock net, through buffers
+proc clock_source {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return port
+        }
+        set head [$driver getInst]
+        if {![string match BUF* [[$head getMaster] getName]]} {
+            return $head
+        }
+        set net [[$head findITerm A] getNet]
     }
 }
-detailed_placement
+
+# Bring the port registers near the mean
+# The port budgets count from the mean clock arrival, so a port register far from it loses the
+# difference at one corner or the other. Each port register more than 20 ps from the mean at the
+# slow corner moves to the leaf net within 50 um, behind the same clock gate or none, whose
+# registers arrive nearest the mean, if that gains at least 10 ps.
+set arrivals [register_arrivals]
+set register_mean [mean [dict values $arrivals]]
+set leaf_arrivals {}
+dict for {inst arrival} $arrivals {
+    dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] $arrival
+}
+set leaf_sources {}
+foreach net [dict keys $leaf_arrivals] {
+    dict set leaf_sources $net [clock_source $net]
+}
+set port_insts {}
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(core_clk|scan_en)$}]
+foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    lappend port_insts [sta::sta_to_db_inst $cell]
+}
+set port_insts [lsort -unique $port_insts]
+set reach [expr {50 * $units}]
+set moved 0
+foreach inst $port_insts {
+    if {![dict exists $arrivals $inst]} {
+        continue
+    }
+    set offset [expr {abs([dict get $arrivals $inst] - $register_mean)}]
+    if {$offset <= 20.0} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_offset [expr {$offset - 10.0}]
+    dict for {candidate values} $leaf_arrivals {
+        if {[dict get $leaf_sources $candidate] ne [dict get $leaf_sources $net]} {
+            continue
+        }
+        lassign [[[$candidate getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+            continue
+        }
+        set candidate_offset [expr {abs([mean $values] - $register_mean)}]
+        if {$candidate_offset < $best_offset} {
+            set best $candidate
+            set best_offset $candidate_offset
+        }
+    }
+    if {$best ne ""} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $best
+        incr moved
+    }
+}
 estimate_parasitics -placement
-puts [format "clocks: %d stages before %s, tile registers %+.1f ps from the top's" $stages [$late_root getName] [branch_gap]]
+set arrivals [register_arrivals]
+set spread 0.0
+set late {}
+foreach inst $port_insts {
+    if {[dict exists $arrivals $inst]} {
+        set offset [expr {[dict get $arrivals $inst] - $register_mean}]
+        set spread [expr {max($spread, abs($offset))}]
+        if {abs($offset) > 20.0} {
+            lappend late [format "%s %+.1f" [$inst getName] $offset]
+        }
+    }
+}
+puts [format "clocks: %d port registers moved, all within %.1f ps of the mean at the slow corner" $moved $spread]
+foreach entry [lrange $late 0 40] {
+    puts "clocks: port register $entry ps"
+}
 
 # Collect the register tree's buffered nets near each SRAM
 # Only nets behind buffers are taken: a gated net would stop the SRAM with its registers.
 set tree_nets {}
-set pending [list $register_clock]
+set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -267,13 +314,44 @@ while {[llength $pending]} {
 puts "clocks: [llength $tree_nets] buffered nets in the register tree"
 
 # Join each SRAM to the register tree about 30 ps ahead of its input registers
-# Each SRAM gets a BUFx4 of its own at its clock pin, fed from a tree net within 60 um whose
+# Each SRAM gets a BUFx4 of its own at its clock pin, fed from the tree net within 60 um whose
 # arrival at the fast corner, plus the buffer and its wire, is nearest the target. The first
-# guess takes 15 ps for the buffer and wire; each later one corrects that by what the SRAM
-# measured, and the best of three is kept.
+# choice takes 15 ps for the buffer and wire; a second one uses what each SRAM then measured.
 set lead 30.0
 set reach [expr {60 * $units}]
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set driver_arrivals {}
+foreach entry $tree_nets {
+    lassign $entry candidate driver
+    set arrival [clock_arrival_at [$driver getName]/Y]
+    if {[dict size $arrival]} {
+        dict set driver_arrivals $candidate [dict get $arrival ff]
+    }
+}
+
+# Pick the tree net nearest a target arrival within reach of a pin
+proc nearest_tree_net {pin_x pin_y target offset} {
+    set choice ""
+    set choice_error 1e9
+    foreach entry $::tree_nets {
+        lassign $entry candidate driver
+        lassign [$driver getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $::reach || ![dict exists $::driver_arrivals $candidate]} {
+            continue
+        }
+        set error [expr {abs([dict get $::driver_arrivals $candidate] + $offset - $target)}]
+        if {$error < $choice_error} {
+            set choice $candidate
+            set choice_error $error
+        }
+    }
+    if {$choice eq ""} {
+        error "clocks: no register tree net within reach of $pin_x $pin_y"
+    }
+    return $choice
+}
+
+set joins {}
 foreach sram $srams {
     set arrivals {}
     foreach register [sram_input_registers $sram] {
@@ -299,56 +377,30 @@ foreach sram $srams {
     set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2 : 1}]
     $buffer setLocation [expr {$pin_x + $side * $units}] $pin_y
     $buffer setPlacementStatus PLACED
+    set choice [nearest_tree_net $pin_x $pin_y $target 15.0]
+    [$buffer findITerm A] connect $choice
+    dict set joins $sram [list $buffer $target $pin_x $pin_y $choice]
+}
+estimate_parasitics -placement
 
-    # Try the nearest arrivals
-    set offset 15.0
-    set best_error 1e9
-    set tried {}
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set choice ""
-        set choice_error 1e9
-        foreach entry $tree_nets {
-            lassign $entry candidate driver
-            lassign [$driver getLocation] x y
-            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach || $candidate in $tried} {
-                continue
-            }
-            set arrival [clock_arrival_at [$driver getName]/Y]
-            if {![dict size $arrival]} {
-                continue
-            }
-            set error [expr {abs([dict get $arrival ff] + $offset - $target)}]
-            if {$error < $choice_error} {
-                set choice $candidate
-                set choice_error $error
-            }
-        }
-        if {$choice eq ""} {
-            break
-        }
-        lappend tried $choice
-        if {[[$buffer findITerm A] getNet] ne "NULL"} {
+# Correct each join by what its SRAM measured
+dict for {sram join} $joins {
+    lassign $join buffer target pin_x pin_y choice
+    set measured [dict get [clock_arrival_at [$sram getName]/clk] ff]
+    if {abs($measured - $target) > 5.0} {
+        set offset [expr {$measured - [dict get $driver_arrivals $choice]}]
+        set better [nearest_tree_net $pin_x $pin_y $target $offset]
+        if {$better ne $choice} {
             [$buffer findITerm A] disconnect
-        }
-        [$buffer findITerm A] connect $choice
-        estimate_parasitics -placement
-        set measured [dict get [clock_arrival_at [$sram getName]/clk] ff]
-        set driver_arrival [dict get [clock_arrival_at [[[$choice getFirstOutput] getInst] getName]/Y] ff]
-        set offset [expr {$measured - $driver_arrival}]
-        if {abs($measured - $target) < $best_error} {
-            set best $choice
-            set best_error [expr {abs($measured - $target)}]
-        }
-        if {$best_error < 5.0} {
-            break
+            [$buffer findITerm A] connect $better
         }
     }
-    if {[[$buffer findITerm A] getNet] ne $best} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $best
-        estimate_parasitics -placement
-    }
-    puts [format "clocks: %s joined %.1f ps from its target of %.1f ps at the fast corner" [$sram getName] $best_error $target]
+}
+estimate_parasitics -placement
+dict for {sram join} $joins {
+    set target [lindex $join 1]
+    set measured [dict get [clock_arrival_at [$sram getName]/clk] ff]
+    puts [format "clocks: %s joined at %.1f ps, %+.1f ps from its target at the fast corner" [$sram getName] $measured [expr {$measured - $target}]]
 }
 detailed_placement
 

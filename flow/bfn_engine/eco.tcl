@@ -3,26 +3,28 @@
 source flow/bfn_engine/layout.tcl
 source flow/common/report.tcl
 set ::clock_tree_built 1
-engine_open_corners build/bfn_engine/11_route.odb constraints/bfn_engine.func.sdc
-release_scan_enable
-set_propagated_clock [all_clocks]
+engine_open_corners build/bfn_engine/11_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Read the extracted wires at both corners
-# The kit has one set of extraction rules, so both corners take the same file.
+# Read the extracted wires at both corners, then the constraints
+# The kit has one set of extraction rules, so both corners take the same file. The port
+# budgets take the register nearest the mean clock arrival on these wires.
 read_spef -corner ss build/bfn_engine/11_route.spef
 read_spef -corner ff build/bfn_engine/11_route.spef
+read_sdc constraints/bfn_engine.func.sdc
+set_propagated_clock [all_clocks]
+release_scan_enable
 
 # Count the misses
-# scan_en is left free here, so hold covers the shift paths as well.
+# scan_en is left free here, so hold covers the shift paths as well. Fanout is not counted:
+# neither the kit nor the SDC sets a limit, and the count crashes OpenSTA without one.
 proc count_misses {} {
     set misses [dict create \
         setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] < 0}] \
         hold [expr {min([sta::worst_slack_scene [sta::find_scene ss] min], [sta::worst_slack_scene [sta::find_scene ff] min]) < 0}] \
         slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count] \
-        fanout [sta::max_fanout_violation_count]]
+        capacitance [sta::max_capacitance_violation_count]]
     puts "eco: misses $misses"
     return [tcl::mathop::+ {*}[dict values $misses]]
 }

@@ -184,11 +184,16 @@ runs/img/bfn_engine_congestion.png: $(ENGINE)/reports/10_grt_congestion.csv flow
 	@grep "^congestion:" $(ENGINE)/logs/congestion_image.log
 
 # Detailed route
+# The router runs on eight threads, since nothing else runs beside it in a full build. Its
+# result depends on the thread count, which is fixed here.
+ENGINE_ROUTE_THREADS := 8
+ENGINE_ROUTER := openroad -no_init -threads $(ENGINE_ROUTE_THREADS) -exit
+
 $(ENGINE)/11_route.stamp: $(ENGINE)/10_grt.odb flow/bfn_engine/detail_route.tcl $(ENGINE_KIT) FORCE
-	$(stamp)
+	$(stamp) ENGINE_ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
 
 $(ENGINE)/11_route.odb: $(ENGINE)/11_route.stamp
-	$(call logged,bfn_engine,11_route,$(OPENROAD) flow/bfn_engine/detail_route.tcl)
+	$(call logged,bfn_engine,11_route,$(ENGINE_ROUTER) flow/bfn_engine/detail_route.tcl)
 	@grep "^route:\|^elapsed" $(ENGINE)/logs/11_route.log
 
 # Parasitics of a routed database, extracted in a session of their own
@@ -199,10 +204,10 @@ $(ENGINE)/%.spef: $(ENGINE)/%.odb flow/bfn_engine/extract.tcl
 # It always runs, and changes no routed cell when nothing misses, so the final database always
 # comes from this stage.
 $(ENGINE)/12_eco.stamp: $(ENGINE)/11_route.odb $(ENGINE)/11_route.spef flow/bfn_engine/eco.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) FORCE
-	$(stamp)
+	$(stamp) ENGINE_ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
 
 $(ENGINE)/12_eco.odb: $(ENGINE)/12_eco.stamp
-	$(call logged,bfn_engine,12_eco,$(OPENROAD) flow/bfn_engine/eco.tcl)
+	$(call logged,bfn_engine,12_eco,$(ENGINE_ROUTER) flow/bfn_engine/eco.tcl)
 	@grep "^eco:\|^elapsed" $(ENGINE)/logs/12_eco.log
 
 # Final database, DEF and netlist
@@ -287,3 +292,9 @@ runs/img/bfn_engine_route.png: $(ENGINE)/final.gds flow/common/gds_image.py
 .PHONY: engine-signoff
 engine-signoff: $(ENGINE)/final.gds $(ENGINE)/final.odb
 	signoff run signoff/bfn_engine.toml --out build/signoff/bfn_engine_full
+
+# SLVT share of the final engine
+.PHONY: engine-check-slvt
+engine-check-slvt: $(ENGINE)/final.odb
+	$(call logged,bfn_engine,check_slvt,CHECK_DB=$(ENGINE)/final.odb $(OPENROAD) scripts/check_slvt.tcl)
+	@tail -n 1 $(ENGINE)/logs/check_slvt.log

@@ -3,10 +3,11 @@
 source flow/bfn_engine/layout.tcl
 source flow/common/report.tcl
 set ::clock_tree_built 1
-engine_open_corners build/bfn_engine/final.odb constraints/bfn_engine.func.sdc
-set_propagated_clock [all_clocks]
+engine_open_corners build/bfn_engine/final.odb
 read_spef -corner ss build/bfn_engine/final.spef
 read_spef -corner ff build/bfn_engine/final.spef
+read_sdc constraints/bfn_engine.func.sdc
+set_propagated_clock [all_clocks]
 
 # Report the functional mode as signed off
 report_engine_clocks

@@ -3,9 +3,7 @@
 source flow/bfn_engine/layout.tcl
 source flow/common/report.tcl
 set ::clock_tree_built 1
-engine_open_corners build/bfn_engine/9_cts.odb constraints/bfn_engine.func.sdc
-release_scan_enable
-set_propagated_clock [all_clocks]
+engine_open_corners build/bfn_engine/9_cts.odb
 
 # Route signals on M2 to M7
 # M1 carries the rails and the cells' pins, and M8 and M9 the supply mesh alone. The clock
@@ -17,8 +15,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file build/bfn_engine/reports/10_grt_congestion.rpt -verbose
 
 # Judge timing on the routed wires before any repair
+# The constraints are read once the wires are estimated, because the port budgets take the
+# register nearest the mean clock arrival as it then stands.
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
+read_sdc constraints/bfn_engine.func.sdc
+set_propagated_clock [all_clocks]
 puts "grt: before repair [scene_slacks]"
 release_scan_enable
 

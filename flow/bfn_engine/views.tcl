@@ -22,9 +22,10 @@ close $channel
 set ::clock_tree_built 1
 read_macro_liberty $corner
 set_cmd_units -time ps -capacitance fF -resistance kOhm -voltage V -current mA -power pW -distance um
-open_stage build/bfn_engine/final.odb $model_sdc $corner
-set_propagated_clock [all_clocks]
+open_stage build/bfn_engine/final.odb "" $corner
 read_spef build/bfn_engine/final.spef
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
 
 # Write the timing model
 set library bfn_engine_[string tolower $corner]
