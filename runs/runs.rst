@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, at the slow corner (SS) for setup and the fast corner (FF) for hold unless a column says otherwise. Slack is in ps. The records beside this table give the cause and fix of each run that decided something.
+Each row is one run of a level's flow, at the slow corner (SS) for setup and the fast corner (FF) for hold unless a column says otherwise. Slack is in ps. From the clock tree on, the engine's cell count includes its eight tiles and twelve SRAMs, one cell each, and leaves out the taps. The records beside this table give the cause and fix of each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +97,47 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      -
      -
+   * - bfn_engine
+     - clock tree and repair, split branches, every early group padded
+     - -101.1
+     - -1,295
+     - -41.3
+     -
+     -
+     - 27,200
+     -
+   * - bfn_engine
+     - global route and repair on that tree
+     - -113.7
+     - -1,719
+     - -32.4
+     - 0
+     -
+     - 28,022
+     -
+   * - bfn_engine
+     - clock tree and repair, rebuilt in one tree-builder run
+     - -34.7
+     - -519
+     - -64.1
+     -
+     -
+     - 25,300
+     -
+   * - bfn_engine
+     - global route and repair on the rebuilt tree
+     - -39.2
+     - -596
+     - -37.6
+     - 0
+     -
+     - 26,158
+     -
 
 Records
 -------
 
 * ``tile_trial_synthesis.rst``: the choice of ``TILE_BEAMS``.
 * ``engine_area.rst``: the top's cell count cut from 30,164 to 20,141.
+* ``engine_clock_tree.rst``: the top's clock tree rebuilt, with the trials of the tree builder's settings.
 * ``excerpts/``: short report excerpts of the tile's stages and of its sign-off run.

@@ -8,7 +8,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
     -output_drc build/bfn_engine/reports/11_route_drc.rpt \
     -output_maze build/bfn_engine/reports/11_route_maze.log \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
     -verbose 1
 check_antennas -report_file build/bfn_engine/reports/11_route_antennas.rpt
 

@@ -44,6 +44,69 @@ if {[count_misses] == 0} {
 
     # Repair on the extracted wires
     global_route -start_incremental
+
+    # Swap each clock gate that misses setup on its enable to an LVT ICGx2
+    # The wrapper names the RVT ICGx1, which needs 78 ps of setup on its enable at SS. The LVT
+    # ICGx2 with the same function needs 58, and the flow's repair may not choose clock gates.
+    set faster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    set late_gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG*_R [[$inst getMaster] getName]]} {
+            set slack [worst_setup_to [sta::find_pin [$inst getName]/ENA]]
+            if {$slack ne "-" && $slack < 0} {
+                $inst swapMaster $faster
+                lappend late_gates $inst
+            }
+        }
+    }
+    puts "eco: [llength $late_gates] clock gates swapped to ICGx2_ASAP7_75t_L"
+
+    # Delay the clock of each such gate whose registers come early
+    # A gate's clock pin leads its registers by the gate and its branch, and its enable loses
+    # that lead. Where the registers also arrive over 15 ps before the mean at SS, a BUFx2 in
+    # front of the gate's clock pin brings them nearer the mean and gives the enable its delay.
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set register_mean [mean [lmap {pin scenes} $latencies {sta::time_sta_ui [dict get $scenes ss]}]]
+    set delayed 0
+    foreach gate $late_gates {
+        set arrivals {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set sink [$iterm getInst]
+                if {[string match BUF* [[$sink getMaster] getName]]} {
+                    lappend nets [[$sink findITerm Y] getNet]
+                } else {
+                    set pin [sta::find_pin [$sink getName]/[[$iterm getMTerm] getName]]
+                    if {[dict exists $latencies $pin]} {
+                        lappend arrivals [sta::time_sta_ui [dict get $latencies $pin ss]]
+                    }
+                }
+            }
+        }
+        if {[llength $arrivals] && [mean $arrivals] < $register_mean - 15.0} {
+            set clock_pin [$gate findITerm CLK]
+            set name [string map {\\ {} . _ [ _ ] {}} [$gate getName]]_clock_delay
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set source [$clock_pin getNet]
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $net
+            $clock_pin connect $net
+            lassign [$clock_pin getAvgXY] found x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr delayed
+        }
+    }
+    puts "eco: $delayed of them clocked one BUFx2 later"
     unset_dont_use *_ASAP7_75t_SL
     set_dont_use $kit_repair_dont_use
     repair_design

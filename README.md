@@ -6,7 +6,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks); the engine `bfn_engine` is placed, but its first clock tree misses setup and it has not yet been routed, so its checks stand open in `signoff/pending`.
+Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` has its clock tree and global route, but its detailed route does not yet converge, so it has no GDS and no whole sign-off run, and its checks stand open in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,11 +18,15 @@ Figures come from the runs named in the last column (records in `runs/`). The de
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +17.6 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.1 ps | tile sign-off |
 | Tile clock | skew, slew at typical at most 60 ps | 17 ps skew at SS, 22.7 ps slew | tile sign-off |
-| Engine setup at SS | slack >= 0 | +33.7 ps placed, ideal clock; -369 ps after the first clock tree | engine placement, clock tree |
-| SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.3% | tile final, engine clock tree |
+| Engine setup at SS | slack >= 0 | -39.2 ps on global routes (eight clock gate enables at the feeder-link ports) | engine global route (`make engine-grt`) |
+| Engine hold at FF | slack >= 0 | -37.6 ps on global routes | engine global route |
+| Engine clock | port registers near the mean arrival | 95 ps skew among the top's registers at SS, port registers within 55 ps of the mean, tile registers within 20 ps | engine clock tree (`make engine-cts`) |
+| Engine routing | no overflow | 0 overflow at global route, 12% of resources; detailed route not converged (16,708 violations after its first iteration) | engine global and detailed route |
+| SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.8% (global route) | tile final, engine global route |
 | Tile outline | about 1.5 : 1, 58% utilisation | 85.536 x 56.7 um (1.51 : 1), 53.5% routed | tile sign-off |
 | Engine outline | about 2 : 1, channels at most 12 um | 438.048 x 215.73 um (2.03 : 1), 12 um | engine floorplan |
 | Static IR drop | 1% tile, 2% engine | tile 0.11%; engine not yet measured | tile sign-off |
+| Flat timing across both levels | slack >= 0 in both modes at SS and FF | not yet run: needs the engine's final netlist and parasitics | `make flat-timing` |
 | Register slices | each register in its slice, within 2 um | 572 registers, 0.000 um | tile detailed placement and route |
 | DRC, LVS | no class of error beyond a stock block's | tile: DRC and LVS pass; engine: no GDS yet | tile sign-off |
 
@@ -55,6 +59,6 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 The RTL is frozen at commit `035da03`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open items are listed in `signoff/pending` with their figures. The main one is the engine's clock tree: the first tree has 740 ps of insertion delay and 255 ps of skew at SS, and misses setup by 369 ps, with 6,516 hold buffers. The engine's routing, GDS, views and whole sign-off run follow once it closes. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; both run on the tile's final files.
+Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), but its detailed route does not yet converge, so the engine has no routed database, GDS, hand-off views or whole sign-off run. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
 
-`build/bfn_tile/views/bfn_tile_tt.lib` is left from the placed tile and is not rebuilt by `make tile-views`, which writes the SS and FF views only.
+The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own; `signoff` judges clock-pin slew at the typical corner.
