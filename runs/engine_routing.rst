@@ -29,6 +29,6 @@ Timing on the global routes after repair: -39.2 ps setup at SS (the eight feeder
 Detailed route
 --------------
 
-The first detailed route of the engine (``make engine-route``, eight threads) left 16,708 violations after its first iteration, which took 67 minutes, and 13,114 about halfway through the second. The tile, at 20,000 cells, had 263 after its first iteration, in 4 minutes, and routed clean in 24. The engine's count grew evenly as the router went across the die, not only at the macros, and global routing used 12% of the resources, so the cause is not congestion. The router writes its violation list only at every fifth iteration, which this run had not reached when the work stopped, so the violation types are not known. The engine therefore has no routed database, GDS, hand-off views or whole sign-off run yet.
+The first detailed route of the engine (``make engine-route``, eight threads) left 16,708 violations after its first iteration, which took 67 minutes, and 13,114 about halfway through the second. The tile, at 20,000 cells, had 263 after its first iteration, in 4 minutes, and routed clean in 24. The engine's count grew evenly as the router went across the die, not only at the macros, and global routing used 12% of the resources, so the cause is not congestion. A second run, with the violation list requested after every iteration, gave exactly the same count after its first iteration (16,708, again after about 70 minutes), but had written no list when the work stopped, so the violation types are not known. The engine therefore has no routed database, GDS, hand-off views or whole sign-off run yet.
 
 Candidates to examine first, each from the differences between the two levels: the M7 straps (0.544 um at 21.6 um) and the M6 to M7 vias with their wider cut pitch, which only the engine has in its cell area; the pins of the tiles and SRAMs; and the double-spaced rule that the tree builder puts on the clock trunk, which spans the whole engine.
