@@ -67,6 +67,57 @@ clock_tree_synthesis \
     -repair_clock_nets
 report_cts
 
+# Take the buffers out from under the small clock gates
+# The tree builder gives every gated net a root and a level of its own, so that each of the 384
+# gates of the channel registers, which clock four or five registers, drove three BUFx16f: 1,152
+# clock buffers, most of them in the 20 um channels between the weight store's SRAMs, which
+# they filled, and where the first detailed route left most of its violations. A gate that
+# clocks eight registers or fewer now drives them itself; the early groups that this leaves are
+# padded with the others below.
+proc gated_tree {net} {
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set out [expr {[string match BUF* [[$inst getMaster] getName]] ? [[$inst findITerm Y] getNet] : "NULL"}]
+        if {$out ne "NULL"} {
+            lassign [gated_tree $out] below_buffers below_sinks
+            lappend buffers $inst {*}$below_buffers
+            lappend sinks {*}$below_sinks
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return [list $buffers $sinks]
+}
+set collapsed_gates 0
+set collapsed_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    lassign [gated_tree $gated] buffers sinks
+    if {![llength $buffers] || [llength $sinks] > 8} {
+        continue
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    foreach buffer $buffers {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
+    incr collapsed_gates
+    incr collapsed_buffers [llength $buffers]
+}
+puts "clocks: $collapsed_buffers clock buffers taken out from under $collapsed_gates small clock gates"
+
 # Legalise the clock buffers
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -419,7 +470,7 @@ set_dont_use $kit_repair_dont_use
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_hold 10
 set_dont_use $kit_dont_use
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 

@@ -5,7 +5,10 @@
 source flow/bfn_engine/engine.tcl
 engine_open_stage build/bfn_engine/10_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
 
 # Route again and write the map
 global_route

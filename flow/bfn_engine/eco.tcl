@@ -33,11 +33,17 @@ puts "eco: before [scene_slacks]"
 if {[count_misses] == 0} {
     puts "eco: nothing to repair, the routed database is kept as it is"
 } else {
-    # Note the routed cells and their sizes
+    # Note the routed cells: size, place and nets
+    proc cell_signature {inst} {
+        set nets [lmap iterm [$inst getITerms] {
+            expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}
+        }]
+        return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
     set routed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set routed [$inst getName] [[$inst getMaster] getName]
+            dict set routed [$inst getName] [cell_signature $inst]
         }
     }
     set cells_before [llength [$block getInsts]]
@@ -111,16 +117,16 @@ if {[count_misses] == 0} {
     set_dont_use $kit_repair_dont_use
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 5
+    repair_hold 5
     set_dont_use $kit_dont_use
     puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
     # Lock every cell that kept its size
     # Only new and resized cells then move in legalisation.
     set locked {}
-    dict for {name master} $routed {
+    dict for {name cell} $routed {
         set inst [$block findInst $name]
-        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq [lindex $cell 0]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -129,6 +135,30 @@ if {[count_misses] == 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Take the wires off every net whose pins were added, resized, moved or joined to another net
+    # The router then routes these nets anew on their new guides; a routed net that keeps a
+    # stale wire to a moved pin would stop it with a pin that has no access point.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [cell_signature $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: wires taken off [dict size $touched] nets"
     global_route -end_incremental -congestion_report_file build/bfn_engine/reports/12_eco_congestion.rpt
 
     # Route the changed nets

@@ -184,9 +184,10 @@ runs/img/bfn_engine_congestion.png: $(ENGINE)/reports/10_grt_congestion.csv flow
 	@grep "^congestion:" $(ENGINE)/logs/congestion_image.log
 
 # Detailed route
-# The router runs on eight threads, since nothing else runs beside it in a full build. Its
-# result depends on the thread count, which is fixed here.
-ENGINE_ROUTE_THREADS := 8
+# The router runs on twelve threads, since nothing else runs beside it in a full build but the
+# tile's checks, which take the rest of a 15-core machine. Its result depends on the thread
+# count, which is fixed here.
+ENGINE_ROUTE_THREADS := 12
 ENGINE_ROUTER := openroad -no_init -threads $(ENGINE_ROUTE_THREADS) -exit
 
 $(ENGINE)/11_route.stamp: $(ENGINE)/10_grt.odb flow/bfn_engine/detail_route.tcl $(ENGINE_KIT) FORCE

@@ -7,9 +7,14 @@ engine_open_corners build/bfn_engine/9_cts.odb
 
 # Route signals on M2 to M7
 # M1 carries the rails and the cells' pins, and M8 and M9 the supply mesh alone. The clock
-# stays on M4 to M7.
+# stays on M4 to M7. The guides keep more of M2 and M3 free than above them: the first detailed
+# route, on a flat 0.25, left most of its violations on M2 and M3 beside the cells' pins
+# (end-of-line keep-out, spacing and shorts), where the router needs room for pin access.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.3
+set_global_routing_layer_adjustment M5-M7 0.2
 
 # Route globally
 global_route -congestion_report_file build/bfn_engine/reports/10_grt_congestion.rpt -verbose
@@ -28,7 +33,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $kit_repair_dont_use
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 set_dont_use $kit_dont_use
 
 # Legalise and reroute the changed nets

@@ -131,3 +131,14 @@ proc report_engine_clocks {} {
         }
     }
 }
+
+# Repair hold with the kit's hold buffers released
+# The platform bars every *xp* cell, and with it the HB delay cells, whose delay per area is
+# two to three times a BUFx2's. The first engine tree took 2,280 BUFx2 for hold, most of them on
+# the scan paths and SRAM inputs in the channels between the SRAMs.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::kit_repair_dont_use
+}
