@@ -119,6 +119,50 @@ if {[count_misses] == 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_hold 5
     set_dont_use $kit_dont_use
+
+    # Pad the hold misses that repair leaves
+    # Repair skips an endpoint whose driver also feeds a path short of setup: the feeder-link
+    # ready inputs reach both the output registers, short of hold at FF, and the clock gates'
+    # enables, short of setup at SS. Each endpoint still short of hold, whose own setup slack
+    # at SS covers twice the pad with 10 ps to spare, takes HB2 delay cells in front of its data
+    # pin, one at a time, up to four.
+    proc worst_hold_to {pin} {
+        set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+        return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    }
+    set padded_pins 0
+    set pads 0
+    # The endpoints are taken before any edit, which leaves the found paths stale.
+    set short [lmap path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+        get_property $path endpoint
+    }]
+    foreach pin $short {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        for {set count 0} {$count < 4} {incr count} {
+            set hold [worst_hold_to $pin]
+            set setup [worst_setup_to $pin]
+            if {$hold >= 0 || $setup eq "-" || $setup < 2 * (-$hold) + 10} {
+                break
+            }
+            incr pads
+            insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list $pin] \
+                -buffer_name eco_hold_$pads -net_name eco_hold_${pads}_net
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "HB2xp67_ASAP7_75t_L"} {
+                error "eco: no delay cell found in front of [get_full_name $pin]"
+            }
+            lassign [$iterm getAvgXY] found x y
+            [$driver getInst] setLocation $x $y
+            [$driver getInst] setPlacementStatus PLACED
+        }
+        if {$count} {
+            incr padded_pins
+        }
+    }
+    puts "eco: $pads HB2 cells in front of $padded_pins endpoints that repair left short of hold"
     puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
     # Lock every cell that kept its size
