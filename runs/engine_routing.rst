@@ -1,12 +1,12 @@
 Engine top: global and detailed route
 =====================================
 
-Global route of the engine on M2 to M7 (M8 and M9 carry the supply mesh alone), with a layer adjustment of 0.25, after the rebuilt clock tree (``make engine-grt``).
+Global route of the engine on M2 to M7 (M8 and M9 carry the supply mesh alone), after the rebuilt clock tree (``make engine-grt``), and the detailed routes that followed.
 
 Global route
 ------------
 
-No layer overflows, before or after repair and its incremental route. M7 serves only the drops to the tile pins and the wires across the tiles.
+The first global route, at commit 6225da3, took a layer adjustment of 0.25 on every layer. No layer overflows, before or after repair and its incremental route. M7 serves only the drops to the tile pins and the wires across the tiles.
 
 .. code-block:: text
 
@@ -19,12 +19,25 @@ No layer overflows, before or after repair and its incremental route. M7 serves 
    M7              970014         12671            1.31%             0 /  0 /  0
    Total          6930060        840097           12.12%             0 /  0 /  0
 
+The congestion map of that route showed the load along the spine between the two tile rows, heaviest beside the weight store and the input corner turn in the middle, where the 512-bit read bus turns towards both rows, and along the upper tiles' south edges, where their beam and weight pins are. Antenna repair found no net and no pin over the kit's ratio. Timing on its wires after repair: -39.2 ps setup at SS (the eight feeder-link clock gate enables, see the clock tree record) and -37.6 ps hold at FF, with 26,158 cells.
+
+The current global route (the third tree below) keeps 0.6 of M2, 0.45 of M3, 0.3 of M4 and 0.2 of M5 to M7 free, and has no overflow either:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              566888         95757           16.89%             0 /  0 /  0
+   M3              992190        131767           13.28%             0 /  0 /  0
+   M4              992863        219693           22.13%             0 /  0 /  0
+   M5             1266306        164888           13.02%             0 /  0 /  0
+   M6             1118068        197305           17.65%             0 /  0 /  0
+   M7             1111910         15163            1.36%             0 /  0 /  0
+   Total          6048225        824573           13.63%             0 /  0 /  0
+
 .. image:: img/bfn_engine_congestion.png
    :alt: Global-route congestion of the engine: use of each routing cell, macros grey
 
-The congestion map (``make engine-congestion-image``) shows the load where the plan puts it: along the spine between the two tile rows, heaviest beside the weight store and the input corner turn in the middle, where the 512-bit read bus turns towards both rows, and along the upper tiles' south edges, where their beam and weight pins are. Cells reach full use there, and nowhere overflow. Antenna repair found no net and no pin over the kit's ratio.
-
-Timing on the global routes after repair: -39.2 ps setup at SS (the eight feeder-link clock gate enables, see the clock tree record) and -37.6 ps hold at FF, with 26,158 cells.
+Its congestion map (``make engine-congestion-image``) reads against the smaller resources, so more cells show yellow; the hot cells (red) are the upper tiles' south edges, the channels of the weight store and input corner turn, and the band over the output corner turn. Antenna repair found no violation. Timing on its wires after repair: -73.9 ps setup at SS, on the scan input of the lower right tile, whose port is on the west edge 315 um away (timed in the functional mode through the tile's view), then the feeder-link clock gate enables; -42.0 ps hold at FF on the feeder-link ready inputs; 23,446 cells (``runs/excerpts/bfn_engine_10_grt.txt``).
 
 Detailed route
 --------------
@@ -61,4 +74,38 @@ Changes for the second tree and route
 - Hold repair may use the kit's HB delay cells, which the platform bars with every ``*xp*`` cell.
 - The global route keeps more of M2 and M3 free for pin access: adjustments of 0.6 on M2, 0.45 on M3, 0.3 on M4 and 0.2 above, in place of a flat 0.25.
 - The router runs on twelve threads.
+
+Second route
+~~~~~~~~~~~~
+
+With these changes (commit bf168bd), the tree stage took 1,155 buffers out from under 385 gates and padded 131 gates with 206 BUFx2 stages; repair then needed 1,300 hold buffers, and the engine had 23,315 cells after the tree (``runs/excerpts/bfn_engine_9_cts.txt``). The channel's 5 um squares fell to 71 to 82% full. The global route had no overflow, M2 at 16.8% and M3 at 13.4% of their reduced resources (``runs/excerpts/bfn_engine_10_grt.txt``).
+
+The detailed route, on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+     - CPU time
+   * - 0
+     - 11,551 (16,708 before)
+     - 36 min
+     - 6.0 h
+   * - 1
+     - 2,321
+     - 61 min
+     - 9.7 h
+   * - 2
+     - 2,036 at 60%, when it was stopped
+     - 23 min so far
+     -
+
+After the second iteration half of the violations (1,167) still lay in the weight store's channel (x 260 to 300, y 80 to 160 um), 315 in the east strip and 392 over the output corner turn. 567 of the 2,321, and 440 of the 1,167 in the channel, involve a net from a small clock gate to its registers. Such a net had become a leaf net when its buffers were taken out, but it kept the double-spacing rule that the tree builder gives the root net of each tree, and as a clock net it is routed on M4 and above, so each of its four or five clock pins takes a via stack through the channel's crowded M2 and M3 under a wire that wants twice the spacing. The run was stopped in its third iteration, since at 2,000 violations and about 40 minutes an iteration it would not have finished in this session, and its cause was known.
+
+Third tree and route
+~~~~~~~~~~~~~~~~~~~~
+
+The tree stage now also takes the double-spacing rule off each small gate's net. The tree, global route and detailed route are rebuilt from it.
 

@@ -133,6 +133,60 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      - 26,158
      -
+   * - bfn_engine
+     - detailed route on that global route (eight threads), stopped in its second iteration
+     -
+     -
+     -
+     -
+     - 16,708 after the first iteration
+     -
+     -
+   * - bfn_engine
+     - clock tree and repair, small gates' buffers taken out, HB cells for hold
+     - -28.7
+     - -214
+     - -40.3
+     -
+     -
+     - 23,315
+     -
+   * - bfn_engine
+     - global route and repair on that tree, M2 and M3 kept freer
+     - -72.0
+     - -429
+     - -46.2
+     - 0
+     -
+     - 23,489
+     -
+   * - bfn_engine
+     - detailed route on that global route (twelve threads), stopped in its third iteration
+     -
+     -
+     -
+     -
+     - 11,551 / 2,321 after the first / second iteration
+     -
+     -
+   * - bfn_engine
+     - clock tree and repair, also without the double-spacing rule on small gates' nets
+     - -28.7
+     - -214
+     - -40.3
+     -
+     -
+     - 23,315
+     -
+   * - bfn_engine
+     - global route and repair on that tree
+     - -73.9
+     - -509
+     - -42.0
+     - 0
+     -
+     - 23,446
+     -
 
 Records
 -------
@@ -140,4 +194,5 @@ Records
 * ``tile_trial_synthesis.rst``: the choice of ``TILE_BEAMS``.
 * ``engine_area.rst``: the top's cell count cut from 30,164 to 20,141.
 * ``engine_clock_tree.rst``: the top's clock tree rebuilt, with the trials of the tree builder's settings.
-* ``excerpts/``: short report excerpts of the tile's stages and of its sign-off run.
+* ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.
+* ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree and global route.

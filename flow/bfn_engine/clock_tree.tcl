@@ -73,7 +73,9 @@ report_cts
 # clock buffers, most of them in the 20 um channels between the weight store's SRAMs, which
 # they filled, and where the first detailed route left most of its violations. A gate that
 # clocks eight registers or fewer now drives them itself; the early groups that this leaves are
-# padded with the others below.
+# padded with the others below. The gate's net also loses the double-spacing rule that the tree
+# builder gave it as the root of its tree: as a leaf net among the channel's registers it took
+# part in 440 of the 1,167 violations there after the second detailed route's second iteration.
 proc gated_tree {net} {
     set buffers {}
     set sinks {}
@@ -108,6 +110,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $gated
     }
+    $gated setNonDefaultRule NULL
     foreach buffer $buffers {
         set out [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer

@@ -6,23 +6,23 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` has its clock tree and global route, but its detailed route does not yet converge, so it has no GDS and no whole sign-off run, and its checks stand open in `signoff/pending`.
+Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` has its clock tree and global route, but no detailed route has yet converged, so it has no GDS and no whole sign-off run, and its checks stand open in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 128 feed samples every 64 cycles | `frame_cycles` 64, no framer underrun | bench `workload` |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26/30 and 14/20 mutants | 12 of 12 runs; 100% and 100%; 30/30 and 20/20 | engine function checks |
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 20,464 routed | tile sign-off |
-| Top cells | about 14,000 (size limit 28,000) | 20,141 synthesised | engine synthesis |
+| Top cells | about 14,000 (size limit 28,000) | 20,141 synthesised, 23,446 after tree, repair and global route (tiles and SRAMs one each) | engine synthesis, engine global route |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks, nothing pending | tile sign-off (`make tile-signoff`) |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +17.6 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.1 ps | tile sign-off |
 | Tile clock | skew, slew at typical at most 60 ps | 17 ps skew at SS, 22.7 ps slew | tile sign-off |
-| Engine setup at SS | slack >= 0 | -39.2 ps on global routes (eight clock gate enables at the feeder-link ports) | engine global route (`make engine-grt`) |
-| Engine hold at FF | slack >= 0 | -37.6 ps on global routes | engine global route |
-| Engine clock | port registers near the mean arrival | 95 ps skew among the top's registers at SS, port registers within 55 ps of the mean, tile registers within 20 ps | engine clock tree (`make engine-cts`) |
-| Engine routing | no overflow | 0 overflow at global route, 12% of resources; detailed route not converged (16,708 violations after its first iteration) | engine global and detailed route |
-| SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.8% (global route) | tile final, engine global route |
+| Engine setup at SS | slack >= 0 | -73.9 ps on global routes (scan input of the lower right tile from its west-edge port, timed through the tile's view; then the feeder-link clock gate enables) | engine global route (`make engine-grt`) |
+| Engine hold at FF | slack >= 0 | -42.0 ps on global routes (feeder-link ready inputs) | engine global route |
+| Engine clock | port registers near the mean arrival | 122 ps skew among the top's registers at SS, beam and feed port registers within 68 ps of the mean, tile registers within 32 ps | engine clock tree (`make engine-cts`) |
+| Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; no detailed route converged yet (the last completed iterations left 11,551 and then 2,321 violations) | engine global and detailed route, `runs/engine_routing.rst` |
+| SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.6% (global route) | tile final, engine global route |
 | Tile outline | about 1.5 : 1, 58% utilisation | 85.536 x 56.7 um (1.51 : 1), 53.5% routed | tile sign-off |
 | Engine outline | about 2 : 1, channels at most 12 um | 438.048 x 215.73 um (2.03 : 1), 12 um | engine floorplan |
 | Static IR drop | 1% tile, 2% engine | tile 0.11%; engine not yet measured | tile sign-off |
@@ -59,6 +59,6 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 The RTL is frozen at commit `035da03`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), but its detailed route does not yet converge, so the engine has no routed database, GDS, hand-off views or whole sign-off run. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
+Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), but no detailed route of it has yet converged: the violation lists put most of the violations in the 20 um channel between the weight store's SRAMs, and the tree stage now takes out the clock buffers and the double-spacing rule that the tree builder gave to the small clock gates there. Until a route converges the engine has no routed database, GDS, hand-off views or whole sign-off run. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
 
 The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own; `signoff` judges clock-pin slew at the typical corner.
