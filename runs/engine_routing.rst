@@ -107,5 +107,5 @@ After the second iteration half of the violations (1,167) still lay in the weigh
 Third tree and route
 ~~~~~~~~~~~~~~~~~~~~
 
-The tree stage now also takes the double-spacing rule off each small gate's net. The tree, global route and detailed route are rebuilt from it.
+The tree stage now also takes the double-spacing rule off each small gate's net. The tree and global route were rebuilt from it (commit ce2d01a; the tree's figures are those of the second, since the rule changes no placement), and the third detailed route, on twelve threads, left 7,876 violations after its first iteration, in 20 minutes and 3.1 CPU hours (second route: 11,551 in 36 minutes and 6.0 CPU hours). Most are on M2 (end-of-line keep-out 2,400, rechecks 1,640) and M3 (rechecks 1,037). The route was still running, in its second iteration, when this record was written.
 

@@ -187,6 +187,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      - 23,446
      -
+   * - bfn_engine
+     - detailed route on that global route (twelve threads), running
+     -
+     -
+     -
+     -
+     - 7,876 after the first iteration
+     -
+     -
 
 Records
 -------

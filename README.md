@@ -21,7 +21,7 @@ Figures come from the runs named in the last column (records in `runs/`). The de
 | Engine setup at SS | slack >= 0 | -73.9 ps on global routes (scan input of the lower right tile from its west-edge port, timed through the tile's view; then the feeder-link clock gate enables) | engine global route (`make engine-grt`) |
 | Engine hold at FF | slack >= 0 | -42.0 ps on global routes (feeder-link ready inputs) | engine global route |
 | Engine clock | port registers near the mean arrival | 122 ps skew among the top's registers at SS, beam and feed port registers within 68 ps of the mean, tile registers within 32 ps | engine clock tree (`make engine-cts`) |
-| Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; no detailed route converged yet (the last completed iterations left 11,551 and then 2,321 violations) | engine global and detailed route, `runs/engine_routing.rst` |
+| Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; no detailed route converged yet (the second route left 11,551 and then 2,321 violations after its first two iterations; the third, 7,876 after its first) | engine global and detailed route, `runs/engine_routing.rst` |
 | SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.6% (global route) | tile final, engine global route |
 | Tile outline | about 1.5 : 1, 58% utilisation | 85.536 x 56.7 um (1.51 : 1), 53.5% routed | tile sign-off |
 | Engine outline | about 2 : 1, channels at most 12 um | 438.048 x 215.73 um (2.03 : 1), 12 um | engine floorplan |
