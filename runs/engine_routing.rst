@@ -107,5 +107,35 @@ After the second iteration half of the violations (1,167) still lay in the weigh
 Third tree and route
 ~~~~~~~~~~~~~~~~~~~~
 
-The tree stage now also takes the double-spacing rule off each small gate's net. The tree and global route were rebuilt from it (commit ce2d01a; the tree's figures are those of the second, since the rule changes no placement), and the third detailed route, on twelve threads, left 7,876 violations after its first iteration, in 20 minutes and 3.1 CPU hours (second route: 11,551 in 36 minutes and 6.0 CPU hours). Most are on M2 (end-of-line keep-out 2,400, rechecks 1,640) and M3 (rechecks 1,037). The route was still running, in its second iteration, when this record was written.
+The tree stage now also takes the double-spacing rule off each small gate's net. The tree and global route were rebuilt from it (commit ce2d01a; the tree's figures are those of the second, since the rule changes no placement), and the third detailed route, on twelve threads, left 7,876 violations after its first iteration, in 20 minutes and 3.1 CPU hours (second route: 11,551 in 36 minutes and 6.0 CPU hours). Most are on M2 (end-of-line keep-out 2,400, rechecks 1,640) and M3 (rechecks 1,037). The route then converged (``runs/excerpts/bfn_engine_11_route.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+     - CPU time
+   * - 0
+     - 7,876
+     - 20 min
+     - 3.1 h
+   * - 1
+     - 1,112
+     - 24 min
+     - 3.7 h
+   * - 2
+     - 956
+     - 6 min
+     - 0.9 h
+   * - 3
+     - 24
+     - 3 min
+     - 0.4 h
+   * - 4 (guides)
+     - 0
+     - 0.3 min
+     -
+
+In all 56 minutes for the stage and 8.1 CPU hours for the router, 472,994 um of wire and 274,659 vias; the router's marker list is empty and the antenna check found no net and no pin over the kit's ratio.
 

@@ -188,12 +188,12 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 23,446
      -
    * - bfn_engine
-     - detailed route on that global route (twelve threads), running
+     - detailed route on that global route (twelve threads), converged in five iterations
      -
      -
      -
      -
-     - 7,876 after the first iteration
+     - 7,876 after the first iteration, 0 after the fifth
      -
      -
 

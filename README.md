@@ -6,7 +6,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` has its clock tree and global route, but no detailed route has yet converged, so it has no GDS and no whole sign-off run, and its checks stand open in `signoff/pending`.
+Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed with no violation, but its ECO, GDS and whole sign-off run are not done yet, and its checks stand open in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Figures come from the runs named in the last column (records in `runs/`). The de
 | Engine setup at SS | slack >= 0 | -73.9 ps on global routes (scan input of the lower right tile from its west-edge port, timed through the tile's view; then the feeder-link clock gate enables) | engine global route (`make engine-grt`) |
 | Engine hold at FF | slack >= 0 | -42.0 ps on global routes (feeder-link ready inputs) | engine global route |
 | Engine clock | port registers near the mean arrival | 122 ps skew among the top's registers at SS, beam and feed port registers within 68 ps of the mean, tile registers within 32 ps | engine clock tree (`make engine-cts`) |
-| Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; no detailed route converged yet (the second route left 11,551 and then 2,321 violations after its first two iterations; the third, 7,876 after its first) | engine global and detailed route, `runs/engine_routing.rst` |
+| Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; detailed route: 0 violations after five iterations (56 min on twelve threads), no antenna violation | engine global and detailed route, `runs/engine_routing.rst` |
 | SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.6% (global route) | tile final, engine global route |
 | Tile outline | about 1.5 : 1, 58% utilisation | 85.536 x 56.7 um (1.51 : 1), 53.5% routed | tile sign-off |
 | Engine outline | about 2 : 1, channels at most 12 um | 438.048 x 215.73 um (2.03 : 1), 12 um | engine floorplan |
@@ -59,6 +59,6 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 The RTL is frozen at commit `035da03`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), but no detailed route of it has yet converged: the violation lists put most of the violations in the 20 um channel between the weight store's SRAMs, and the tree stage now takes out the clock buffers and the double-spacing rule that the tree builder gave to the small clock gates there. Until a route converges the engine has no routed database, GDS, hand-off views or whole sign-off run. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
+Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), and its third detailed route converged with no violation, once the tree stage took out the clock buffers and the double-spacing rule that the tree builder gave to the small clock gates in the 20 um channel between the weight store's SRAMs, where the first routes had most of their violations. The ECO on the routed database, the GDS, the hand-off views and the whole sign-off run of the engine are not done yet. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
 
 The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own; `signoff` judges clock-pin slew at the typical corner.
