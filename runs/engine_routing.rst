@@ -139,3 +139,10 @@ The tree stage now also takes the double-spacing rule off each small gate's net.
 
 In all 56 minutes for the stage and 8.1 CPU hours for the router, 472,994 um of wire and 274,659 vias; the router's marker list is empty and the antenna check found no net and no pin over the kit's ratio.
 
+
+ECO on the routed database
+--------------------------
+
+The ECO stage (``make engine-final``) read the routed database with its extraction: -34.2 ps setup at SS and -36.7 ps hold at FF, with 130 slew misses. It swapped the eight feeder-link clock gates to ICGx2_ASAP7_75t_L, each behind one BUFx2, repaired, put 16 HB2 cells in front of 14 hold endpoints that repair left, added 180 cells in all and took the wires off 4,888 nets: every net of a new, resized or moved cell. Its incremental detailed route left 3,572 violations after its first iteration (16.5 minutes) and 602 after its second, and stopped in its third with DRT-1231, a register's data pin (``u_spine.skew_stage[3].beams_q[33]``) without an access point (``runs/excerpts/bfn_engine_12_eco.txt``). The engine therefore has no final database yet.
+
+Two changes follow for the next ECO: take the wires off only the nets of new and moved cells, so that the router mends resized pins on the existing wires rather than rerouting a fifth of the design, and, where the router stops on a pin without access, take that net's wires off too and route again, as the stage does not yet do.

@@ -196,6 +196,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 7,876 after the first iteration, 0 after the fifth
      -
      -
+   * - bfn_engine
+     - ECO on the routed database: 180 cells, 4,888 nets rerouted; stopped by DRT-1231
+     - -34.2 before
+     - -271 before
+     - -36.7 before
+     -
+     - 3,572 / 602 after the first / second iteration
+     -
+     -
 
 Records
 -------

@@ -6,7 +6,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed with no violation, but its ECO, GDS and whole sign-off run are not done yet, and its checks stand open in `signoff/pending`.
+Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed with no violation, but its ECO stopped in its reroute (a pin without access point), so it has no final database, GDS or whole sign-off run yet, and its checks stand open in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,8 +18,8 @@ Figures come from the runs named in the last column (records in `runs/`). The de
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +17.6 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.1 ps | tile sign-off |
 | Tile clock | skew, slew at typical at most 60 ps | 17 ps skew at SS, 22.7 ps slew | tile sign-off |
-| Engine setup at SS | slack >= 0 | -73.9 ps on global routes (scan input of the lower right tile from its west-edge port, timed through the tile's view; then the feeder-link clock gate enables) | engine global route (`make engine-grt`) |
-| Engine hold at FF | slack >= 0 | -42.0 ps on global routes (feeder-link ready inputs) | engine global route |
+| Engine setup at SS | slack >= 0 | -34.2 ps on the routed, extracted database before its ECO; -73.9 ps on global routes (scan input of the lower right tile from its west-edge port, timed through the tile's view; then the feeder-link clock gate enables) | engine global route (`make engine-grt`) |
+| Engine hold at FF | slack >= 0 | -36.7 ps on the routed, extracted database before its ECO; -42.0 ps on global routes (feeder-link ready inputs) | engine detailed route (`make engine-final`), engine global route |
 | Engine clock | port registers near the mean arrival | 122 ps skew among the top's registers at SS, beam and feed port registers within 68 ps of the mean, tile registers within 32 ps | engine clock tree (`make engine-cts`) |
 | Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; detailed route: 0 violations after five iterations (56 min on twelve threads), no antenna violation | engine global and detailed route, `runs/engine_routing.rst` |
 | SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.6% (global route) | tile final, engine global route |
@@ -59,6 +59,6 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 The RTL is frozen at commit `035da03`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), and its third detailed route converged with no violation, once the tree stage took out the clock buffers and the double-spacing rule that the tree builder gave to the small clock gates in the 20 um channel between the weight store's SRAMs, where the first routes had most of their violations. The ECO on the routed database, the GDS, the hand-off views and the whole sign-off run of the engine are not done yet. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
+Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), and its third detailed route converged with no violation, once the tree stage took out the clock buffers and the double-spacing rule that the tree builder gave to the small clock gates in the 20 um channel between the weight store's SRAMs, where the first routes had most of their violations. On its extracted wires it had -34.2 ps setup at SS and -36.7 ps hold at FF; the ECO that repairs them stopped in its reroute with a pin without access point, so the GDS, the hand-off views and the whole sign-off run of the engine are not done yet. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
 
 The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own; `signoff` judges clock-pin slew at the typical corner.
