@@ -180,9 +180,7 @@ if {[count_misses] == 0} {
         $inst setPlacementStatus PLACED
     }
 
-    # Take the wires off every net whose pins were added, resized, moved or joined to another net
-    # The router then routes these nets anew on their new guides; a routed net that keeps a
-    # stale wire to a moved pin would stop it with a pin that has no access point.
+    # Count the nets whose pins were added, resized, moved or joined to another net
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -196,19 +194,68 @@ if {[count_misses] == 0} {
             }
         }
     }
-    foreach net [dict values $touched] {
+    puts "eco: [dict size $touched] nets with added, resized, moved or rejoined pins"
+
+    # Take the wires off every signal net, and route the whole design again on its guides
+    # An incremental route that took the wires off only those nets (4,888, a fifth of the
+    # design's) stopped in its third iteration with DRT-1231, a pin without access point on a
+    # net that had kept its wires. The router's time follows the die's area more than the count
+    # of nets (that route's first iteration took 16.5 minutes, the whole design's 20), so the
+    # whole design is routed again, on the global route's guides with the changed nets' updated.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr destroyed
         }
     }
-    puts "eco: wires taken off [dict size $touched] nets"
+    puts "eco: wires taken off all $destroyed routed signal nets"
     global_route -end_incremental -congestion_report_file build/bfn_engine/reports/12_eco_congestion.rpt
 
-    # Route the changed nets
-    detailed_route \
-        -output_drc build/bfn_engine/reports/12_eco_drc.rpt \
-        -verbose 1
+    # Route in detail
+    # Should the router still stop on a pin without access point, that pin's net loses any
+    # wire and the route starts again, three times at most; a fourth stop fails the stage.
+    # The router's messages are copied into a string as well as the log, since the Tcl error
+    # carries only the message's number.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc build/bfn_engine/reports/12_eco_drc.rpt \
+                -drc_report_iter_step 1 \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set iterm NULL
+        foreach name [list $pin [string map {\\ {}} $pin]] {
+            if {[set iterm [$block findITerm $name]] ne "NULL"} {
+                break
+            }
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: detailed route stopped on $pin, which has no net"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: route attempt $attempt stopped on $pin without access point; [[$iterm getNet] getName] rerouted"
+    }
+    check_antennas -report_file build/bfn_engine/reports/12_eco_antennas.rpt
+    set channel [open build/bfn_engine/reports/12_eco_drc.rpt r]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "eco: $markers router markers"
 }
 
 # Fill every gap in the rows
