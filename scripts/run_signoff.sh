@@ -28,13 +28,16 @@ step tile-build make --no-print-directory tile-final tile-views tile-route-image
 
 # Sign off the tile while the engine is built
 # The engine reads the tile's views and GDS, not its sign-off run, so the two can overlap.
-step tile-signoff signoff run signoff/bfn_tile.toml -j 4 --out build/signoff/bfn_tile_full &
+step tile-signoff signoff run signoff/bfn_tile.toml -j 4 --record --out build/signoff/bfn_tile_full &
 tile_signoff=$!
 step engine-build make --no-print-directory engine-final engine-views engine-congestion-image engine-route-image
 wait $tile_signoff
 
-# Sign off the engine
-step engine-signoff signoff run signoff/bfn_engine.toml -j 4 --out build/signoff/bfn_engine_full
+# Sign off the engine while the project's own checks run
+# The engine's run takes eight cores and the checks the rest; both read only final files.
+# Each whole run writes its figures to runs/signoff.csv.
+step engine-signoff signoff run signoff/bfn_engine.toml -j 8 --record --out build/signoff/bfn_engine_full &
+engine_signoff=$!
 
 # Run the project's own checks, each with its case that must fail
 step tile-checks make --no-print-directory -k tile-checks tile-checks-negative
@@ -42,6 +45,7 @@ step engine-checks make --no-print-directory -k engine-check-floorplan engine-ch
 step scan-shift make --no-print-directory -k check-scan-tile check-scan-engine check-scan-negative
 step flat-timing make --no-print-directory -k -j 4 flat-timing flat-timing-negative
 step four-state make --no-print-directory -k four-state four-state-negative
+wait $engine_signoff
 
 # Summarise
 # A step without a verdict crashed the script or never ran, and counts as failed.
