@@ -131,12 +131,13 @@ engine-early: $(ENGINE)/1_synth.v
 ENGINE_LAYOUT := flow/bfn_engine/layout.tcl flow/common/report.tcl $(ENGINE_KIT)
 ENGINE_TIMING := $(ENGINE_SDC) $(ENGINE_TILE_LIBS)
 
-.PHONY: engine-chains engine-cts engine-grt engine-route engine-eco engine-final
+.PHONY: engine-chains engine-cts engine-grt engine-route engine-eco engine-swap engine-final
 engine-chains: $(ENGINE)/8_chains.odb engine-check-floorplan
 engine-cts: $(ENGINE)/9_cts.odb
 engine-grt: $(ENGINE)/10_grt.odb
 engine-route: $(ENGINE)/11_route.odb
 engine-eco: $(ENGINE)/12_eco.odb
+engine-swap: $(ENGINE)/13_swap.odb
 engine-final: $(ENGINE)/final.gds $(ENGINE)/reports/final_timing.rpt
 
 # Scan chains by location
@@ -211,11 +212,16 @@ $(ENGINE)/12_eco.odb: $(ENGINE)/12_eco.stamp
 	$(call logged,bfn_engine,12_eco,$(ENGINE_ROUTER) flow/bfn_engine/eco.tcl)
 	@grep "^eco:\|^elapsed" $(ENGINE)/logs/12_eco.log
 
-# Final database, DEF and netlist
-$(ENGINE)/final.odb: $(ENGINE)/12_eco.odb flow/bfn_engine/final.tcl
-	$(call logged,bfn_engine,final,$(OPENROAD) flow/bfn_engine/final.tcl)
+# Threshold-voltage swaps on the ECO's extracted wires
+# A swap keeps each cell's outline and pins, so no wire changes.
+$(ENGINE)/13_swap.odb: $(ENGINE)/12_eco.odb $(ENGINE)/12_eco.spef flow/bfn_engine/vt_swap.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
+	$(call logged,bfn_engine,13_swap,$(OPENROAD) flow/bfn_engine/vt_swap.tcl)
+	@grep "^vt_swap: \(before\|round\|after\|left\|[0-9]* swaps\)" $(ENGINE)/logs/13_swap.log
 
-$(ENGINE)/final.def $(ENGINE)/final.v: $(ENGINE)/final.odb
+# Final database, DEF and netlist
+# One recipe writes all three, so that make sees the DEF and netlist change with the database.
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE)/13_swap.odb flow/bfn_engine/final.tcl
+	$(call logged,bfn_engine,final,$(OPENROAD) flow/bfn_engine/final.tcl)
 
 # Timing on the final extraction at both corners
 $(ENGINE)/reports/final_timing.rpt: $(ENGINE)/final.odb $(ENGINE)/final.spef flow/bfn_engine/final_report.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)

@@ -1,0 +1,211 @@
+# Engine threshold-voltage swap on the routed database
+#
+# The last misses after the ECO's reroute lie on the feeder-link ready inputs: hold at FF on
+# some of their registers and setup at SS on others, often on the same input, with too little
+# window between them for the ECO's repair. A cell of another threshold voltage has the same
+# outline and pins, so a swap changes no wire: this stage swaps data-path cells one at a time
+# on the extracted wires of the ECO, keeps a swap only where it mends the endpoint and leaves
+# every path through the cell no worse than the limit, and writes the database for the final
+# stage. Clock-path cells, registers, clock gates, macros and tiles are left as they are.
+
+source flow/bfn_engine/layout.tcl
+source flow/common/report.tcl
+set ::clock_tree_built 1
+engine_open_corners build/bfn_engine/12_eco.odb
+set block [ord::get_db_block]
+
+# The kit has one set of extraction rules, so both corners take the same file.
+read_spef -corner ss build/bfn_engine/12_eco.spef
+read_spef -corner ff build/bfn_engine/12_eco.spef
+read_sdc constraints/bfn_engine.func.sdc
+set_propagated_clock [all_clocks]
+# scan_en is left free, as in the ECO, so that the shift paths keep their hold.
+release_scan_enable
+puts "vt_swap: before [scene_slacks]"
+
+# The cell of the same function and size at another threshold voltage, or "" where none is
+# found or the outline differs
+set vt_order {R L SL}
+proc vt_variant {master step} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem vt]} {
+        return ""
+    }
+    set index [expr {[lsearch $::vt_order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $::vt_order]} {
+        return ""
+    }
+    set other [[ord::get_db] findMaster $stem[lindex $::vt_order $index]]
+    if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+        return ""
+    }
+    return $other
+}
+
+# A data-path cell that may be swapped: a plain standard cell, no register, clock gate or cell
+# that drives a clock net
+proc swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Worst slack of the paths of one kind through or to a pin at a scene, 1e9 where none
+proc slack_at {option pin delay scene} {
+    set paths [find_timing_paths $option $pin -path_delay $delay -corner $scene -group_path_count 1]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+# The worst slack of the other kind through every output of a cell, at both corners
+proc slack_through {inst delay} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        foreach scene {ss ff} {
+            set worst [expr {min($worst, [slack_at -through $pin $delay $scene])}]
+        }
+    }
+    return $worst
+}
+
+# The cells on a path with the delay of each, longest first
+proc cells_on_path {path} {
+    set found {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+            set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL" && [swappable $inst]} {
+                lappend found [list [expr {$arrival - $previous}] $inst]
+            }
+        }
+        set previous $arrival
+    }
+    return [lmap entry [lsort -real -decreasing -index 0 $found] {lindex $entry 1}]
+}
+
+# Swap a cell, or put it back
+proc swap_to {inst master} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+}
+
+# Mend one endpoint: delay is max for setup at SS, min for hold at the scene given
+# step is +1 for a faster cell, -1 for a slower one. A swap stays only where the endpoint's
+# slack rises and the other kind's worst slack through the cell stays at or above zero, or
+# at or above its value before the swap where that was already below zero.
+set swaps 0
+proc mend {pin delay scene step} {
+    set other [expr {$delay eq "max" ? "min" : "max"}]
+    for {set tries 0} {$tries < 12} {incr tries} {
+        set paths [find_timing_paths -to $pin -path_delay $delay -corner $scene -group_path_count 1]
+        if {![llength $paths]} {
+            return
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {$slack >= 0} {
+            return
+        }
+        set kept 0
+        # The endpoint's own register comes last: a register of another threshold voltage
+        # moves its setup and hold times and its clock-to-output delay, and its clock pin
+        # keeps about the same load on the tree.
+        set register [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set candidates [cells_on_path [lindex $paths 0]]
+        if {$register ne "NULL" && [regexp {^(DFF|SDF)} [[$register getMaster] getName]]} {
+            lappend candidates $register
+        }
+        foreach inst $candidates {
+            set master [$inst getMaster]
+            set variant [vt_variant $master $step]
+            if {$variant eq ""} {
+                continue
+            }
+            set guard [expr {min([slack_through $inst $other], [slack_at -to $pin $other ss], [slack_at -to $pin $other ff])}]
+            swap_to $inst $variant
+            set after [slack_at -to $pin $delay $scene]
+            set other_after [expr {min([slack_through $inst $other], [slack_at -to $pin $other ss], [slack_at -to $pin $other ff])}]
+            if {$after > $slack && $other_after >= min(0.0, $guard)} {
+                incr ::swaps
+                puts "vt_swap: [$inst getName] [$master getName] -> [$variant getName] for [get_full_name $pin] $delay $scene: [format %.1f $slack] -> [format %.1f $after]"
+                set kept 1
+                break
+            }
+            swap_to $inst $master
+        }
+        if {!$kept} {
+            return
+        }
+    }
+}
+
+# The endpoints short at a scene, collected before any swap
+proc short_endpoints {delay scene} {
+    return [lmap path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+        get_property $path endpoint
+    }]
+}
+
+# Two rounds: setup at SS with faster cells, then hold at FF and SS with slower ones
+for {set round 1} {$round <= 2} {incr round} {
+    foreach pin [short_endpoints max ss] {
+        mend $pin max ss 1
+    }
+    foreach scene {ff ss} {
+        foreach pin [short_endpoints min $scene] {
+            mend $pin min $scene -1
+        }
+    }
+    puts "vt_swap: round $round, $swaps swaps: [scene_slacks]"
+}
+
+# Slew: a driver over its limit takes a faster cell of the same size where hold allows
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    return [lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {set pin}]
+}
+set slew_swaps 0
+foreach name [slew_violators] {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || ![swappable $inst]} {
+        continue
+    }
+    set master [$inst getMaster]
+    set variant [vt_variant $master 1]
+    if {$variant eq ""} {
+        continue
+    }
+    set guard [slack_through $inst min]
+    swap_to $inst $variant
+    if {[slack_through $inst min] >= min(0.0, $guard)} {
+        incr slew_swaps
+        puts "vt_swap: [$inst getName] [$master getName] -> [$variant getName] for its slew"
+    } else {
+        swap_to $inst $master
+    }
+}
+set left [slew_violators]
+puts "vt_swap: $slew_swaps swaps for slew, [llength $left] slew misses left"
+puts "vt_swap: $swaps swaps in all"
+
+# List what is left
+foreach {delay scene} {max ss min ff min ss} {
+    foreach path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 40 -endpoint_path_count 1 -slack_max 0] {
+        puts [format "vt_swap: left %s %s %-64s from %-20s %.1f" $delay $scene [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+}
+puts "vt_swap: after [scene_slacks]"
+close_stage build/bfn_engine/13_swap.odb
