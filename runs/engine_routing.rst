@@ -143,6 +143,82 @@ In all 56 minutes for the stage and 8.1 CPU hours for the router, 472,994 um of 
 ECO on the routed database
 --------------------------
 
-The ECO stage (``make engine-final``) read the routed database with its extraction: -34.2 ps setup at SS and -36.7 ps hold at FF, with 130 slew misses. It swapped the eight feeder-link clock gates to ICGx2_ASAP7_75t_L, each behind one BUFx2, repaired, put 16 HB2 cells in front of 14 hold endpoints that repair left, added 180 cells in all and took the wires off 4,888 nets: every net of a new, resized or moved cell. Its incremental detailed route left 3,572 violations after its first iteration (16.5 minutes) and 602 after its second, and stopped in its third with DRT-1231, a register's data pin (``u_spine.skew_stage[3].beams_q[33]``) without an access point (``runs/excerpts/bfn_engine_12_eco.txt``). The engine therefore has no final database yet.
+First ECO
+~~~~~~~~~
 
-Two changes follow for the next ECO: take the wires off only the nets of new and moved cells, so that the router mends resized pins on the existing wires rather than rerouting a fifth of the design, and, where the router stops on a pin without access, take that net's wires off too and route again, as the stage does not yet do.
+The ECO stage read the routed database with its extraction: -34.2 ps setup at SS and -36.7 ps hold at FF, with 130 slew misses. It swapped the eight feeder-link clock gates to ICGx2_ASAP7_75t_L, each behind one BUFx2, repaired, put 16 HB2 cells in front of 14 hold endpoints that repair left, added 180 cells in all and took the wires off 4,888 nets: every net of a new, resized or moved cell. Its incremental detailed route left 3,572 violations after its first iteration (16.5 minutes) and 602 after its second, and stopped in its third with DRT-1231, a register's data pin (``u_spine.skew_stage[3].beams_q[33]``) without an access point, on a net that had kept its wires (commit a01bd9c).
+
+Second ECO: a whole reroute on the guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The incremental route's first iteration had taken 16.5 minutes for a fifth of the nets, against 20 for the whole design: the router's time follows the die's area more than the count of nets. The stage now takes the wires off every signal net after the edits and routes the whole design again on the global route's guides, with the changed nets' guides updated; should the router still stop on a pin without access point, the stage takes that net's wires off and routes again, three times at most (commit 2951a24). The edits were the same as in the first ECO. The route converged without a stop (``make engine-eco``, ``runs/excerpts/bfn_engine_12_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+     - CPU time
+   * - 0
+     - 8,158
+     - 13.4 min
+     - 2.3 h
+   * - 1
+     - 1,270
+     - 14.6 min
+     - 2.6 h
+   * - 2
+     - 888
+     - 5.4 min
+     - 0.7 h
+   * - 3
+     - 27
+     - 2.7 min
+     - 0.3 h
+   * - 4 (guides)
+     - 0
+     - 0.3 min
+     -
+
+In all 36 minutes and 6.0 CPU hours for the router (the stage: 42 minutes), 473,357 um of wire and 275,911 vias, no router marker and no antenna violation. On the new extraction the engine had -30.7 ps setup at SS, -27.1 ps hold at FF, -4.5 ps hold at SS and 8 slew misses (``make engine-final`` at commit 0c3e3cb, ``build/bfn_engine/reports/final_timing.rpt``). Every miss but one (a peak register, -0.3 ps) lay on a path from a feeder-link ready input ``feed_tready[k]`` into the port logic of its port: 19 endpoints short of setup at SS and 28 short of hold at FF, several on the same input.
+
+Threshold-voltage swaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell of another threshold voltage has the same outline and pins, so a swap changes no wire. The stage ``13_swap`` (``flow/bfn_engine/vt_swap.tcl``, commit 5635532) reads the ECO's database and extraction, and for each endpoint short of setup at SS swaps the cells on its worst path to a faster voltage, longest delay first, and for each endpoint short of hold at FF or SS swaps cells (and last the endpoint's register) to a slower one; it keeps a swap only where the endpoint's slack rises and the worst slack of the other check through the cell and at the endpoint stays at or above zero, or no lower than before where it was already below. Clock-path cells, clock gates, macros and tiles are left as they were. A slew miss takes a faster cell of the same size where hold allows. It ran in 11 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the ECO
+     - after the swaps
+   * - setup at SS, worst / total
+     - -30.7 / -182.7 ps
+     - -6.9 / -12.6 ps
+   * - hold at FF, worst / total
+     - -27.1 / -450.1 ps
+     - -19.8 / -276.7 ps
+   * - hold at SS, worst
+     - -4.5 ps
+     - +2.6 ps
+   * - slew misses
+     - 8
+     - 0
+   * - swaps
+     -
+     - 86 on paths, 8 for slew
+
+Figures from ``make engine-final`` at commit 5635532 (``build/bfn_engine/logs/13_swap.log`` and ``final_report.log``). What is left is 4 setup endpoints at SS (down to -6.9 ps: one port register and three of the feeder-link clock gates' enables, -3.3, -2.0 and -0.4 ps) and 26 hold endpoints at FF (down to -19.8 ps), all on ``feed_tready`` paths. The swaps used up the window: each hold endpoint left now has 0.5 to 24 ps of setup slack at SS, and one register (``feed_port[2].credit_q[0]``) misses both.
+
+Why the ready inputs have no window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst hold path runs from ``feed_tready[3]`` through an input buffer, a rebuffer, an OA211, a hold buffer and a NOR2 into ``feed_port[3].out_valid_q``: 78 ps at FF, where its register's clock arrives 88 ps after the reference register's at the same corner (437.5 late against 349.7 early), so that hold wants 105 ps with the 10 ps uncertainty and 7 ps hold time. At SS the same inputs reach other port registers through up to five levels with 650 ps of input delay, leaving about 250 ps. Three causes narrow the window:
+
+* The port's input delay counts from a reference register's clock pin, and the launch through that pin and the capture at the port register get no common-path credit (0.0 ps of reconvergence pessimism in every such path), so the 5% derate acts on both whole clock paths: about 60 ps at SS and 40 ps at FF.
+* Each ready input reaches several registers, through two to six cells on the worst paths reported, so the short path's hold padding lies on the long path's setup budget where they share cells; the ECO's hold pads sit at the endpoints, but the tree of shared cells stays.
+* The kit's delay cells cost setup at SS at more than twice what they give hold at FF: with 0.6 fF of load an HB4 gave 29 ps at FF (``hold7260``) and 77 ps at SS (``hold7257``).
+
+A register at each ``feed_tready`` input, with the port logic fed from it, would leave one path of one cell from each input pin with the whole 350 ps inside the block, as the plan gives these ports. That is an RTL change, and this report is its reason; it has not been made.

@@ -205,6 +205,24 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 3,572 / 602 after the first / second iteration
      -
      -
+   * - bfn_engine
+     - ECO with the same edits, whole reroute on the guides (twelve threads), converged in five iterations
+     - -30.7 after
+     - -183 after
+     - -27.1 after
+     -
+     - 8,158 after the first iteration, 0 after the fifth
+     - 23,626
+     -
+   * - bfn_engine
+     - threshold-voltage swaps on the routed wires (86 on paths, 8 for slew), final extraction
+     - -6.9
+     - -12.6
+     - -19.8
+     -
+     - 0
+     - 23,626
+     - 3,851
 
 Records
 -------
@@ -213,4 +231,4 @@ Records
 * ``engine_area.rst``: the top's cell count cut from 30,164 to 20,141.
 * ``engine_clock_tree.rst``: the top's clock tree rebuilt, with the trials of the tree builder's settings.
 * ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.
-* ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree and global route.
+* ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree, routes, ECO, swaps and final timing.
