@@ -30,6 +30,25 @@ lef = "$tile_views/bfn_tile.lef"
 gds = "build/bfn_tile/final.gds"
 lib = { slow = "$tile_views/bfn_tile_ss.lib", typical = "$tile_views/bfn_tile_tt.lib", fast = "$tile_views/bfn_tile_ff.lib" }
 
+# Register read data: the interface specification (section "Register map") gives
+# every register at most 16 bits, and the ID and CONFIG words their constant upper halves
+# (0x4246 and 0x0080); unused bits read as 0. These ten read-data bits are 0 in every register.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[24]",
+         "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "read-data bits that are 0 in every register of the register map; unused bits read as 0"
+
+# Write data above bit 15 is ignored on write, as the register map says, and an AHB-Lite slave
+# tells a transfer (NONSEQ or SEQ) from none (IDLE or BUSY) by HTRANS[1] alone.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+         "ahb_hwdata[31]", "ahb_htrans[0]"]
+reason = "write-data bits that every register ignores, and the HTRANS bit that only tells SEQ from NONSEQ and BUSY from IDLE"
+
 # Flow results
 [files]
 synth = "build/bfn_engine/1_synth.v"

@@ -6,29 +6,29 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed with no violation, but its ECO stopped in its reroute (a pin without access point), so it has no final database, GDS or whole sign-off run yet, and its checks stand open in `signoff/pending`.
+Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed to GDS with no router violation and passes DRC and LVS, but its whole sign-off run misses timing on the feeder-link ready inputs, the clock-pin slew limit at the typical corner and the static IR drop limit; each miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 128 feed samples every 64 cycles | `frame_cycles` 64, no framer underrun | bench `workload` |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26/30 and 14/20 mutants | 12 of 12 runs; 100% and 100%; 30/30 and 20/20 | engine function checks |
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 20,464 routed | tile sign-off |
-| Top cells | about 14,000 (size limit 28,000) | 20,141 synthesised, 23,446 after tree, repair and global route (tiles and SRAMs one each) | engine synthesis, engine global route |
+| Top cells | about 14,000 (size limit 28,000) | 20,141 synthesised, 23,626 final (tiles and SRAMs one each) | engine synthesis, engine final (`make engine-final`) |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks, nothing pending | tile sign-off (`make tile-signoff`) |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +17.6 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.1 ps | tile sign-off |
 | Tile clock | skew, slew at typical at most 60 ps | 17 ps skew at SS, 22.7 ps slew | tile sign-off |
-| Engine setup at SS | slack >= 0 | -34.2 ps on the routed, extracted database before its ECO; -73.9 ps on global routes (scan input of the lower right tile from its west-edge port, timed through the tile's view; then the feeder-link clock gate enables) | engine global route (`make engine-grt`) |
-| Engine hold at FF | slack >= 0 | -36.7 ps on the routed, extracted database before its ECO; -42.0 ps on global routes (feeder-link ready inputs) | engine detailed route (`make engine-final`), engine global route |
-| Engine clock | port registers near the mean arrival | 122 ps skew among the top's registers at SS, beam and feed port registers within 68 ps of the mean, tile registers within 32 ps | engine clock tree (`make engine-cts`) |
-| Engine routing | no overflow | 0 overflow at global route, 13.6% of resources; detailed route: 0 violations after five iterations (56 min on twelve threads), no antenna violation | engine global and detailed route, `runs/engine_routing.rst` |
-| SLVT share | at most 28% at each level | tile 2.0% (final), engine 0.6% (global route) | tile final, engine global route |
+| Engine setup at SS | slack >= 0 | **-6.6 ps** in func mode, 4 of 15,582 endpoints, all from `feed_tready` inputs (-30.7 ps after the ECO's reroute, before the threshold-voltage swaps) | engine sign-off (`make engine-signoff`), `runs/engine_routing.rst` |
+| Engine hold at FF | slack >= 0 | **-18.8 ps** in both modes, 25 endpoints, and -6.5 ps at TT, 6 endpoints, all from `feed_tready` inputs (-27.1 ps before the swaps) | engine sign-off |
+| Engine clock | port registers near the mean arrival; clock-pin slew at TT at most 60 ps | port registers pass; 117.7 ps skew among the top's registers at SS; **clock-pin slew up to 133.2 ps at TT**, at 424 of 5,495 pins, behind the small clock gates and some leaf buffers | engine sign-off, engine final |
+| Engine routing | no overflow; routed clean | 0 overflow at global route; the ECO's whole reroute converged to 0 violations in five iterations (36 min on twelve threads), no antenna violation | engine ECO (`make engine-eco`), `runs/engine_routing.rst` |
+| SLVT share | at most 28% at each level | tile 2.0%, engine 0.7% (final) | `make signoff` (own checks) |
 | Tile outline | about 1.5 : 1, 58% utilisation | 85.536 x 56.7 um (1.51 : 1), 53.5% routed | tile sign-off |
 | Engine outline | about 2 : 1, channels at most 12 um | 438.048 x 215.73 um (2.03 : 1), 12 um | engine floorplan |
-| Static IR drop | 1% tile, 2% engine | tile 0.11%; engine not yet measured | tile sign-off |
-| Flat timing across both levels | slack >= 0 in both modes at SS and FF | not yet run: needs the engine's final netlist and parasitics | `make flat-timing` |
+| Static IR drop | 1% tile, 2% engine | tile 0.11%; engine **3.15%** on VDD and 2.43% on VSS, at an output corner-turn SRAM | tile sign-off, engine sign-off |
+| Flat timing across both levels | slack >= 0 in both modes at SS and FF | func: **-13.4 ps** setup at SS and **-14.0 ps** hold at FF (`feed_tready` paths); shift: **-7.7 ps** hold at FF (a feed port register to `feed_tdata[171]`); every group across the tile boundaries and channels met | `make flat-timing`, `runs/excerpts/flat_timing.txt` |
 | Register slices | each register in its slice, within 2 um | 572 registers, 0.000 um | tile detailed placement and route |
-| DRC, LVS | no class of error beyond a stock block's | tile: DRC and LVS pass; engine: no GDS yet | tile sign-off |
+| DRC, LVS | no class of error beyond a stock block's | tile: DRC and LVS pass; engine: DRC and LVS pass (the SRAMs as black boxes from their LEF pins; DRC on 194 of 968 windows, as the command draws them) | tile sign-off, engine sign-off |
 
 ## Using the repository
 
@@ -59,6 +59,10 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 The RTL is frozen at commit `035da03`; a later RTL change needs a reason from a report, a review or a failing test.
 
-Open items are listed in `signoff/pending` with their figures. The engine's clock tree was rebuilt (`runs/engine_clock_tree.rst`) and its global route has no overflow (`runs/engine_routing.rst`, with the congestion map), and its third detailed route converged with no violation, once the tree stage took out the clock buffers and the double-spacing rule that the tree builder gave to the small clock gates in the 20 um channel between the weight store's SRAMs, where the first routes had most of their violations. On its extracted wires it had -34.2 ps setup at SS and -36.7 ps hold at FF; the ECO that repairs them stopped in its reroute with a pin without access point, so the GDS, the hand-off views and the whole sign-off run of the engine are not done yet. The flat timing across both levels and the scan-shift simulation of the engine's chains wait for its final netlist; the scan-shift check runs on the tile's final netlist, with its failing case.
+Open items are listed in `signoff/pending` with their figures. The engine runs from synthesis to GDS: clock tree (`runs/engine_clock_tree.rst`), global route with no overflow and its congestion map, detailed route, an ECO on the extracted wires that routes the design again on its guides, and a stage of threshold-voltage swaps that changes no wire (`runs/engine_routing.rst`). `make signoff` ran over the existing build (05:45 to 06:43 UTC on 2026-12-25, commit 5635532; it has not been run from an empty `build/`): both levels' builds, the tile's whole run, and the project's own checks passed (SLVT share, tile outline, register slices, engine floorplan and channels, scan shift through all ten engine chains and the tile's chain on the final netlists, four-state reset check, each with its failing case); flat timing and the engine's whole run failed on the misses below (`runs/excerpts/own_checks.txt`, `runs/excerpts/flat_timing.txt`, `runs/excerpts/bfn_engine_signoff.txt`).
+
+The engine's misses: setup and hold on the paths from the feeder-link ready inputs `feed_tready[k]` into their ports' logic, which leave no window between hold at FF and setup at SS (a register at each of these inputs is the RTL change the report calls for, not yet made); clock-pin slew at the typical corner behind the small clock gates that the tree stage leaves without a buffer, and behind some leaf buffers; and static IR drop at an output corner-turn SRAM.
+
+![Routed engine: the SRAM spine between the two rows of tiles, from the final GDS](runs/img/bfn_engine_route.png)
 
 The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own; `signoff` judges clock-pin slew at the typical corner.
