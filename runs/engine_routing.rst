@@ -151,7 +151,7 @@ The ECO stage read the routed database with its extraction: -34.2 ps setup at SS
 Second ECO: a whole reroute on the guides
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The incremental route's first iteration had taken 16.5 minutes for a fifth of the nets, against 20 for the whole design: the router's time follows the die's area more than the count of nets. The stage now takes the wires off every signal net after the edits and routes the whole design again on the global route's guides, with the changed nets' guides updated; should the router still stop on a pin without access point, the stage takes that net's wires off and routes again, three times at most (commit 2951a24). The edits were the same as in the first ECO. The route converged without a stop (``make engine-eco``, ``runs/excerpts/bfn_engine_12_eco.txt``):
+The incremental route's first iteration had taken 16.5 minutes for a fifth of the nets, against 20 for the whole design: the router's time follows the die's area more than the count of nets. The stage now takes the wires off every signal net after the edits and routes the whole design again on the global route's guides, with the changed nets' guides updated; should the router still stop on a pin without access point, the stage takes that net's wires off and routes again, three times at most (commit 2951a24). The edits were the same as in the first ECO: against the routed database, 150 hold buffers (repair's summary line reports 2 inserted), 16 HB2 pads, the 8 clock-gate delay buffers, 4 wire buffers, one load-slew buffer and one clone, 180 cells in all, and no cell removed (a comparison of the two databases' instance names). The route converged without a stop (``make engine-eco``, ``runs/excerpts/bfn_engine_12_eco.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -221,4 +221,4 @@ The worst hold path runs from ``feed_tready[3]`` through an input buffer, a rebu
 * Each ready input reaches several registers, through two to six cells on the worst paths reported, so the short path's hold padding lies on the long path's setup budget where they share cells; the ECO's hold pads sit at the endpoints, but the tree of shared cells stays.
 * The kit's delay cells cost setup at SS at more than twice what they give hold at FF: with 0.6 fF of load an HB4 gave 29 ps at FF (``hold7260``) and 77 ps at SS (``hold7257``).
 
-A register at each ``feed_tready`` input, with the port logic fed from it, would leave one path of one cell from each input pin with the whole 350 ps inside the block, as the plan gives these ports. That is an RTL change, and this report is its reason; it has not been made.
+AXI4-Stream takes a beat in the cycle in which ``tvalid`` and ``tready`` are both high, so ``tready`` cannot be registered before the port uses it; what the RTL can do is prepare both outcomes and let ``tready`` only select between them, one multiplexer in front of each register and no clock-gate enable (today ``tready`` also reaches the output register's clock gate through ``out_load``). An estimate from the figures above says that this alone is not enough: at FF the hold endpoints' clocks arrive about 37 ps after the registers' mean (415 ps midway, against 378), so even a one-cell path needs about 85 ps of hold padding at FF, which the delay cells would turn into about 220 ps at SS, against about 250 ps of setup budget. The port registers also need their clock near the mean at FF. Both changes are next; neither has been made.

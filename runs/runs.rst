@@ -223,6 +223,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 23,626
      - 3,851
+   * - bfn_engine
+     - whole sign-off run on the final files: SIGNOFF OPEN (26 passed; slack, clocks, ir open)
+     - -6.6
+     -
+     - -18.8
+     -
+     - 0
+     - 23,626
+     - 3,851
 
 Records
 -------

@@ -6,7 +6,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed to GDS with no router violation and passes DRC and LVS, but its whole sign-off run misses timing on the feeder-link ready inputs, the clock-pin slew limit at the typical corner and the static IR drop limit; each miss stands in `signoff/pending` with its figure.
+Figures come from the runs named in the last column (records in `runs/`). The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks). The engine `bfn_engine` is routed to GDS with no router violation and passes DRC and LVS, but its whole sign-off run is SIGNOFF OPEN: 26 checks pass, and it misses timing on the feeder-link ready inputs, the clock-pin slew limit at the typical corner and the static IR drop limit, each listed in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -15,6 +15,7 @@ Figures come from the runs named in the last column (records in `runs/`). The de
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 20,464 routed | tile sign-off |
 | Top cells | about 14,000 (size limit 28,000) | 20,141 synthesised, 23,626 final (tiles and SRAMs one each) | engine synthesis, engine final (`make engine-final`) |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks, nothing pending | tile sign-off (`make tile-signoff`) |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, slack, clocks and ir open, each with its row in `signoff/pending` | engine sign-off (`make engine-signoff`), `runs/excerpts/bfn_engine_signoff.txt` |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +17.6 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.1 ps | tile sign-off |
 | Tile clock | skew, slew at typical at most 60 ps | 17 ps skew at SS, 22.7 ps slew | tile sign-off |
@@ -61,7 +62,7 @@ The RTL is frozen at commit `035da03`; a later RTL change needs a reason from a 
 
 Open items are listed in `signoff/pending` with their figures. The engine runs from synthesis to GDS: clock tree (`runs/engine_clock_tree.rst`), global route with no overflow and its congestion map, detailed route, an ECO on the extracted wires that routes the design again on its guides, and a stage of threshold-voltage swaps that changes no wire (`runs/engine_routing.rst`). `make signoff` ran over the existing build (05:45 to 06:43 UTC on 2026-12-25, commit 5635532; it has not been run from an empty `build/`): both levels' builds, the tile's whole run, and the project's own checks passed (SLVT share, tile outline, register slices, engine floorplan and channels, scan shift through all ten engine chains and the tile's chain on the final netlists, four-state reset check, each with its failing case); flat timing and the engine's whole run failed on the misses below (`runs/excerpts/own_checks.txt`, `runs/excerpts/flat_timing.txt`, `runs/excerpts/bfn_engine_signoff.txt`).
 
-The engine's misses: setup and hold on the paths from the feeder-link ready inputs `feed_tready[k]` into their ports' logic, which leave no window between hold at FF and setup at SS (a register at each of these inputs is the RTL change the report calls for, not yet made); clock-pin slew at the typical corner behind the small clock gates that the tree stage leaves without a buffer, and behind some leaf buffers; and static IR drop at an output corner-turn SRAM.
+The engine's misses: setup and hold on the paths from the feeder-link ready inputs `feed_tready[k]` into their ports' logic, which leave no window between hold at FF and setup at SS (an RTL change in which `feed_tready` only selects between prepared outcomes, and the port registers clocked nearer the mean arrival at FF, are the fixes that `runs/engine_routing.rst` works out; neither has been made); clock-pin slew at the typical corner behind the small clock gates that the tree stage leaves without a buffer, and behind some leaf buffers; and static IR drop at an output corner-turn SRAM.
 
 ![Routed engine: the SRAM spine between the two rows of tiles, from the final GDS](runs/img/bfn_engine_route.png)
 
