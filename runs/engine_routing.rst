@@ -222,3 +222,11 @@ The worst hold path runs from ``feed_tready[3]`` through an input buffer, a rebu
 * The kit's delay cells cost setup at SS at more than twice what they give hold at FF: with 0.6 fF of load an HB4 gave 29 ps at FF (``hold7260``) and 77 ps at SS (``hold7257``).
 
 AXI4-Stream takes a beat in the cycle in which ``tvalid`` and ``tready`` are both high, so ``tready`` cannot be registered before the port uses it; what the RTL can do is prepare both outcomes and let ``tready`` only select between them, one multiplexer in front of each register and no clock-gate enable (today ``tready`` also reaches the output register's clock gate through ``out_load``). An estimate from the figures above says that this alone is not enough: at FF the hold endpoints' clocks arrive about 37 ps after the registers' mean (415 ps midway, against 378), so even a one-cell path needs about 85 ps of hold padding at FF, which the delay cells would turn into about 220 ps at SS, against about 250 ps of setup budget. The port registers also need their clock near the mean at FF. Both changes are next; neither has been made.
+
+Other misses of the whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's whole run (``runs/excerpts/bfn_engine_signoff.txt``) leaves two more checks open besides slack:
+
+* Clock-pin slew at TT: 133.2 ps against 60 at the worst of 424 pins. A probe on the final files (TT Liberty, final extraction) finds 373 of them behind the small clock gates that the tree stage leaves to drive four to eight registers alone, and 52 behind BUFx8 leaf buffers (up to 95 ps). On the worst gate (``u_channel_regs.shift_cell[162].u_gate.u_icg``, 13.5 fF of load) a trial swap in the probe gave 133.2 ps for the ICGx1 RVT in place, 113.4 for LVT, 101.4 for SLVT, 60.5 for ICGx2 LVT, 43.8 for ICGx3 LVT and 35.8 for ICGx4 LVT. A threshold-voltage swap is not enough, and the larger gates are wider (ICGx3 by 0.108 um), so they need an ECO with a reroute or a new tree that takes the slew at TT as its bound.
+* Static IR drop: 3.15% on VDD and 2.43% on VSS against 2%, at the output corner turn's SRAM ``macro_slot[1]``. Each SRAM's supply pins are horizontal M4 bars across its 16.7 um width, which the grid meets only where the core's vertical M5 straps (0.12 um wide, a pair every 10.8 um) cross them, one or two a rail. A macro grid of denser M5 straps over the SRAMs needs a new grid and route.
