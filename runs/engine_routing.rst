@@ -228,5 +228,5 @@ Other misses of the whole sign-off run
 
 The engine's whole run (``runs/excerpts/bfn_engine_signoff.txt``) leaves two more checks open besides slack:
 
-* Clock-pin slew at TT: 133.2 ps against 60 at the worst of 424 pins. A probe on the final files (TT Liberty, final extraction) finds 373 of them behind the small clock gates that the tree stage leaves to drive four to eight registers alone, and 52 behind BUFx8 leaf buffers (up to 95 ps). On the worst gate (``u_channel_regs.shift_cell[162].u_gate.u_icg``, 13.5 fF of load) a trial swap in the probe gave 133.2 ps for the ICGx1 RVT in place, 113.4 for LVT, 101.4 for SLVT, 60.5 for ICGx2 LVT, 43.8 for ICGx3 LVT and 35.8 for ICGx4 LVT. A threshold-voltage swap is not enough, and the larger gates are wider (ICGx3 by 0.108 um), so they need an ECO with a reroute or a new tree that takes the slew at TT as its bound.
+* Clock-pin slew at TT: 133.2 ps against 60 at the worst of 424 pins. A probe on the final files (TT Liberty, final extraction) finds 373 of them behind the small clock gates that the tree stage leaves to drive four to eight registers alone, and 52 behind BUFx8 leaf buffers (up to 95 ps). On the worst gate (``u_channel_regs.shift_cell[162].u_gate.u_icg``, 13.5 fF of load) a trial swap in the probe gave 133.2 ps for the ICGx1 RVT in place, 113.4 for LVT, 101.4 for SLVT, 60.5 for ICGx2 LVT, 43.8 for ICGx3 LVT and 35.8 for ICGx4 LVT. A threshold-voltage swap is not enough, and the larger gates are wider (ICGx3 by 0.108 um), so they need a reroute. A second probe on the final files (SS and FF, final extraction, no repair) tried it: each of the 171 cells that drive register clock pins over 75 ps at SS (the trials gave TT at 0.63 to 0.69 of SS, so 75 ps at SS stands for about 52 at TT) took the next larger size until its pins met 75 ps: 164 ICGx1 RVT became ICGx2 LVT, 4 became ICGx3 LVT, and 3 BUFx8 became BUFx12f or BUFx16f. 33 pins stayed over 75 ps, and the gated registers, now clocked earlier, moved setup at SS from -6.9 to -27.0 ps (total -12.6 to -333.5 ps), hold at SS from +2.6 to -13.9 ps and the beam port register ``u_beam_in.beat_data_q[27]`` from 48.1 to 52.5 ps after the mean at SS, over the 50 ps port-skew limit. The stronger gates therefore belong in the clock tree stage, with the tree balanced to them, not in an ECO.
 * Static IR drop: 3.15% on VDD and 2.43% on VSS against 2%, at the output corner turn's SRAM ``macro_slot[1]``. Each SRAM's supply pins are horizontal M4 bars across its 16.7 um width, which the grid meets only where the core's vertical M5 straps (0.12 um wide, a pair every 10.8 um) cross them, one or two a rail. A macro grid of denser M5 straps over the SRAMs needs a new grid and route.
