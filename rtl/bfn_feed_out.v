@@ -20,7 +20,8 @@ module bfn_feed_out (
     // Per-port request, bit k for port k
     wire [7:0]  eligible;
     wire [7:0]  on_time;
-    wire [7:0]  space_next;
+    wire [7:0]  space_ready;
+    wire [7:0]  space_held;
     wire [7:0]  port_page;
     wire [7:0]  port_half;
     wire [7:0]  port_last;
@@ -79,6 +80,8 @@ module bfn_feed_out (
     // Each port reads its 64 words of a page in order and then moves to the other page. The
     // request for the next cycle is registered, so a port that is granted a read waits one
     // cycle before its next request. A request is on time when its word falls due in that cycle.
+    // A port has space for a read if a place is free next cycle; that depends on whether the
+    // framer takes a beat in this cycle, so feed_tready selects between the two prepared answers.
     genvar index;
     generate
         for (index = 0; index < 8; index = index + 1) begin : port_state
@@ -107,7 +110,8 @@ module bfn_feed_out (
                     eligible_q <= 1'b0;
                     on_time_q  <= 1'b0;
                 end else begin
-                    eligible_q <= !granted[index] & space_next[index] & due_soon;
+                    eligible_q <= feed_tready[index] ? (!granted[index] & space_ready[index] & due_soon)
+                                                     : (!granted[index] & space_held[index] & due_soon);
                     on_time_q  <= due_soon & !due;
                 end
             end
@@ -233,7 +237,8 @@ module bfn_feed_out (
                 .core_reset   (core_reset),
                 .scan_en      (scan_en),
                 .read_grant   (granted[index]),
-                .space_next   (space_next[index]),
+                .space_ready  (space_ready[index]),
+                .space_held   (space_held[index]),
                 .beat_valid   (beat_valid),
                 .beat_data    (beat_data),
                 .beat_last    (beat_last),
