@@ -43,9 +43,15 @@ define_pdn_grid -name tile_grid -macro -cells bfn_tile -halo {1.08 1.08 1.08 1.0
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs
-# The SRAMs' supply pins run east-west on M4 and are joined from the M5 straps over them.
+# The SRAMs' supply pins are east-west M4 bars across the whole macro, 0.096 um wide. Met only
+# where the core's M5 straps cross them, one or two a rail 10.8 um apart, a corner turn's SRAM
+# dropped 3.15% of VDD along its bars. Each SRAM gets M5 straps of its own at a quarter of that
+# pitch, joined to its bars below and to the core's M6 straps above, which brings every point of
+# a bar within about 1.4 um of a via.
 define_pdn_grid -name sram_grid -macro -cells $sram_masters -halo {1.08 1.08 1.08 1.08} -voltage_domains Core
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
 
 pdngen
 
