@@ -52,7 +52,8 @@ foreach sram $srams {
 # The tree builder takes the tiles' insertion delay from their slow views and balances them, the
 # clock gates and the free registers against each other. BUFx16f drives the levels of the tree,
 # which span up to 220 um from its root in the middle of the spine, and BUFx4 to BUFx12f the
-# clusters, which keeps every clock pin well under 60 ps of slew at the typical corner. The tiles
+# clusters. The tree builder sizes the clusters for the kit's own slew limit, not for sign-off's
+# 60 ps at the typical corner, so the slow leaves are strengthened after it (below). The tiles
 # and clock gates are clustered 20 to a buffer within 80 um, which took two levels off their
 # tree and 50 ps off the latest register at the slow corner. No dummy loads are added, since
 # every cell must serve the function.
@@ -125,6 +126,82 @@ puts "clocks: $collapsed_buffers clock buffers taken out from under $collapsed_g
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Strengthen the drivers of slow register clock pins
+# Sign-off bounds the slew at every register clock pin at 60 ps at the typical corner. On the
+# first routed engine the small gates above, which drive their four to eight registers alone,
+# gave up to 133 ps there as ICGx1 (RVT), and some of the tree builder's BUFx8 leaves up to 95
+# ps. Each cell that drives register clock pins over 60 ps at the slow corner (on the same pins
+# the typical corner measured 0.63 to 0.69 of the slow one) takes the next larger size of its
+# family until they meet it. This runs before the gated groups are brought to the mean, so
+# that the balancing below sees the final drivers and their delays.
+set clock_driver_families {
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+}
+proc strengthen_clock_drivers {bound} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $bound} {
+            continue
+        }
+        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} {
+                dict set drivers [get_full_name [get_cells -of_objects $other]] 1
+            }
+        }
+    }
+    set resized 0
+    set left 0
+    foreach name [dict keys $drivers] {
+        set cell [get_cells $name]
+        set family {}
+        foreach candidate $::clock_driver_families {
+            if {[lindex $candidate 0] eq [get_property $cell ref_name]} {
+                set family $candidate
+            }
+        }
+        if {![llength $family]} {
+            puts "clocks: no larger size for $name ([get_property $cell ref_name])"
+            incr left
+            continue
+        }
+        set out [get_pins -of_objects $cell -filter "direction==output"]
+        set sinks {}
+        foreach other [get_pins -of_objects [get_nets -of_objects $out]] {
+            if {[get_property $other direction] eq "input"} {
+                lappend sinks $other
+            }
+        }
+        foreach master [lrange $family 1 end] {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            set worst 0.0
+            foreach sink $sinks {
+                set worst [expr {max($worst, [get_property $sink slew_max])}]
+            }
+            if {$worst <= $bound} {
+                break
+            }
+        }
+        if {$worst > $bound} {
+            incr left
+        }
+        incr resized
+    }
+    return [list $resized $left]
+}
+lassign [strengthen_clock_drivers 60.0] resized left
+detailed_placement
+estimate_parasitics -placement
+puts "clocks: $resized clock drivers resized for register pin slew, $left still over 60 ps at the slow corner"
 
 # Put a BUFx2 in front of a pin, beside it
 proc delay_pin {iterm name} {
@@ -258,97 +335,9 @@ detailed_placement
 estimate_parasitics -placement
 puts "clocks: tile registers [join [lmap {tile arrival} [tile_arrivals] {format %+.1f [expr {$arrival + $insertion - $register_mean}]}] {, }] ps from the top's mean at the slow corner"
 
-# Clock gate or port ahead of a clock net, through buffers
-proc clock_source {net} {
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return port
-        }
-        set head [$driver getInst]
-        if {![string match BUF* [[$head getMaster] getName]]} {
-            return $head
-        }
-        set net [[$head findITerm A] getNet]
-    }
-}
-
-# Bring the port registers near the mean
-# The port budgets count from the mean clock arrival, so a port register far from it loses the
-# difference at one corner or the other. Each port register more than 20 ps from the mean at the
-# slow corner moves to the leaf net within 50 um, behind the same clock gate or none, whose
-# registers arrive nearest the mean, if that gains at least 10 ps.
-set arrivals [register_arrivals]
-set register_mean [mean [dict values $arrivals]]
-set leaf_arrivals {}
-dict for {inst arrival} $arrivals {
-    dict lappend leaf_arrivals [[$inst findITerm CLK] getNet] $arrival
-}
-set leaf_sources {}
-foreach net [dict keys $leaf_arrivals] {
-    dict set leaf_sources $net [clock_source $net]
-}
-set port_insts {}
-set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(core_clk|scan_en)$}]
-foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
-    lappend port_insts [sta::sta_to_db_inst $cell]
-}
-set port_insts [lsort -unique $port_insts]
-set reach [expr {50 * $units}]
-set moved 0
-foreach inst $port_insts {
-    if {![dict exists $arrivals $inst]} {
-        continue
-    }
-    set offset [expr {abs([dict get $arrivals $inst] - $register_mean)}]
-    if {$offset <= 20.0} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_offset [expr {$offset - 10.0}]
-    dict for {candidate values} $leaf_arrivals {
-        if {[dict get $leaf_sources $candidate] ne [dict get $leaf_sources $net]} {
-            continue
-        }
-        lassign [[[$candidate getFirstOutput] getInst] getLocation] leaf_x leaf_y
-        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
-            continue
-        }
-        set candidate_offset [expr {abs([mean $values] - $register_mean)}]
-        if {$candidate_offset < $best_offset} {
-            set best $candidate
-            set best_offset $candidate_offset
-        }
-    }
-    if {$best ne ""} {
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $best
-        incr moved
-    }
-}
-estimate_parasitics -placement
-set arrivals [register_arrivals]
-set spread 0.0
-set late {}
-foreach inst $port_insts {
-    if {[dict exists $arrivals $inst]} {
-        set offset [expr {[dict get $arrivals $inst] - $register_mean}]
-        set spread [expr {max($spread, abs($offset))}]
-        if {abs($offset) > 20.0} {
-            lappend late [format "%s %+.1f" [$inst getName] $offset]
-        }
-    }
-}
-puts [format "clocks: %d port registers moved, all within %.1f ps of the mean at the slow corner" $moved $spread]
-foreach entry [lrange $late 0 40] {
-    puts "clocks: port register $entry ps"
-}
-
-# Collect the register tree's buffered nets near each SRAM
-# Only nets behind buffers are taken: a gated net would stop the SRAM with its registers.
+# Collect the register tree's buffered nets
+# Only nets behind the tree's own buffers are taken: a gated net would tie a new load to its
+# gate's registers, and the BUFx2 delay stages in front of gates and tiles may still move.
 set tree_nets {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
@@ -356,7 +345,8 @@ while {[llength $pending]} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* $master] && ![string match BUFx2_* $master]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 lappend tree_nets [list $out $inst]
@@ -367,6 +357,331 @@ while {[llength $pending]} {
 }
 puts "clocks: [llength $tree_nets] buffered nets in the register tree"
 
+# Arrival at each tree net's driver at both corners
+set tree_arrivals {}
+foreach entry $tree_nets {
+    lassign $entry candidate driver
+    set arrival [clock_arrival_at [$driver getName]/Y]
+    if {[dict size $arrival]} {
+        dict set tree_arrivals $candidate $arrival
+    }
+}
+
+# Pin places of each tree net, driver included
+set tree_pins {}
+foreach entry $tree_nets {
+    set net [lindex $entry 0]
+    dict set tree_pins $net [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+}
+
+# Tree net with a pin within reach whose arrival, plus a group's own delay below it, lies
+# nearest the targets at both corners; the score is the larger of the two errors
+proc best_tree_net {x y reach offsets targets} {
+    set choice ""
+    set choice_error 1e9
+    foreach entry $::tree_nets {
+        set candidate [lindex $entry 0]
+        if {![dict exists $::tree_arrivals $candidate]} {
+            continue
+        }
+        set near 0
+        foreach place [dict get $::tree_pins $candidate] {
+            lassign $place pin_x pin_y
+            if {abs($pin_x - $x) + abs($pin_y - $y) <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        set error 0.0
+        foreach scene {ss ff} {
+            set arrival [expr {[dict get $::tree_arrivals $candidate $scene] + [dict get $offsets $scene]}]
+            set error [expr {max($error, abs($arrival - [dict get $targets $scene]))}]
+        }
+        if {$error < $choice_error} {
+            set choice $candidate
+            set choice_error $error
+        }
+    }
+    return [list $choice $choice_error]
+}
+
+# Arrival of core_clk at every top register at both corners, by scene
+proc register_scene_arrivals {} {
+    set arrivals {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        dict set arrivals [sta::sta_to_db_inst [$pin instance]] \
+            [dict map {scene seconds} $scenes {sta::time_sta_ui $seconds}]
+    }
+    return $arrivals
+}
+
+# Mean arrival of a group of registers at both corners
+proc group_arrival {arrivals insts} {
+    set found {}
+    foreach scene {ss ff} {
+        dict set found $scene [mean [lmap inst $insts {dict get $arrivals $inst $scene}]]
+    }
+    return $found
+}
+
+# Take a buffer out that no longer drives anything, and the ones above it that then drive
+# nothing either
+proc remove_unloaded_buffer {net} {
+    set removed {}
+    while {$net ne "NULL" && [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        lappend removed $net
+        odb::dbNet_destroy $net
+        set net $above
+    }
+    return $removed
+}
+
+# Bring the port registers near the mean at both corners
+# The port budgets count from the mean clock arrival, and a port register away from it loses
+# the difference at one corner or the other. On the first routed engine the feed ports' ungated
+# registers, which take feed_tready, arrived 26 to 42 ps after the mean at both corners and
+# missed hold at the fast corner, while their gated output registers arrived 44 ps early at
+# the slow corner; joining leaf nets nearby could not help, since every leaf at the east edge
+# arrives late. Each group of port registers now takes its clock from the register tree's net
+# with a pin within 60 um whose arrival, plus the group's own delay below it, lies nearest 5 ps
+# before the mean at both corners: a clock gate whose registers are mostly port registers is
+# joined there with its delay stages, and ungated port registers within a 20 um square (16 at
+# most) get a BUFx4 (BUFx8 for more than eight) of their own at their centre. The first choice
+# takes the group's present delay below its join, or 20 ps at SS and 10 at FF for a new buffer,
+# and is made only where it promises to bring the group at least 5 ps nearer at the worse
+# corner; a second choice uses what the group then measured, and a join that has not brought
+# its group nearer is undone.
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(core_clk|scan_en)$}]
+set port_insts {}
+foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    lappend port_insts [sta::sta_to_db_inst $cell]
+}
+set port_insts [lsort -unique $port_insts]
+set arrivals [register_scene_arrivals]
+set means {}
+set targets {}
+foreach scene {ss ff} {
+    dict set means $scene [mean [lmap value [dict values $arrivals] {dict get $value $scene}]]
+    dict set targets $scene [expr {[dict get $means $scene] - 5.0}]
+}
+
+# Group the port registers by their clock gate, or by place for ungated ones
+set gate_sizes {}
+dict for {inst arrival} $arrivals {
+    set gate [register_gate $inst]
+    if {$gate ne "NULL"} {
+        dict incr gate_sizes $gate
+    }
+}
+set port_groups {}
+foreach inst $port_insts {
+    if {![dict exists $arrivals $inst]} {
+        continue
+    }
+    set gate [register_gate $inst]
+    if {$gate ne "NULL"} {
+        dict lappend port_groups [list gate $gate] $inst
+    } else {
+        lassign [$inst getLocation] x y
+        dict lappend port_groups [list free [expr {$x / (20 * $units)}] [expr {$y / (20 * $units)}]] $inst
+    }
+}
+
+# A buffer of its own clocks at most 16 registers
+set split_groups {}
+dict for {key insts} $port_groups {
+    if {[lindex $key 0] eq "free" && [llength $insts] > 16} {
+        set sorted [lsort -command {apply {{a b} {
+            lassign [$a getLocation] ax ay
+            lassign [$b getLocation] bx by
+            expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+        }}} $insts]
+        for {set first 0} {$first < [llength $sorted]} {incr first 16} {
+            dict set split_groups [concat $key $first] [lrange $sorted $first [expr {$first + 15}]]
+        }
+    } else {
+        dict set split_groups $key $insts
+    }
+}
+set port_groups $split_groups
+
+# Score of a group: its larger distance from the targets
+proc group_error {arrival} {
+    return [expr {max(abs([dict get $arrival ss] - [dict get $::targets ss]), abs([dict get $arrival ff] - [dict get $::targets ff]))}]
+}
+
+set port_reach [expr {60 * $units}]
+set port_joins {}
+set port_buffers 0
+set skipped_gates 0
+set kept_groups 0
+dict for {key insts} $port_groups {
+    set before [group_arrival $arrivals $insts]
+    set before_error [group_error $before]
+    if {$before_error <= 10.0} {
+        continue
+    }
+    if {[lindex $key 0] eq "gate"} {
+        # The head of the gate's clock input: its first delay stage, or the gate itself
+        set gate [lindex $key 1]
+        if {2 * [llength $insts] < [dict get $gate_sizes $gate]} {
+            incr skipped_gates
+            continue
+        }
+        set head [$gate findITerm CLK]
+        while 1 {
+            set driver [[$head getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} {
+                break
+            }
+            set head [[$driver getInst] findITerm A]
+        }
+        set at_head [clock_arrival_at [[$head getInst] getName]/[[$head getMTerm] getName]]
+        set offsets [dict map {scene value} $before {expr {$value - [dict get $at_head $scene]}}]
+        lassign [$gate getLocation] x y
+        lassign [best_tree_net $x $y $port_reach $offsets $targets] choice error
+        if {$choice eq "" || $error > $before_error - 5.0} {
+            incr kept_groups
+            continue
+        }
+        set original [$head getNet]
+        $head disconnect
+        $head connect $choice
+        dict set port_joins $key [list gate $head $x $y $insts $choice $before_error $original]
+    } else {
+        # A buffer of the group's own at its centre; its delay taken as 20 ps at SS, 10 at FF
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            lassign [$inst getLocation] inst_x inst_y
+            set sum_x [expr {$sum_x + $inst_x}]
+            set sum_y [expr {$sum_y + $inst_y}]
+        }
+        set x [expr {round($sum_x / [llength $insts])}]
+        set y [expr {round($sum_y / [llength $insts])}]
+        lassign [best_tree_net $x $y $port_reach {ss 20.0 ff 10.0} $targets] choice error
+        if {$choice eq "" || $error > $before_error - 5.0} {
+            incr kept_groups
+            continue
+        }
+        incr port_buffers
+        set name port_clock_$port_buffers
+        set master [expr {[llength $insts] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set out [odb::dbNet_create $block ${name}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set original {}
+        foreach inst $insts {
+            set clock_pin [$inst findITerm CLK]
+            lappend original $clock_pin [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $out
+        }
+        set head [$buffer findITerm A]
+        $head connect $choice
+        dict set port_joins $key [list free $head $x $y $insts $choice $before_error $original]
+    }
+}
+estimate_parasitics -placement
+
+# Correct each join by what its group measured
+set arrivals [register_scene_arrivals]
+set rejoined 0
+dict for {key join} $port_joins {
+    lassign $join kind head x y insts choice before_error original
+    set measured [group_arrival $arrivals $insts]
+    set offsets [dict map {scene value} $measured {expr {$value - [dict get $tree_arrivals $choice $scene]}}]
+    lassign [best_tree_net $x $y $port_reach $offsets $targets] better error
+    if {$better ne "" && $better ne $choice && $error < [group_error $measured] - 2.0} {
+        $head disconnect
+        $head connect $better
+        incr rejoined
+    }
+}
+estimate_parasitics -placement
+
+# Undo a join that did not bring its group nearer, then take out the tree buffers that the
+# joins left without a load
+set arrivals [register_scene_arrivals]
+set undone 0
+set emptied {}
+dict for {key join} $port_joins {
+    lassign $join kind head x y insts choice before_error original
+    if {[group_error [group_arrival $arrivals $insts]] < $before_error - 2.0} {
+        if {$kind eq "gate"} {
+            dict set emptied $original 1
+        } else {
+            foreach {clock_pin net} $original {
+                dict set emptied $net 1
+            }
+        }
+        continue
+    }
+    incr undone
+    if {$kind eq "gate"} {
+        $head disconnect
+        $head connect $original
+    } else {
+        set buffer [$head getInst]
+        set out [[$buffer findITerm Y] getNet]
+        foreach {clock_pin net} $original {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
+    dict unset port_joins $key
+}
+set removed {}
+foreach net [dict keys $emptied] {
+    if {$net ni $removed} {
+        lappend removed {*}[remove_unloaded_buffer $net]
+    }
+}
+set tree_nets [lmap entry $tree_nets {if {[lindex $entry 0] in $removed} continue; set entry}]
+foreach net $removed {
+    dict unset tree_arrivals $net
+}
+estimate_parasitics -placement
+set arrivals [register_scene_arrivals]
+set spreads {ss 0.0 ff 0.0}
+set far {}
+foreach inst $port_insts {
+    if {![dict exists $arrivals $inst]} {
+        continue
+    }
+    set offsets {}
+    foreach scene {ss ff} {
+        set offset [expr {[dict get $arrivals $inst $scene] - [dict get $means $scene]}]
+        dict set spreads $scene [expr {max([dict get $spreads $scene], abs($offset))}]
+        lappend offsets [format "%+.1f" $offset]
+    }
+    if {max(abs([lindex $offsets 0]), abs([lindex $offsets 1])) > 25.0} {
+        lappend far "[$inst getName] [join $offsets { and }] ps"
+    }
+}
+puts [format "clocks: %d port register groups joined to the tree (%d new buffers, %d rejoined, %d undone), %d left where no net within reach was nearer, %d gates left with their other registers, %d tree buffers without a load taken out" \
+    [dict size $port_joins] $port_buffers $rejoined $undone $kept_groups $skipped_gates [llength $removed]]
+puts [format "clocks: port registers within %.1f ps of the mean at the slow corner and %.1f ps at the fast corner" [dict get $spreads ss] [dict get $spreads ff]]
+foreach entry [lrange $far 0 59] {
+    puts "clocks: port register $entry at SS and FF"
+}
+
 # Join each SRAM to the register tree about 30 ps ahead of its input registers
 # Each SRAM gets a BUFx4 of its own at its clock pin, fed from the tree net within 60 um whose
 # arrival at the fast corner, plus the buffer and its wire, is nearest the target. The first
@@ -374,14 +689,7 @@ puts "clocks: [llength $tree_nets] buffered nets in the register tree"
 set lead 30.0
 set reach [expr {60 * $units}]
 set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-set driver_arrivals {}
-foreach entry $tree_nets {
-    lassign $entry candidate driver
-    set arrival [clock_arrival_at [$driver getName]/Y]
-    if {[dict size $arrival]} {
-        dict set driver_arrivals $candidate [dict get $arrival ff]
-    }
-}
+set driver_arrivals [dict map {candidate arrival} $tree_arrivals {dict get $arrival ff}]
 
 # Pick the tree net nearest a target arrival within reach of a pin
 proc nearest_tree_net {pin_x pin_y target offset} {
@@ -457,6 +765,13 @@ dict for {sram join} $joins {
     puts [format "clocks: %s joined at %.1f ps, %+.1f ps from its target at the fast corner" [$sram getName] $measured [expr {$measured - $target}]]
 }
 detailed_placement
+estimate_parasitics -placement
+
+# Strengthen again the drivers that the joins above loaded
+lassign [strengthen_clock_drivers 60.0] resized left
+detailed_placement
+estimate_parasitics -placement
+puts "clocks: $resized more clock drivers resized for register pin slew, $left still over 60 ps at the slow corner"
 
 # Time the port budgets against the tree
 set ::clock_tree_built 1
