@@ -92,6 +92,8 @@ module bfn_feed_out (
             reg  [1:0] done_q;
             reg        eligible_q;
             reg        on_time_q;
+            (* keep *) wire eligible_if_ready;
+            (* keep *) wire eligible_if_held;
             wire [9:0] word;
             wire       waiting;
             wire       due;
@@ -105,13 +107,16 @@ module bfn_feed_out (
             assign due      = !waiting & (word < due_now[10*page_q +: 10]);
             assign due_soon = !waiting & (word < due_next[10*page_q +: 10]);
 
+            // Both answers for the eligibility register; feed_tready selects one
+            assign eligible_if_ready = !granted[index] & space_ready[index] & due_soon;
+            assign eligible_if_held  = !granted[index] & space_held[index] & due_soon;
+
             always @(posedge core_clk) begin
                 if (core_reset) begin
                     eligible_q <= 1'b0;
                     on_time_q  <= 1'b0;
                 end else begin
-                    eligible_q <= feed_tready[index] ? (!granted[index] & space_ready[index] & due_soon)
-                                                     : (!granted[index] & space_held[index] & due_soon);
+                    eligible_q <= feed_tready[index] ? eligible_if_ready : eligible_if_held;
                     on_time_q  <= due_soon & !due;
                 end
             end

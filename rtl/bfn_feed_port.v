@@ -26,17 +26,22 @@ module bfn_feed_port (
     reg         skid_valid_q;
     reg  [48:0] skid_q;
 
-    wire [1:0]  credit_held;
     wire [1:0]  credit_freed;
-    wire        out_fill;
-    wire [47:0] out_new;
     wire        last_new;
-    wire [47:0] out_if_held;
-    wire        last_if_ready;
-    wire        last_if_held;
-    wire        skid_if_ready;
-    wire        skid_if_held;
-    wire [1:0]  credit_if_ready;
+
+    // Prepared next states, one pair for each register that tready decides. Synthesis keeps
+    // these nets, so that the logic behind them does not absorb tready and it stays the last
+    // select in front of each register.
+    (* keep *) wire [1:0]  credit_held;
+    (* keep *) wire [1:0]  credit_if_ready;
+    (* keep *) wire        out_fill;
+    (* keep *) wire        valid_if_held;
+    (* keep *) wire        skid_if_ready;
+    (* keep *) wire        skid_if_held;
+    (* keep *) wire [47:0] out_new;
+    (* keep *) wire [47:0] out_if_held;
+    (* keep *) wire        last_if_ready;
+    (* keep *) wire        last_if_held;
     wire        skid_clk;
     wire        out_clk;
 
@@ -71,6 +76,7 @@ module bfn_feed_port (
     // Every arriving beat is written here, so that its gate does not wait for tready. The
     // credits keep a beat from arriving while the entry is full and the output holds.
     assign out_fill      = skid_valid_q | beat_valid;
+    assign valid_if_held = out_valid_q | out_fill;
     assign skid_if_ready = skid_valid_q & beat_valid;
     assign skid_if_held  = out_valid_q ? (skid_valid_q | beat_valid) : skid_if_ready;
 
@@ -79,7 +85,7 @@ module bfn_feed_port (
             out_valid_q  <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
-            out_valid_q  <= tready ? out_fill : (out_valid_q | out_fill);
+            out_valid_q  <= tready ? out_fill : valid_if_held;
             skid_valid_q <= tready ? skid_if_ready : skid_if_held;
         end
     end
