@@ -121,31 +121,66 @@ if {[count_misses] == 0} {
     set_dont_use $kit_dont_use
 
     # Pad the hold misses that repair leaves
-    # Repair skips an endpoint whose driver also feeds a path short of setup: the feeder-link
-    # ready inputs reach both the output registers, short of hold at FF, and the clock gates'
-    # enables, short of setup at SS. Each endpoint still short of hold, whose own setup slack
-    # at SS covers twice the pad with 10 ps to spare, takes HB2 delay cells in front of its data
-    # pin, one at a time, up to four.
+    # Repair skips an endpoint whose driver also feeds a path short of setup. Each endpoint
+    # still short of hold takes HB2 delay cells, one at a time and up to four, at the pin of its
+    # worst hold path nearest to it whose worst setup path leaves twice the pad with 10 ps to
+    # spare. That pin is often not the endpoint's own: synthesis decodes feed_tready twice in
+    # front of each output register, and the short branch that sets hold at FF joins the long
+    # branch that sets setup at SS only in the register's last gate, so a pad on the short
+    # branch's input of that gate costs the long branch nothing.
     proc worst_hold_to {pin} {
         set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
         return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
     }
+    proc worst_setup_through {pin} {
+        set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+        return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}]
+    }
+    proc pad_pin {endpoint need} {
+        set paths [find_timing_paths -path_delay min -to $endpoint -group_path_count 1]
+        if {![llength $paths]} {
+            return ""
+        }
+        set pins {}
+        foreach point [get_property [lindex $paths 0] points] {
+            lappend pins [get_property $point pin]
+        }
+        foreach pin [lreverse $pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set setup [worst_setup_through $pin]
+            if {$setup ne "-" && $setup >= $need} {
+                return $pin
+            }
+        }
+        return ""
+    }
     set padded_pins 0
     set pads 0
+    set off_endpoint 0
     # The endpoints are taken before any edit, which leaves the found paths stale.
     set short [lmap path [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
         get_property $path endpoint
     }]
-    foreach pin $short {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
+    foreach endpoint $short {
+        set endpoint_iterm [sta::sta_to_db_pin $endpoint]
+        if {$endpoint_iterm eq "NULL" || $endpoint_iterm eq ""} {
             continue
         }
         for {set count 0} {$count < 4} {incr count} {
-            set hold [worst_hold_to $pin]
-            set setup [worst_setup_to $pin]
-            if {$hold >= 0 || $setup eq "-" || $setup < 2 * (-$hold) + 10} {
+            set hold [worst_hold_to $endpoint]
+            if {$hold >= 0} {
                 break
+            }
+            set pin [pad_pin $endpoint [expr {2 * (-$hold) + 10}]]
+            if {$pin eq ""} {
+                break
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne $endpoint_iterm} {
+                incr off_endpoint
             }
             incr pads
             insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins [list $pin] \
@@ -162,6 +197,7 @@ if {[count_misses] == 0} {
             incr padded_pins
         }
     }
+    puts "eco: $off_endpoint of the HB2 cells on a branch of the hold path ahead of its endpoint"
     puts "eco: $pads HB2 cells in front of $padded_pins endpoints that repair left short of hold"
     puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
