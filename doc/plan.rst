@@ -139,6 +139,8 @@ The input page being filled and the page being read by the array are different m
 
 The output corner turn is written slot by slot and read frame by frame. Port k reads beat j of frame t of a page in cycle 480 + 64 t + 8 j + k after the page's first write, or later if it is held back, never earlier. Half 0 (slots 0 to 31) is complete 256 cycles after the first write, and every read of half 1 is scheduled at cycle 512 or later, when the page's last write is done, so a read never meets a write on the same macro and never reads an unwritten word. A page is released when all eight ports have read its 64 words each.
 
+Each port buffers two beats: its output register, which drives ``feed_tdata``, ``feed_tvalid`` and ``feed_tlast``, and one skid entry, with a credit count that lets a read be granted only against a free place. ``feed_tready`` comes from the framer with 650 ps of input delay and cannot be registered first, since AXI4-Stream takes a beat in the cycle in which ``tvalid`` and ``tready`` are both high. Every register that it decides (the credits, the valid and skid flags, the last flag, the output word and the read request's eligibility) therefore has both next values prepared from registered state, kept apart through synthesis, and ``feed_tready`` only selects between them; no clock-gate enable depends on it. The output register's gate opens whenever a beat waits, and the register keeps its beat unless ``feed_tready`` takes it.
+
 Tile
 ----
 
@@ -165,7 +167,7 @@ Clocks, resets and modes
      - 60 / 10 ps
      - AHB slave and the fabric side of the crossing
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Every flip-flop outside the reset synchronizer is a scan flip-flop, and each chain stays in one clock domain. Clock gates are ICGx1 cells with their test enable on ``scan_en``.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Every flip-flop outside the reset synchronizer is a scan flip-flop, and each chain stays in one clock domain. Clock gates are the kit's integrated clock-gate cells with their test enable on ``scan_en``: the RTL names ICGx1, and the engine's clock tree stage takes larger ones where their register pins need it for clock slew.
 
 ``core_rst_n`` asserts the core domain at once through ``bfn_reset_sync`` and is released on the second ``core_clk`` edge. ``fabric_rst_n`` is the fabric domain's synchronous reset, with no release synchronizer. Each reset reaches the other side of the register crossing through a two-flop synchronizer, for assertion and release alike, so no reset enters a running domain asynchronously. Register writes are not posted: OKAY is given only once the core domain has carried the write out. The resets' effects and minimum lengths are in the interface specification.
 
@@ -252,4 +254,4 @@ Budgets
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``035da03``, once both levels had been synthesized and placed at full size. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+The RTL was first frozen at commit ``035da03``, once both levels had been synthesized and placed at full size. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The first full pass called for one change: the engine's whole sign-off run missed setup and hold on the paths from ``feed_tready`` into the feeder-link ports (``runs/engine_routing.rst``), and the ports were changed so that ``feed_tready`` only selects between prepared next states (commits ``1da008e`` and ``9ee04ea``; the ports behave the same cycle for cycle). The RTL is frozen at commit ``9ee04ea``.

@@ -221,7 +221,7 @@ The worst hold path runs from ``feed_tready[3]`` through an input buffer, a rebu
 * Each ready input reaches several registers, through two to six cells on the worst paths reported, so the short path's hold padding lies on the long path's setup budget where they share cells; the ECO's hold pads sit at the endpoints, but the tree of shared cells stays.
 * The kit's delay cells cost setup at SS at more than twice what they give hold at FF: with 0.6 fF of load an HB4 gave 29 ps at FF (``hold7260``) and 77 ps at SS (``hold7257``).
 
-AXI4-Stream takes a beat in the cycle in which ``tvalid`` and ``tready`` are both high, so ``tready`` cannot be registered before the port uses it; what the RTL can do is prepare both outcomes and let ``tready`` only select between them, one multiplexer in front of each register and no clock-gate enable (today ``tready`` also reaches the output register's clock gate through ``out_load``). An estimate from the figures above says that this alone is not enough: at FF the hold endpoints' clocks arrive about 37 ps after the registers' mean (415 ps midway, against 378), so even a one-cell path needs about 85 ps of hold padding at FF, which the delay cells would turn into about 220 ps at SS, against about 250 ps of setup budget. The port registers also need their clock near the mean at FF. Both changes are next; neither has been made.
+AXI4-Stream takes a beat in the cycle in which ``tvalid`` and ``tready`` are both high, so ``tready`` cannot be registered before the port uses it; what the RTL can do is prepare both outcomes and let ``tready`` only select between them, one multiplexer in front of each register and no clock-gate enable (today ``tready`` also reaches the output register's clock gate through ``out_load``). An estimate from the figures above says that this alone is not enough: at FF the hold endpoints' clocks arrive about 37 ps after the registers' mean (415 ps midway, against 378), so even a one-cell path needs about 85 ps of hold padding at FF, which the delay cells would turn into about 220 ps at SS, against about 250 ps of setup budget. The port registers also need their clock near the mean at FF. Both changes were made for the second full pass (below).
 
 Other misses of the whole sign-off run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,3 +230,40 @@ The engine's whole run (``runs/excerpts/bfn_engine_signoff.txt``) leaves two mor
 
 * Clock-pin slew at TT: 133.2 ps against 60 at the worst of 424 pins. A probe on the final files (TT Liberty, final extraction) finds 373 of them behind the small clock gates that the tree stage leaves to drive four to eight registers alone, and 52 behind BUFx8 leaf buffers (up to 95 ps). On the worst gate (``u_channel_regs.shift_cell[162].u_gate.u_icg``, 13.5 fF of load) a trial swap in the probe gave 133.2 ps for the ICGx1 RVT in place, 113.4 for LVT, 101.4 for SLVT, 60.5 for ICGx2 LVT, 43.8 for ICGx3 LVT and 35.8 for ICGx4 LVT. A threshold-voltage swap is not enough, and the larger gates are wider (ICGx3 by 0.108 um), so they need a reroute. A second probe on the final files (SS and FF, final extraction, no repair) tried it: each of the 171 cells that drive register clock pins over 75 ps at SS (the trials gave TT at 0.63 to 0.69 of SS, so 75 ps at SS stands for about 52 at TT) took the next larger size until its pins met 75 ps: 164 ICGx1 RVT became ICGx2 LVT, 4 became ICGx3 LVT, and 3 BUFx8 became BUFx12f or BUFx16f. 33 pins stayed over 75 ps, and the gated registers, now clocked earlier, moved setup at SS from -6.9 to -27.0 ps (total -12.6 to -333.5 ps), hold at SS from +2.6 to -13.9 ps and the beam port register ``u_beam_in.beat_data_q[27]`` from 48.1 to 52.5 ps after the mean at SS, over the 50 ps port-skew limit. The stronger gates therefore belong in the clock tree stage, with the tree balanced to them, not in an ECO.
 * Static IR drop: 3.15% on VDD and 2.43% on VSS against 2%, at the output corner turn's SRAM ``macro_slot[1]``. Each SRAM's supply pins are horizontal M4 bars across its 16.7 um width, which the grid meets only where the core's vertical M5 straps (0.12 um wide, a pair every 10.8 um) cross them, one or two a rail. A macro grid of denser M5 straps over the SRAMs needs a new grid and route.
+
+Second full pass
+----------------
+
+The second pass rebuilt the engine from synthesis on the frozen RTL (commit 9ee04ea, with ``feed_tready`` only selecting between prepared next states in the feeder-link ports), with the SRAMs' own M5 straps (commit 258c474), the clock tree stage's driver sizing and port joins (commit e0e2466, ``runs/engine_clock_tree.rst``) and the ECO's hold pads on the hold path's own branch (commit 649c5ea). Stage by stage (``make engine-final``; excerpts in ``runs/excerpts/bfn_engine_{9_cts,10_grt,11_route,12_eco,final}.txt``, made by ``scripts/engine_excerpts.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, worst / total
+     - hold at FF, worst / total
+     - notes
+   * - clock tree and repair
+     - +3.6 / 0 ps
+     - -28.0 / -1,126 ps
+     - 21 minutes; 1,618 hold buffers
+   * - global route and repair
+     - -70.1 / -3,716 ps
+     - -26.9 / -462 ps
+     - no overflow; the worst setup is the scan input of the lower right tile, timed in func mode through the tile's view, then ``feed_tready`` into feed port 0's output register, through a hold buffer that repair had put on the select's fanout net (a BUFx2 driving 30 loads, 174 ps of slew at SS)
+   * - detailed route
+     - 
+     - 
+     - 8,219 violations after the first iteration, 0 after the fifth; 54 minutes, 8.3 CPU hours on twelve threads; 475,804 um of wire, 288,233 vias, no antenna violation
+   * - ECO: repair, hold pads, whole reroute
+     - -47.8 / -2,547 ps before
+     - -33.0 / -387 ps before
+     - setup repair met all 94 endpoints on the estimate; repair placed no hold buffer; 43 HB2 cells on 42 endpoints, 25 of them on the hold path's branch ahead of the endpoint; 78 cells added; the reroute took seven iterations (8,194 to 0) and 48 minutes
+   * - threshold-voltage swaps, final extraction
+     - -8.8 / -8.8 ps (one endpoint)
+     - -9.3 / -25.1 ps (four endpoints)
+     - after the reroute setup read -41.0 ps and hold -15.8 ps; 30 swaps on paths and 4 for slew; hold at SS +16.4 ps; one slew miss left, ``place5290/Y`` at 321.6 ps against the kit's 320
+
+Every endpoint left short is a ``feed_tready`` path into a feeder-link port's ungated registers: setup at SS on ``feed_port[4].credit_q[1]``, hold at FF on ``credit_q[1]`` of ports 1, 2 and 4 and ``skid_valid_q`` of port 2. Against the first pass (setup -6.6 ps on 4 endpoints, hold -18.8 ps on 25 at sign-off), the misses at FF halved and the endpoints fell from 29 to 5. Synthesis still decodes ``feed_tready`` into the credit counter through an XOR or XNOR ahead of the last gate, and the ports' ungated registers stay after the mean at FF: the port joins found no earlier tree net within reach at the east edge for most of them (16 of 21 joins undone in the tree stage).
+
+The engine's whole sign-off run on these final files (within ``make signoff``, ``runs/excerpts/bfn_engine_signoff.txt``) passed 25 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power, macros and grid, and the clock-pin slew at TT that the first pass missed. Open: slack (setup -10.5 ps at SS on 4 endpoints, hold -9.1 ps at FF on 3 in both modes, all ``feed_tready`` paths); clocks, now on port skew at SS (61.4 ps against 50, 9 of 507 port registers, feed-port registers early: the port joins weigh both corners' errors alike, and the feed-port groups that they moved went early at SS); ir (2.49% on VDD at ``u_corner_out.macro_slot[0]`` and 2.05% on VSS at the core clock's delay buffers beside it; the worst VDD drop fell from 3.15% to 2.49% with the SRAMs' own straps, and what is left was not analysed); and electrical, one data pin (``place5290/Y``) 1.6 ps over the kit's 320 ps slew limit, which had no pending row in that run, so that it read FAIL. Flat timing across both levels misses by -13.3 ps setup and -7.3 ps hold in func mode and -12.5 ps hold in shift mode (``runs/excerpts/flat_timing.txt``).

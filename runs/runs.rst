@@ -232,6 +232,60 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 23,626
      - 3,851
+   * - bfn_engine
+     - second full pass (frozen RTL, commit 9ee04ea): clock tree with driver sizing and port joins, repair
+     - +3.6
+     - 0
+     - -28.0
+     -
+     -
+     - 25,092
+     -
+   * - bfn_engine
+     - global route and repair on that tree
+     - -70.1
+     - -3,716
+     - -26.9
+     - 0
+     -
+     -
+     -
+   * - bfn_engine
+     - detailed route on that global route (twelve threads), converged in five iterations
+     -
+     -
+     -
+     -
+     - 8,219 after the first iteration, 0 after the fifth
+     -
+     -
+   * - bfn_engine
+     - ECO on the routed database (setup repair, 43 HB2 cells on 42 hold endpoints, 25 of them on a branch ahead of the endpoint), whole reroute on the guides, converged in seven iterations
+     - -47.8 before
+     - -2,547 before
+     - -33.0 before
+     -
+     - 8,194 after the first iteration, 0 after the seventh
+     -
+     -
+   * - bfn_engine
+     - threshold-voltage swaps on the routed wires (30 on paths, 4 for slew), final extraction; one slew miss left (1.6 ps)
+     - -8.8
+     - -8.8
+     - -9.3
+     -
+     - 0
+     -
+     - 85,714 with fill
+   * - bfn_engine
+     - whole sign-off run on the final files within make signoff: SIGNOFF FAIL (25 passed; electrical failed on one slew pin that had no pending row; slack, clocks and ir open), then OPEN for those four groups with the rows brought up to date
+     - -10.5
+     - -12.9
+     - -9.1
+     -
+     - 0
+     -
+     -
 
 Records
 -------

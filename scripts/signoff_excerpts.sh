@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Short excerpts of the last make signoff for runs/excerpts/
+# Generator of runs/excerpts/own_checks.txt, flat_timing.txt and bfn_engine_signoff.txt: each
+# names this script in its first line. Run after make signoff; a missing log fails.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+run=build/signoff_run
+out=runs/excerpts
+commit=$(git rev-parse --short HEAD)
+for log in tile-checks engine-checks scan-shift four-state flat-timing engine-signoff; do
+    [ -s "$run/$log.log" ] || { echo "signoff_excerpts: no $run/$log.log" >&2; exit 1; }
+done
+[ -s build/checks/flat/summary.txt ] || { echo "signoff_excerpts: no flat timing summary" >&2; exit 1; }
+started=$(date -u -r "$run/tile-build.log" +%H:%M)
+ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
+
+{
+    echo "make signoff at commit $commit ($started to $ended UTC): the project's own checks, each with its case that must fail (made by scripts/signoff_excerpts.sh)"
+    echo
+    echo "step verdicts"
+    for name in tile-build tile-signoff engine-build engine-signoff tile-checks engine-checks scan-shift flat-timing four-state; do
+        echo "  $name: $(cat "$run/$name.verdict" 2>/dev/null || echo none)"
+    done
+    for name in tile-checks engine-checks scan-shift four-state; do
+        echo
+        echo "== $name"
+        grep -h 'PASS\|FAIL\|must fail' "$run/$name.log" | grep -v '^make'
+    done
+} > "$out/own_checks.txt"
+
+{
+    echo "Flat timing of the engine with its eight tiles, from each level's final netlist and extraction (make flat-timing within make signoff at commit $commit; made by scripts/signoff_excerpts.sh)"
+    echo "Worst slack in ps by mode, corner, check and group of paths; a negative slack is a miss."
+    echo
+    cat build/checks/flat/summary.txt
+    echo
+    grep -h '^flat_timing:\|^PASS:' "$run/flat-timing.log"
+} > "$out/flat_timing.txt"
+
+{
+    echo "bfn_engine whole sign-off run within make signoff at commit $commit: signoff run signoff/bfn_engine.toml -j 8 --record (made by scripts/signoff_excerpts.sh)"
+    echo
+    grep -v '^ *note: paths that touch\|^signoff: ' "$run/engine-signoff.log" | cut -c1-400
+} > "$out/bfn_engine_signoff.txt"
+echo "signoff_excerpts: wrote $out/own_checks.txt, flat_timing.txt and bfn_engine_signoff.txt"
