@@ -266,4 +266,4 @@ The second pass rebuilt the engine from synthesis on the frozen RTL (commit 9ee0
 
 Every endpoint left short is a ``feed_tready`` path into a feeder-link port's ungated registers: setup at SS on ``feed_port[4].credit_q[1]``, hold at FF on ``credit_q[1]`` of ports 1, 2 and 4 and ``skid_valid_q`` of port 2. Against the first pass (setup -6.6 ps on 4 endpoints, hold -18.8 ps on 25 at sign-off), the misses at FF halved and the endpoints fell from 29 to 5. Synthesis still decodes ``feed_tready`` into the credit counter through an XOR or XNOR ahead of the last gate, and the ports' ungated registers stay after the mean at FF: the port joins found no earlier tree net within reach at the east edge for most of them (16 of 21 joins undone in the tree stage).
 
-The engine's whole sign-off run on these final files (within ``make signoff``, ``runs/excerpts/bfn_engine_signoff.txt``) passed 25 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power, macros and grid, and the clock-pin slew at TT that the first pass missed. Open: slack (setup -10.5 ps at SS on 4 endpoints, hold -9.1 ps at FF on 3 in both modes, all ``feed_tready`` paths); clocks, now on port skew at SS (61.4 ps against 50, 9 of 507 port registers, feed-port registers early: the port joins weigh both corners' errors alike, and the feed-port groups that they moved went early at SS); ir (2.49% on VDD at ``u_corner_out.macro_slot[0]`` and 2.05% on VSS at the core clock's delay buffers beside it; the worst VDD drop fell from 3.15% to 2.49% with the SRAMs' own straps, and what is left was not analysed); and electrical, one data pin (``place5290/Y``) 1.6 ps over the kit's 320 ps slew limit, which had no pending row in that run, so that it read FAIL. Flat timing across both levels misses by -13.3 ps setup and -7.3 ps hold in func mode and -12.5 ps hold in shift mode (``runs/excerpts/flat_timing.txt``).
+The engine's whole sign-off run on these final files (within ``make signoff``, ``runs/excerpts/bfn_engine_signoff.txt``) passed 25 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power, macros and grid, and the clock-pin slew at TT that the first pass missed. Open: slack (setup -10.5 ps at SS on 4 endpoints, hold -9.1 ps at FF on 3 in both modes, all ``feed_tready`` paths); clocks, now on port skew at SS (61.4 ps against 50, 9 of 507 port registers, feed-port registers early: the port joins weigh both corners' errors alike, and the feed-port groups that they moved went early at SS); ir (2.49% on VDD at ``u_corner_out.macro_slot[0]`` and 2.05% on VSS at the core clock's delay buffers beside it; the worst VDD drop fell from 3.15% to 2.49% with the SRAMs' own straps, and what is left was not analysed); and electrical, one data pin (``place5290/Y``) 1.6 ps over the kit's 320 ps slew limit, which had no pending row in that run, so that it read FAIL. With the rows brought up to date, a second whole run on the same files read SIGNOFF OPEN: 26 checks pass, slack, clocks, ir and electrical open (``runs/excerpts/bfn_engine_signoff_open.txt``). Flat timing across both levels misses by -13.3 ps setup and -7.3 ps hold in func mode and -12.5 ps hold in shift mode (``runs/excerpts/flat_timing.txt``).

@@ -278,7 +278,7 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      - 85,714 with fill
    * - bfn_engine
-     - whole sign-off run on the final files within make signoff: SIGNOFF FAIL (25 passed; electrical failed on one slew pin that had no pending row; slack, clocks and ir open), then OPEN for those four groups with the rows brought up to date
+     - whole sign-off run on the final files within make signoff: SIGNOFF FAIL (25 passed; electrical failed on one slew pin that had no pending row; slack, clocks and ir open), then a whole run with the rows brought up to date: SIGNOFF OPEN (26 passed; slack, clocks, ir and electrical open)
      - -10.5
      - -12.9
      - -9.1

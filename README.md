@@ -6,7 +6,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`); engine figures are from the second full pass (frozen RTL, commit `9ee04ea`; flow at `649c5ea`) unless a row says otherwise. The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks), also when rebuilt from an empty build folder in a clean clone. The engine `bfn_engine` is routed to GDS with no router violation and passes DRC, LVS and 25 checks in all, but misses setup and hold by up to 10.5 ps on a few feeder-link ready paths, port skew at SS, static IR drop by 0.49 points and the slew limit on one pin by 1.6 ps, each listed in `signoff/pending` with its figure.
+Figures come from the runs named in the last column (records in `runs/`); engine figures are from the second full pass (frozen RTL, commit `9ee04ea`; flow at `649c5ea`) unless a row says otherwise. The design is **not signed off**. The tile `bfn_tile` passes its whole sign-off run (SIGNOFF PASS, 26 checks), also when rebuilt from an empty build folder in a clean clone. The engine `bfn_engine` is routed to GDS with no router violation and passes DRC, LVS and 26 checks in all (SIGNOFF OPEN), but misses setup and hold by up to 10.5 ps on a few feeder-link ready paths, port skew at SS, static IR drop by 0.49 points and the slew limit on one pin by 1.6 ps, each listed in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -15,7 +15,7 @@ Figures come from the runs named in the last column (records in `runs/`); engine
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 20,464 routed | tile sign-off |
 | Top cells | about 14,000 (size limit 28,000) | 21,464 synthesised (second pass; 20,141 on the first), 25,150 final (tiles and SRAMs one each) | engine synthesis, engine sign-off `size`, own SLVT check |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks, nothing pending | tile sign-off (`make tile-signoff`) |
-| Engine sign-off | SIGNOFF PASS | **not passed**: 25 checks pass; slack, clocks, ir and electrical open, each with its row in `signoff/pending` (the whole run within `make signoff` read FAIL, since the slew pin had no row yet; the four groups read OPEN with the rows) | engine sign-off within `make signoff`, `runs/excerpts/bfn_engine_signoff.txt` |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass; slack, clocks, ir and electrical open, each with its row in `signoff/pending` (the whole run within `make signoff` read FAIL, since the slew pin had no row yet) | engine sign-off, `runs/excerpts/bfn_engine_signoff_open.txt` and `runs/excerpts/bfn_engine_signoff.txt` |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +17.6 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.1 ps | tile sign-off |
 | Tile clock | skew, slew at typical at most 60 ps | 17 ps skew at SS, 22.7 ps slew | tile sign-off |
