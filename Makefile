@@ -329,6 +329,7 @@ tile-check-slvt-negative: $(TILE)/final.odb flow/bfn_tile/negative_slvt.tcl
 tile-check-outline-negative: $(TILE)/final.odb flow/bfn_tile/negative_outline.tcl
 	$(call logged,bfn_tile,negative_outline,$(OPENROAD) flow/bfn_tile/negative_outline.tcl)
 	$(call tile_must_fail,check_outline,$(TILE)/negative/final_square.odb,scripts/check_outline.tcl,FAIL.*aspect ratio)
+	$(call tile_must_fail,check_outline_first_pass,$(TILE)/negative/final_first_pass.odb,scripts/check_outline.tcl,FAIL.*utilisation)
 
 # Sign-off of the tile, whole
 .PHONY: tile-signoff

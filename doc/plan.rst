@@ -177,7 +177,7 @@ Floorplan
 Tile
 ~~~~
 
-The tile is 85.536 x 56.7 um (1.51 : 1), with a core of 83.376 x 54.54 um. Synthesis gives 2,154 um\ :sup:`2`; the scan flops add 45 um\ :sup:`2`, and buffers, repair and the clock tree are allowed 18% on top of the scan netlist (within the 8 to 24% seen on ASAP7 blocks from scan to routing), which gives about 2,616 um\ :sup:`2` with taps. At 58% routed utilisation the core must hold 4,510 um\ :sup:`2`. The tile routes on M1 to M6 with its supply pins on M6. ``psum_in`` is on the west edge and ``psum_out`` on the east edge, bit k of both at the same height, so the partial sum crosses each channel straight. The beam, weight and control pins are on the south edge, lanes west to east with the beam and weight bits of each lane together.
+The tile is 81.216 x 54.54 um (1.49 : 1), with a core of 79.056 x 52.38 um (194 rows). The outline is derived from measured area, so that the routed cells and taps fill 58% of the core. The first full pass sized the core for 18% growth from the scan netlist, but the cells grew less and the tile routed at 53.5% in an 85.536 x 56.7 um die. With the minimum input delays below, the tile measured 2,395 um\ :sup:`2` of cells after global routing on that outline, about 2,410 um\ :sup:`2` routed with taps, so the core must hold 4,155 um\ :sup:`2` at 58%. The own outline check holds the routed tile to 57 to 59%. The tile routes on M1 to M6 with its supply pins on M6. ``psum_in`` is on the west edge and ``psum_out`` on the east edge, bit k of both at the same height, so the partial sum crosses each channel straight. The beam, weight and control pins are on the south edge, lanes west to east with the beam and weight bits of each lane together.
 
 Engine
 ~~~~~~
@@ -229,9 +229,12 @@ Budgets
    * - Tile partial-sum cycle
      - 1,000 ps
      - 250 ps from the west tile's register to its ``psum_out`` pin, 10 ps across the channel, 740 ps inside this tile to its partial-sum register
+   * - Tile partial-sum hold
+     - ``psum_in`` changes no earlier than 25 ps after the tile's mean clock arrival, ``psum_out`` no earlier than 40 ps
+     - the west tile's ``psum_q`` reaches its pin 42 ps after its mean arrival at FF, and the engine's tree holds two neighbouring tiles' clock pins within 15 ps of each other
    * - Tile south inputs
-     - 400 ps outside, 570 ps inside
-     - spine registers at the tile's pins
+     - 400 ps outside, 570 ps inside; changes no earlier than 10 ps after the tile's mean arrival
+     - spine registers at the tile's pins, 28 ps clock to output at FF, within 15 ps of the tile's mean arrival
    * - Beam input, west edge
      - 450 ps outside
      - the channelizer abuts the west edge

@@ -61,6 +61,42 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 20,376
      - 2,412
+   * - bfn_tile
+     - global route on the first outline with the minimum input delays (outline probe, ``tile_outline.rst``)
+     - +2.7
+     - 0
+     - +10.3
+     - 0
+     -
+     - 20,149
+     - 2,395
+   * - bfn_tile
+     - clock tree and repair, 81.216 x 54.54 um outline
+     - +6.3
+     - 0
+     - +10.5
+     -
+     -
+     - 19,861
+     - 2,370
+   * - bfn_tile
+     - global route and repair
+     - +1.2
+     - 0
+     - +10.0
+     - 0
+     -
+     - 19,947
+     - 2,380
+   * - bfn_tile
+     - detailed route, ECO (nothing to repair), routed at 57.9 %
+     - +19.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 19,947
+     - 2,380
    * - bfn_engine
      - synthesis, first complete RTL
      -
@@ -291,6 +327,7 @@ Records
 -------
 
 * ``tile_trial_synthesis.rst``: the choice of ``TILE_BEAMS``.
+* ``tile_outline.rst``: the tile's minimum input delays and its outline derived from the measured routed area.
 * ``engine_area.rst``: the top's cell count cut from 30,164 to 20,141.
 * ``engine_clock_tree.rst``: the top's clock tree rebuilt, with the trials of the tree builder's settings.
 * ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.

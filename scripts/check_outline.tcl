@@ -47,15 +47,15 @@ if {$unplaced} {
 }
 
 # Hold utilisation and aspect ratio to their bands
-# The core holds the 2199 um2 scan netlist and 21 um2 of taps at 58 % after 18 % growth. The
-# 8 to 24 % growth seen on ASAP7 blocks from scan netlist to routing gives 52 to 61 %. Outside
-# that band the netlist no longer fits the floorplan it was sized for, and the outline must be
-# redone. The aspect ratio is the plan's 1.5 : 1, within the die grid's rounding.
+# The outline is sized so that the routed cells and taps fill 58 % of the core. A routed tile
+# outside 57 to 59 % no longer matches the outline it was sized for, and the outline must be
+# derived again from the measured area. The aspect ratio is the plan's 1.5 : 1, within the die
+# grid's rounding.
 set utilisation [expr {100.0 * $cell_area / $core_area}]
 set aspect [expr {$width / $height}]
 set failures {}
-if {$utilisation < 52.0 || $utilisation > 61.0} {
-    lappend failures [format "utilisation %.1f %% outside 52 to 61 %%" $utilisation]
+if {$utilisation < 57.0 || $utilisation > 59.0} {
+    lappend failures [format "utilisation %.1f %% outside 57 to 59 %%" $utilisation]
 }
 if {$aspect < 1.45 || $aspect > 1.55} {
     lappend failures [format "aspect ratio %.3f outside 1.45 to 1.55" $aspect]

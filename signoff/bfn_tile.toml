@@ -19,14 +19,22 @@ sdc = ["constraints/bfn_tile.shift.sdc"]
 
 # Port budgets of the tile, as the SDC derives them
 # Partial sums: 260 ps outside on psum_in and 750 ps on psum_out, which add up to one period
-# and one 12 um channel between abutted tiles.
+# and one 12 um channel between abutted tiles. The minimum delays come from the west tile's
+# clock to output at FF less the skew allowed between two tiles' clock pins.
 [[timing.port]]
 name = ["psum_*"]
 modes = ["func"]
-input_ns = [0.0, 0.26]
+input_ns = [0.025, 0.26]
 output_ns = [0.0, 0.75]
 
-# Spine buses and scan ports on the south edge
+# Spine buses, launched by the spine's skew and weight registers
+[[timing.port]]
+name = ["beam_in*", "weight_in*", "weight_load", "run_enable"]
+modes = ["func"]
+input_ns = [0.01, 0.4]
+output_ns = [0.0, 0.4]
+
+# Scan ports on the south edge
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

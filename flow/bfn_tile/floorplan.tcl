@@ -4,16 +4,16 @@ source flow/common/kit.tcl
 open_stage build/bfn_tile/1_synth.odb
 
 # Size the outline
-# Synthesis at TILE_BEAMS = 8 gives 2154 um2 in 18,064 cells, 615 of them flops. The swap to
-# SDFHx1 adds 615 x 0.073 = 45 um2. Port buffers, repair and the clock tree are allowed 18 %
-# on top of that scan netlist, within the 8 to 24 % seen on ASAP7 blocks from scan to routing,
-# which gives 2595 um2. Taps and end caps add 21 um2. At 58 % routed utilisation the core must
-# hold 2616 / 0.58 = 4510 um2. A core of 83.376 x 54.54 um (4547 um2) with a 1.08 um margin gives a
-# 85.536 x 56.7 um die, 1.51 : 1. The die width is a multiple of 0.432 um, the common grid of the
-# site and the M5 tracks, and the height is 210 rows, which keeps the core an even number of rows
-# so the mirrored copies of the lower row see the same rails at both edges.
-set die_width 85.536
-set die_height 56.7
+# The outline is derived from the area that the tile measured after global routing on its
+# first outline, with the minimum input delays of the functional constraints: 2,395 um2 of cells
+# in 20,149 cells (838 hold buffers), which with the 21 um2 of taps and end caps and the few
+# um2 that routing removes is about 2,410 um2 routed. At 58 % the core must hold 4,155 um2. A
+# core of 79.056 x 52.38 um (4,141 um2, 58.2 %) with a 1.08 um margin gives an 81.216 x 54.54 um
+# die (4,430 um2), 1.49 : 1. The die width is a multiple of 0.432 um, the common grid of the
+# site and the M5 tracks, and the core is 194 rows, an even number, so the mirrored copies of
+# the lower row see the same rails at both edges.
+set die_width 81.216
+set die_height 54.54
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
