@@ -267,3 +267,196 @@ The second pass rebuilt the engine from synthesis on the frozen RTL (commit 9ee0
 Every endpoint left short is a ``feed_tready`` path into a feeder-link port's ungated registers: setup at SS on ``feed_port[4].credit_q[1]``, hold at FF on ``credit_q[1]`` of ports 1, 2 and 4 and ``skid_valid_q`` of port 2. Against the first pass (setup -6.6 ps on 4 endpoints, hold -18.8 ps on 25 at sign-off), the misses at FF halved and the endpoints fell from 29 to 5. Synthesis still decodes ``feed_tready`` into the credit counter through an XOR or XNOR ahead of the last gate, and the ports' ungated registers stay after the mean at FF: the port joins found no earlier tree net within reach at the east edge for most of them (16 of 21 joins undone in the tree stage).
 
 The engine's whole sign-off run on these final files (within ``make signoff``, ``runs/excerpts/bfn_engine_signoff.txt``) passed 25 checks, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings, power, macros and grid, and the clock-pin slew at TT that the first pass missed. Open: slack (setup -10.5 ps at SS on 4 endpoints, hold -9.1 ps at FF on 3 in both modes, all ``feed_tready`` paths); clocks, now on port skew at SS (61.4 ps against 50, 9 of 507 port registers, feed-port registers early: the port joins weigh both corners' errors alike, and the feed-port groups that they moved went early at SS); ir (2.49% on VDD at ``u_corner_out.macro_slot[0]`` and 2.05% on VSS at the core clock's delay buffers beside it; the worst VDD drop fell from 3.15% to 2.49% with the SRAMs' own straps, and what is left was not analysed); and electrical, one data pin (``place5290/Y``) 1.6 ps over the kit's 320 ps slew limit, which had no pending row in that run, so that it read FAIL. With the rows brought up to date, a second whole run on the same files read SIGNOFF OPEN: 26 checks pass, slack, clocks, ir and electrical open (``runs/excerpts/bfn_engine_signoff_open.txt``). Flat timing across both levels misses by -13.3 ps setup and -7.3 ps hold in func mode and -12.5 ps hold in shift mode (``runs/excerpts/flat_timing.txt``).
+
+Static IR drop by layer
+-----------------------
+
+The engine's whole sign-off run on the second pass read a static drop of 2.49% on VDD, at the output corner turn's SRAM ``u_corner_out.macro_slot[0]``, and 2.05% on VSS, at the core clock's delay buffers beside it, against the specification's 2% for the top. Both nets are fed as in ``signoff/bfn_engine.toml``: three points along each M9 strap under a bump pad, each rail's bumps 50 um apart.
+
+``scripts/ir_layers.tcl`` repeats that analysis and reports the drop of each layer, from M9 down to the SRAM pins (M4) and the cell rails (M1), over a window that is by default the east half of the spine between the tile rows. It takes the feed points from the sign-off configuration, the power of each instance from the sign-off run's ``power/instances.tsv``, the SRAM power of the limits, the tile's power from the tile's own run, and the kit's resistance per square and per cut as sign-off sets them (M8, M9 and V9, which the kit leaves at zero, get those of M7 and V8). The layer drops are read from OpenROAD's IR drop heat map, which is filled only with the GUI running, so you run the script with an offscreen GUI from the project's root:
+
+.. code-block:: text
+
+   IR_POWER=build/signoff/bfn_engine/power/instances.tsv \
+   IR_BLOCK_REPORT=build/signoff/bfn_tile/report.json \
+   QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/ir_layers.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - default
+   * - ``IR_DB``
+     - ``build/bfn_engine/final.odb``
+   * - ``IR_POWER``
+     - ``build/signoff/bfn_engine/power/instances.tsv``
+   * - ``IR_BLOCK_REPORT``
+     - ``build/signoff/bfn_tile/report.json``
+   * - ``IR_CONFIG``, ``IR_LIMITS``
+     - ``signoff/bfn_engine.toml``, ``signoff/bfn_engine.limits.toml``
+   * - ``IR_WINDOW``
+     - x0 y0 x1 y1 in um, the spine's east half
+   * - ``IR_OUT``
+     - ``build/bfn_engine/ir_layers``, the heat maps of each net and layer
+   * - ``IR_NETS``, ``IR_SUPPLY``, ``IR_THREADS``
+     - ``VDD VSS``, 0.7 V (the typical corner, as in sign-off), 4
+
+A missing input stops it with status 1:
+
+.. code-block:: text
+
+   [ERROR GUI-0070] ir_layers: FAIL instance power build/signoff/bfn_engine_nothere/power/instances.tsv is missing
+   Error: ir_layers.tcl, 32 ir_layers: FAIL run with the GUI offscreen: QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/ir_layers.tcl
+
+On the second pass's final database and that run's power the script reads the same worst drops as sign-off, 2.49% and 2.05%. Each layer's worst drop in the spine's east half:
+
+.. code-block:: text
+
+   Percentage drop  : 2.49 %   (VDD)
+   Percentage drop  : 2.05 %   (VSS)
+   ir_layers: VDD worst spot 17.45 mV (2.49 %) at 318.5, 87.5 um
+   ir_layers: VDD   layer      window worst, mV                 at um  at spot
+   ir_layers: VDD   M9                     6.42          243.5, 102.5     3.71  (+3.71)
+   ir_layers: VDD   M8                     6.56          349.5, 102.5     3.72  (+0.01)
+   ir_layers: VDD   M7                     8.90          349.5, 109.5        -
+   ir_layers: VDD   M6                    16.41           318.5, 99.5    16.03  (+12.31)
+   ir_layers: VDD   M5                    17.45          318.5, 127.5    17.43  (+1.40)
+   ir_layers: VDD   M4                    17.45           318.5, 87.5    17.45  (+0.02)
+   ir_layers: VDD   M1                    15.62          274.5, 144.5     5.56  (-11.89)
+   ir_layers: VSS worst spot 14.38 mV (2.05 %) at 310.5, 131.5 um
+   ir_layers: VSS   layer      window worst, mV                 at um  at spot
+   ir_layers: VSS   M9                     6.54          370.5, 102.5     2.86  (+2.86)
+   ir_layers: VSS   M8                     6.62          369.5, 110.5     2.91  (+0.05)
+   ir_layers: VSS   M7                     7.55          370.5, 109.5     3.65  (+0.74)
+   ir_layers: VSS   M6                    11.96          318.5, 120.5     5.27  (+1.62)
+   ir_layers: VSS   M5                    12.85          318.5, 127.5    12.59  (+7.32)
+   ir_layers: VSS   M4                    12.86           318.5, 90.5    12.61  (+0.02)
+   ir_layers: VSS   M1                    14.38          310.5, 131.5    14.38  (+1.77)
+
+The last column is the layer's worst within 5.4 um of the net's worst spot, with its step from the layer above. Where the spot lies beside an SRAM, that square takes in the SRAM's own M5 straps too.
+
+Where the drop is lost
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid over the spine's east half, as the script counts it for VDD (VSS is alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - via cuts to the layer below
+   * - M9
+     - 1.6 um every 10.8 um, north-south
+     - 39,200 to M8
+   * - M8
+     - 1.6 um every 10.8 um, east-west
+     - 16,170 to M7
+   * - M7
+     - 0.544 um every 21.6 um, north-south
+     - 2,856 to M6
+   * - M6
+     - 0.288 um every 10.8 um, east-west
+     - 792 to M5
+   * - M5
+     - 0.12 um every 10.8 um over the cells, every 2.7 um over the SRAMs
+     - 10,772 to M4, the SRAM bars and the cells' via stacks
+
+Three parts of the path lose most of the drop:
+
+* The M8 and M9 mesh from the bumps: about 6.5 mV (0.9%) at the worst points between bumps, on both nets. The bump pads' feed points sit on the M9 straps as they are, so M9 keeps its width and positions.
+* M6 at the output corner turn: the SRAM current runs along the 0.288 um M6 straps (1.3 ohm a micron) up to 11 um to the nearest M7 strap. On VDD the drop rises from about 8.6 mV on M7 to 16.4 mV on M6 over ``macro_slot[0]``. Below M6 the SRAM's own M5 straps and its M4 bars add only 1.0 mV.
+* The rails of the cells between M5 straps 10.8 um apart: in the weight store's pin channel (274, 144 um) the cells' M1 stood 7 to 8.7 mV below M5, and the VSS spot at (310.5, 131.5 um) is the west end of a row piece that starts at 309.5 um beside the weight store's SRAM, where six BUFx16f delay buffers and three clock buffers draw their current over about 5 um of rail from the nearest VSS stack (x = 314.6 um), 8 mV in all.
+
+Change to the grid
+~~~~~~~~~~~~~~~~~~
+
+``flow/bfn_engine/pdn.tcl`` now runs M7 at 10.8 um instead of 21.6 um, and the core's M5 straps at 5.4 um instead of 10.8 um. Neither M6 nor M8 and M9 change, and the cut pitches between M6 and M7 (0.078 um) and between M8 and M9 (0.114 um) stay the ones that passed DRC at sign-off. The grid is found by query as before, so the smaller tile of the next build changes nothing in the script.
+
+The new straps take routing tracks as follows, counted on a scratch database with the new grid across the lower strip (y = 62 um), with the kit's wide-wire spacing of 0.072 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks under supply straps, before
+     - after
+     - use
+   * - M7
+     - 484 of 6,844 (7.1%)
+     - 902 (13.2%)
+     - another 6% of M7, so an 81 um tile column of the next build keeps about 1,100 of its 1,269 tracks for its 390 drops. M7 carried 1.3% of the global route's demand
+   * - M6
+     - 
+     - no change
+     - the new vias sit inside the existing M6 straps, so the spine keeps its 1,453 M6 tracks at every cut
+   * - M5
+     - 410 of 9,126 (4.5%)
+     - 770 (8.4%)
+     - drops to the tile pins, about 390 a column against about 1,550 of an 81 um column's 1,692 tracks
+   * - M4
+     - 
+     - no change
+     - the added via stacks land on the same rails as the others, so no M4 track that was free is taken
+
+Trial
+~~~~~
+
+Each grid was built on a scratch copy of the final database: ``pdngen -ripup``, then the grid commands of ``pdn.tcl`` and ``pdngen``, and the same analysis with the same sources and power. Rebuilt this way, the present grid gave the same via counts and the same 2.49% and 2.05%, so the rebuild stands for the flow's own. The signal wires of the copy were left as they were, and the solver sees only the supply nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD worst
+     - VSS worst
+     - output corner turn SRAM, VDD / VSS
+   * - present: M7 every 21.6 um, M5 every 10.8 um
+     - 2.49% (17.45 mV) at ``macro_slot[0]``
+     - 2.05% (14.38 mV) at the delay buffers
+     - 2.49% / 1.84%
+   * - M7 every 10.8 um
+     - 1.98% at the weight store's pin channel
+     - 1.82% at the delay buffers
+     - 1.43% / 1.31%
+   * - M7 every 10.8 um, M5 every 5.4 um (``pdn.tcl``)
+     - **1.66%** (11.61 mV) at the delay buffers
+     - **1.75%** (12.27 mV) at the delay buffers
+     - 1.43% / 1.31%
+   * - as above, M5 every 2.7 um
+     - 1.40% at ``macro_slot[1]``
+     - 1.29% at ``macro_slot[2]``
+     - 1.40% / 1.29%
+   * - M5 every 5.4 um, SRAM grid halo 2.7 um with its straps on the rails
+     - 5.35% at the delay buffers
+     - 
+     - 
+
+With the new grid the analysis of the trial reads:
+
+.. code-block:: text
+
+   Percentage drop  : 1.66 %   (VDD)
+   Percentage drop  : 1.75 %   (VSS)
+   ir_layers: VDD worst spot 11.61 mV (1.66 %) at 309.5, 131.5 um
+   ir_layers: VDD   layer      window worst, mV                 at um  at spot
+   ir_layers: VDD   M9                     6.05          253.5, 102.5     3.45  (+3.45)
+   ir_layers: VDD   M8                     6.15          252.5, 102.5     3.30  (-0.16)
+   ir_layers: VDD   M7                     6.94           241.5, 99.5     4.32  (+1.03)
+   ir_layers: VDD   M6                     8.91          344.5, 109.5     5.76  (+1.44)
+   ir_layers: VDD   M5                     9.99          344.5, 127.5     9.11  (+3.35)
+   ir_layers: VDD   M4                     9.99           344.5, 87.5     9.15  (+0.04)
+   ir_layers: VDD   M1                    11.61          309.5, 131.5    11.61  (+2.47)
+   ir_layers: VSS worst spot 12.27 mV (1.75 %) at 310.5, 131.5 um
+   ir_layers: VSS   layer      window worst, mV                 at um  at spot
+   ir_layers: VSS   M9                     5.46          370.5, 102.5     2.77  (+2.77)
+   ir_layers: VSS   M8                     5.52          369.5, 110.5     2.85  (+0.08)
+   ir_layers: VSS   M7                     6.11          370.5, 109.5     2.73  (-0.12)
+   ir_layers: VSS   M6                     7.79          374.5, 109.5     3.37  (+0.65)
+   ir_layers: VSS   M5                     9.17          371.5, 128.5     7.93  (+4.56)
+   ir_layers: VSS   M4                     9.17           371.5, 86.5     7.95  (+0.03)
+   ir_layers: VSS   M1                    12.27          310.5, 131.5    12.27  (+4.32)
+
+Both nets are under the 2% with 0.34 and 0.25 points to spare, and the output corner turn's SRAMs are at 1.43% and 1.31%. What is left at the worst spot on both nets is the row piece under the clustered delay buffers. The next clock tree is not meant to need them. If a new cluster lands at the end of a row piece, M5 every 2.7 um takes the worst to the SRAMs (1.40% and 1.29%), at the cost of another 360 or so M5 tracks in the strips and twice the via stacks through M3 beside the cells. That was not adopted, to keep the strips routable. A larger SRAM grid halo cut the core straps back around each SRAM and made the row ends worse.
+
+Not checked: the new grid was neither routed nor streamed, so DRC and LVS of the added straps and vias, and the route's congestion with them, wait for the engine's next build from the floorplan. The power and its figures are those of the second pass's workload, with the SRAMs' power from the limits, so the drops are estimates as that run's are.

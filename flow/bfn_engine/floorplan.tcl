@@ -1,8 +1,8 @@
 # Engine floorplan
 
 # Outline
-# The tile's abstract is 85.536 x 56.7 um. Four tiles and three 12 um channels make a row of
-# 4 x 85.536 + 3 x 12 = 378.144 um.
+# The tile's abstract is 81.216 x 54.54 um, read from its LEF below. Four tiles and three 12 um
+# channels make a row of 4 x 81.216 + 3 x 12 = 360.864 um.
 #
 # The spine between the rows holds the twelve SRAMs in one row at mid-height. Facing pairs share
 # a 20 um channel (10 um for each pin edge), and the output corner turn gives each macro 10 um:
@@ -11,7 +11,7 @@
 #   output corner turn  4 x (16.72 + 10)                 = 106.88 um
 #   4 gaps of 2.16 um between back edges                 =   8.64 um
 #   SRAM row                                             = 395.40 um
-# The SRAM row is 17.3 um longer than a tile row, so it sets the width: a 20.088 um west strip,
+# The SRAM row is 34.5 um longer than a tile row, so it sets the width: a 20.088 um west strip,
 # the SRAM row, a 20 um east strip and 1.08 um margins give 437.648 um, rounded up to a
 # multiple of 0.432 um (the common grid of the site and the M5 tracks): 438.048 um. The tile
 # rows start at the west strip, and the spare length of the rows goes to the east strip, where
@@ -20,8 +20,9 @@
 # The spine is 100 um tall: the 84 um weight-store macros and an 8 um register strip above and
 # below them. Over the shorter macros the strips widen to 26.6 um (input corner turn) and 29 um
 # (output corner turn). The lower tiles sit on the first M4 track above the core edge (1.116 um
-# for MX), the upper tiles on the M4 grid 100.008 um higher (157.824 um), and the core ends on
-# the first row edge above them: 791 rows, a 214.65 um core and a 215.73 um die, 2.03 : 1.
+# for MX), the upper tiles on the M4 grid 100.008 um higher (155.664 um), and the core ends on
+# the first row edge above them: 775 rows, a 209.25 um core and a 211.41 um die (92,608 um2),
+# 2.07 : 1.
 #
 # Track budget of the spine
 # East-west wires cross the spine on M4 in the strips beside the SRAMs and on M6 over its whole
@@ -35,7 +36,7 @@
 #   output corner turn           skew 128, weights 256, write 64,            1453   1208    720 of 2661 (27 %)
 #                                read 192, control 80
 # The bus therefore fits at every cut with M4 and M6 alone. M5 and M7 carry the drops to the tile
-# pins, about 390 wires in each 85 um column against 1780 M5 and 1335 M7 tracks.
+# pins, about 390 wires in each 81 um column against 1692 M5 and 1269 M7 tracks.
 
 source flow/bfn_engine/engine.tcl
 

@@ -18,16 +18,27 @@ set_voltage_domain -power VDD -ground VSS
 
 # Cell grid on M1 to M6, with M7 to M9 over the whole die
 # M5 and M6 straps serve the cells of the spine and strips and end at the tiles, which block
-# M1 to M6. M7 runs north-south over everything at 21.6 um, so that most of M7 stays free for
-# the drops to the tile pins. M8 and M9 carry the supply alone and form a 10.8 um mesh, which
-# is the level's supply pins. Via cuts between M6 and M7 and between M8 and M9 are spaced
+# M1 to M6. M8 and M9 carry the supply alone and form a 10.8 um mesh, which is the level's
+# supply pins. The bump pads of the sign-off configuration sit on the M9 straps, so M9 keeps its
+# width and its straps' positions. Via cuts between M6 and M7 and between M8 and M9 are spaced
 # wider than pdngen's default, which breaks the kit's via spacing rules there.
+#
+# M7 runs north-south over everything at 10.8 um, the pitch of M6 and M8. With a pair every
+# 21.6 um, an output corner turn SRAM's current ran up to 11 um along the thin M6 straps to the
+# nearest M7 strap and lost about 8 mV there. The added pairs take another 6% of M7, so an
+# 81 um tile column keeps about 1,100 of its 1,269 M7 tracks for its 390 drops.
+#
+# M5 runs at 5.4 um in the spine and strips. The rails of a row reach M5 only through the via
+# stacks under its straps, and with a pair every 10.8 um the cells in the weight store's pin
+# channel lost 8.7 mV between M5 and their rails (1.8 mV at 5.4 um). The added stacks land on
+# the same rails as the others, so they block no M4 track that was free before. Note that a row
+# piece beside a macro is fed from one end only as far as the first strap, up to 5.4 um away.
 define_pdn_grid -name engine_grid -pins M9
 add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid engine_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid engine_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid engine_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid engine_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid engine_grid -layers {M1 M2}
