@@ -118,3 +118,100 @@ The stage on the frozen RTL (``make engine-cts`` at commit 9ee04ea, 21 minutes, 
 
 On the final files of that pass the clock-pin slew at TT passes sign-off, but port skew at SS does not: 61.4 ps against 50 on 9 of 507 port registers, the worst ``feed_port[7].out_last_q`` early. The joins score a group by the larger of its two corners' errors; an earlier tree net is earlier at SS by more than at FF, so the chosen nets left some feed-port groups up to 40 ps early at SS after the tree (port 6's ungated registers -39.9 ps at SS, -10.9 ps at FF), and routing moved them further. A join should also keep each corner within the port-skew limit with room for routing; that has not been tried.
 
+
+Structured tree along the spine
+-------------------------------
+
+The stage now builds ``core_clk`` from the floorplan instead of running the tree builder on every sink. A trunk of BUFx16f runs along the middle of the spine from the clock port on the west edge, with one buffer at each tap, and the taps stand at the west strip, at each tile column's clock pins and at the east strip. Each column's tap is a BUFx16f midway between the column's two tile pins, and it drives a BUFx12f beside each pin. Each tap also feeds three root buffers, one for the free registers, one for the small clock gates (eight registers or fewer) and one for the large gates of its region, which reaches halfway to the next column. The tree builder then builds only below the roots, the large gates' nets and ``fabric_clk`` (``-clk_nets``). The stage finds the tiles, their clock pins, the spine and the strips by query, and places each buffer at the nearest free point outside the macros, so no coordinate of the present floorplan is written in it.
+
+The balancing that follows is done in batches, each timed once:
+
+* BUFx2 stages in front of each early column tap bring the tile pins to the latest column.
+* The target is the tiles' register arrival, which is the mean tile pin arrival plus the tile's insertion delay from its slow view (175.6 ps at SS).
+* A root whose registers still arrive after the target is fed from the trunk ahead of its tap. Every early root then gets BUFx2 stages up to the target, in two rounds, because a stage adds less once it drives another BUFx2. A root of large gates is timed by its latest gate.
+* Each gate more than 15 ps early gets stages of its own, as before.
+* The free registers of ``fabric_clk`` get a root of their own, and its early groups are delayed to its latest.
+
+The port-register joins, the SRAM joins and the repair at both corners are unchanged. You can run the stage on another database or into another folder by setting ``ENGINE_CTS_INPUT`` and ``ENGINE_CTS_OUTPUT``. It reads ``build/bfn_engine/8_chains.odb`` and writes ``build/bfn_engine`` by default.
+
+Trials
+~~~~~~
+
+Every trial ran the whole stage on ``8_chains.odb`` of the second full pass (current floorplan, 85.5 x 56.7 um tile), in a scratch folder. Figures are after repair, with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Finding
+   * - 1
+     - Tap drives the tile pins and the roots directly, one round of root stages
+     - Tile pins 62 to 96 ps of slew at SS (``no larger size for clock_tap_column_2``). ``root column_2 large registers at 503.7 ps, +57.3 ps`` and ``root west free registers at 379.3 ps, -67.2 ps``: skew 200.5 ps at SS.
+   * - 2
+     - BUFx12f beside each tile pin, second round of root stages, large roots timed by their latest gate, late roots fed from the trunk
+     - Every root within 18 ps of the target, skew 58.1 / 59.3 ps, port registers 26.9 / 28.5 ps. ``fabric_clk`` registers spread from -20.7 to +46.6 ps around their mean at SS.
+   * - 3
+     - Roots moved behind the tap's stages
+     - The last BUFx2 then drove three roots, and the tile pins came out unbalanced (``tile pins at 343.8, 337.7, 337.1, 283.0 ps``). Stopped.
+   * - 4
+     - A BUFx16f on the trunk for each tile, roots on the trunk
+     - The roots' wires loaded the trunk, and the tile pins came 298 to 314 ps, up to 15 ps later than in trial 2. Stopped.
+   * - 5
+     - Trial 2 with a root for the free ``fabric_clk`` registers
+     - ``5 stages in front of 3 groups of fabric_clk, groups from 290.8 to 301.8 ps``
+   * - 6
+     - Trial 5 with taps closer than 80 um sharing a trunk segment (four trunk buffers instead of six)
+     - ``tile pins at 306.3, 311.5, 305.0, 301.5 ps``, 10 ps later than trial 5. Stopped.
+
+The stage in ``flow/bfn_engine/clock_tree.tcl`` is trial 5 with its comments tidied, and trial 7 ran that file with the same figures.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 9_cts
+     - Second full pass (dd9d9e5)
+     - Structured tree (trial 5)
+   * - Top registers at SS, mean and skew
+     - 616.9 ps, 179.1 ps
+     - 470.7 ps, 58.1 ps
+   * - Top registers at FF, mean and skew
+     - 377.7 ps, 136.8 ps
+     - 290.4 ps, 59.3 ps
+   * - Tile registers from the top's mean, SS / FF
+     - -22.3 to +16.2 / -18.4 to +11.6 ps
+     - -4.0 to +5.1 / -17.7 to +11.2 ps
+   * - beam and feed port registers from the mean, SS / FF
+     - 65.6 / 55.7 ps
+     - 26.9 / 28.5 ps
+   * - fabric_clk registers from their mean, SS / FF
+     - not measured
+     - 7.1 / 5.1 ps
+   * - Hold buffers
+     - 1,618
+     - 991
+   * - Setup at SS after repair
+     - +3.6 ps
+     - -0.3 ps
+   * - Hold at FF after repair, worst / total
+     - -28.0 / -1,126 ps
+     - -15.4 / -17.2 ps
+   * - Run time
+     - 21 min
+     - 12 min
+
+Open
+~~~~
+
+Insertion is 471 ps at SS, 21 ps over the aim of 450. The trunk reaches the fourth column about 220 ps after the port (35 to 55 ps a segment, most of it the BUFx16f's own delay), the tap and the BUFx12f at the pin add about 50 ps, and the tile adds its 176 ps. Fewer trunk buffers (trial 6) and fewer stages at the pins (trials 1 and 4) made it worse. The spine keeps its length of 438 um on the smaller tile, since the SRAM row sets it, so expect about the same there.
+
+The balance is made at SS, and the BUFx2 stages shrink more than the tiles at FF. Column 0's tiles, behind eight stages, are 17.7 ps early at FF, and the beam input registers, behind 19, are 26 ps early at FF while on the mean at SS. The port registers stay within 30 ps at both corners, with little room left for routing.
+
+The remaining misses are the known ``feed_tready`` paths. Hold at FF is -15.4 ps from ``feed_tready[2]`` into ``credit_q[0]`` of port 2, and setup at SS is -0.3 ps from ``feed_tready[0]`` into ``out_q[46]``, so repair has no room to add delay on them.
+
+Note that the ``scenes`` block of the stage report counts the tile and SRAM clock pins with the registers. The tile pins lead their own registers by the tile's insertion delay, so that block reads 210.8 ps of skew and 179.2 ps of port spread at SS. The ``clocks ss`` and ``clocks ff`` lines give the register figures in the table.
+
+The tree has not yet been through global and detailed routing, extraction or sign-off, and it has not been run on the floorplan of the smaller tile.

@@ -2,7 +2,22 @@
 
 source flow/bfn_engine/layout.tcl
 source flow/common/report.tcl
-engine_open_corners build/bfn_engine/8_chains.odb constraints/bfn_engine.func.sdc
+
+# Stage files
+# ENGINE_CTS_INPUT and ENGINE_CTS_OUTPUT move a trial run of the stage off the build folder.
+set input_db build/bfn_engine/8_chains.odb
+set output_dir build/bfn_engine
+if {[info exists ::env(ENGINE_CTS_INPUT)]} {
+    set input_db $::env(ENGINE_CTS_INPUT)
+}
+if {[info exists ::env(ENGINE_CTS_OUTPUT)]} {
+    set output_dir $::env(ENGINE_CTS_OUTPUT)
+}
+if {![file readable $input_db]} {
+    error "clocks: no database $input_db"
+}
+
+engine_open_corners $input_db constraints/bfn_engine.func.sdc
 release_scan_enable
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -41,86 +56,265 @@ detailed_placement
 puts "clocks: $gates clock gates placed among their registers"
 
 # Take the SRAM clock pins off the tree
-# The tree builder would put them on a macro tree of their own. They are joined to the register
-# tree once it is built.
+# They are joined to the register tree once it is built.
 set srams [sram_instances]
 foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
-# Build the trees of core_clk and fabric_clk
-# The tree builder takes the tiles' insertion delay from their slow views and balances them, the
-# clock gates and the free registers against each other. BUFx16f drives the levels of the tree,
-# which span up to 220 um from its root in the middle of the spine, and BUFx4 to BUFx12f the
-# clusters. The tree builder sizes the clusters for the kit's own slew limit, not for sign-off's
-# 60 ps at the typical corner, so the slow leaves are strengthened after it (below). The tiles
-# and clock gates are clustered 20 to a buffer within 80 um, which took two levels off their
-# tree and 50 ps off the latest register at the slow corner. No dummy loads are added, since
-# every cell must serve the function.
+# Find the tile columns and the spine
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bfn_tile"} {
+        lappend tiles $inst
+    }
+}
+if {[llength $tiles] != 8} {
+    error "clocks: found [llength $tiles] bfn_tile instances, expected 8"
+}
+set core [$block getCoreArea]
+set die_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+foreach tile $tiles {
+    set box [$tile getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 > $die_middle} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    }
+}
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+
+# Group the tiles in columns by their clock pins, west to east
+set columns {}
+foreach entry [lsort -real -index 0 [lmap tile $tiles {list [lindex [[$tile findITerm core_clk] getAvgXY] 1] $tile}]] {
+    lassign $entry pin_x tile
+    set box [$tile getBBox]
+    set last [expr {[llength $columns] - 1}]
+    if {$last >= 0 && abs($pin_x - [dict get [lindex $columns $last] x]) < [$box getDX] / 2} {
+        set column [lindex $columns $last]
+        dict lappend column tiles $tile
+        dict set column x_min [expr {min([dict get $column x_min], [$box xMin])}]
+        dict set column x_max [expr {max([dict get $column x_max], [$box xMax])}]
+        lset columns $last $column
+    } else {
+        lappend columns [dict create x $pin_x tiles [list $tile] x_min [$box xMin] x_max [$box xMax]]
+    }
+}
+foreach column $columns {
+    if {[llength [dict get $column tiles]] != 2} {
+        error "clocks: a tile column at x [expr {[dict get $column x] / $units}] um holds [llength [dict get $column tiles]] tiles"
+    }
+}
+
+# Lay out the taps: west strip, one for each column, east strip
+# Each column's region reaches halfway to its neighbour, and the strips take the rest.
+set west_edge [dict get [lindex $columns 0] x_min]
+set east_edge [dict get [lindex $columns end] x_max]
+set taps [dict create west [dict create x [expr {([$core xMin] + $west_edge) / 2}] tiles {} x_max $west_edge]]
+for {set k 0} {$k < [llength $columns]} {incr k} {
+    set column [lindex $columns $k]
+    if {$k + 1 < [llength $columns]} {
+        set x_max [expr {([dict get $column x_max] + [dict get [lindex $columns $k+1] x_min]) / 2}]
+    } else {
+        set x_max $east_edge
+    }
+    dict set taps column_$k [dict create x [dict get $column x] tiles [dict get $column tiles] x_max $x_max]
+}
+dict set taps east [dict create x [expr {($east_edge + [$core xMax]) / 2}] tiles {} x_max [expr {[$core xMax] + 1}]]
+puts "clocks: spine from [format %.1f [expr {double($spine_bottom) / $units}]] to [format %.1f [expr {double($spine_top) / $units}]] um, taps at [join [lmap tap [dict values $taps] {format %.1f [expr {[dict get $tap x] / double($units)}]}] {, }] um"
+
+# Nearest place to a point that lies in the core and outside every macro
+proc free_place {x y} {
+    set block [ord::get_db_block]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set candidates [list [list $x $y]]
+    foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        lappend candidates [list $x_min $y] [list $x_max $y] [list $x $y_min] [list $x $y_max]
+    }
+    set best {}
+    set best_distance 1e18
+    foreach candidate $candidates {
+        lassign $candidate place_x place_y
+        if {$place_x < [$core xMin] + $margin || $place_x > [$core xMax] - $margin ||
+                $place_y < [$core yMin] + $margin || $place_y > [$core yMax] - $margin} {
+            continue
+        }
+        set blocked 0
+        foreach box $boxes {
+            lassign $box x_min y_min x_max y_max
+            if {$place_x > $x_min && $place_x < $x_max && $place_y > $y_min && $place_y < $y_max} {
+                set blocked 1
+                break
+            }
+        }
+        set distance [expr {abs($place_x - $x) + abs($place_y - $y)}]
+        if {!$blocked && $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {![llength $best]} {
+        error "clocks: no free place near [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    }
+    return [lmap value $best {expr {round($value)}}]
+}
+
+# Place a clock buffer on a new net of its own, fed from a net
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $out
+    lassign [free_place $x $y] place_x place_y
+    $buffer setLocation $place_x $place_y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Build the trunk along the spine from the clock port
+# A BUFx16f at the port starts the trunk, and one more stands at each tap, about 100 um apart.
+# A segment takes 35 to 55 ps at the slow corner, most of it the buffer's own delay, but with
+# taps closer than 80 um sharing a segment the tile pins came 10 ps later. Each trunk buffer
+# drives its tap and the next trunk buffer.
+set clock_net [[$block findBTerm core_clk] getNet]
+set port_box [lindex [[$block findBTerm core_clk] getBPins] 0]
+set port_x [[$port_box getBBox] xMin]
+set sinks [$clock_net getITerms]
+set feed $clock_net
+set trunk_x $port_x
+dict for {name tap} $taps {
+    set trunk [clock_buffer clock_trunk_$name BUFx16f_ASAP7_75t_L [expr {max($trunk_x, [dict get $tap x] - 2 * $units)}] $spine_y $feed]
+    set trunk_x [dict get $tap x]
+    set feed [[$trunk findITerm Y] getNet]
+    set buffer [clock_buffer clock_tap_$name BUFx16f_ASAP7_75t_L [dict get $tap x] $spine_y $feed]
+    dict set taps $name buffer $buffer
+    dict set taps $name net [[$buffer findITerm Y] getNet]
+}
+
+# Sort the sinks by tap and kind
+# Each tap drives its column's two tile pins through a BUFx12f beside each pin, since 50 um of
+# wire from the tap alone gave the pins 62 to 96 ps of slew at the slow corner. Free registers,
+# small clock gates (eight registers or fewer, which they drive alone) and large clock gates
+# take a root buffer of their own at each tap, so that each kind can be delayed as a whole to
+# meet the tiles' registers.
+proc gate_loads {gate} {
+    set loads 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+set groups {}
+set large_gate_nets {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$iterm getAvgXY] found x y
+    set tap ""
+    dict for {name entry} $taps {
+        if {$x < [dict get $entry x_max]} {
+            set tap $name
+            break
+        }
+    }
+    if {$master eq "bfn_tile"} {
+        set kind tile
+    } elseif {[string match ICG* $master]} {
+        if {[gate_loads $inst] > 8} {
+            set kind large
+            lappend large_gate_nets [[$inst findITerm GCLK] getNet]
+        } else {
+            set kind small
+        }
+    } else {
+        set kind free
+    }
+    dict lappend groups "$tap $kind" $iterm
+}
+
+# Hang each group on its tap
+# A group's root buffer stands at the centre of its pins.
+set roots {}
+dict for {key iterms} $groups {
+    lassign $key tap kind
+    set tap_net [dict get $taps $tap net]
+    if {$kind eq "tile"} {
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            set driver [clock_buffer clock_tile_[[$iterm getInst] getName] BUFx12f_ASAP7_75t_L $x $y $tap_net]
+            $iterm disconnect
+            $iterm connect [[$driver findITerm Y] getNet]
+        }
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    set root [clock_buffer clock_root_${tap}_$kind BUFx12f_ASAP7_75t_L [expr {$sum_x / $count}] [expr {$sum_y / $count}] $tap_net]
+    set root_net [[$root findITerm Y] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    dict set roots $key $root
+    puts "clocks: tap $tap, $count [expr {$kind eq "free" ? "registers" : "$kind clock gates"}]"
+}
+detailed_placement
+
+# Give the free registers of fabric_clk a root of their own
+# On one tree with the fabric clock gates, the fabric registers spread over 67 ps at the slow
+# corner. The free ones are delayed as a group below, and the gates one by one.
+set fabric_net [[$block findBTerm fabric_clk] getNet]
+set fabric_free {}
+foreach iterm [$fabric_net getITerms] {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend fabric_free $iterm
+    }
+}
+set fabric_box [[lindex [[$block findBTerm fabric_clk] getBPins] 0] getBBox]
+set fabric_root [clock_buffer clock_root_fabric_free BUFx12f_ASAP7_75t_L [$fabric_box xMin] [$fabric_box yMin] $fabric_net]
+foreach iterm $fabric_free {
+    $iterm disconnect
+    $iterm connect [[$fabric_root findITerm Y] getNet]
+}
+detailed_placement
+
+# Build the trees below the roots, the large gates and fabric_clk
+# Only the listed nets get a tree, so the trunk and the taps stay as placed, and the small gates
+# drive their registers alone. BUFx16f heads each tree and BUFx4 to BUFx12f the clusters.
+set built_nets [concat [lmap root [dict values $roots] {[$root findITerm Y] getNet}] $large_gate_nets \
+    $fabric_net [[$fabric_root findITerm Y] getNet]]
 clock_tree_synthesis \
+    -clk_nets [join [lmap net $built_nets {$net getName}] " "] \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -tree_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -macro_clustering_size 20 \
-    -macro_clustering_max_diameter 80 \
     -dont_use_dummy_load \
     -repair_clock_nets
 report_cts
-
-# Take the buffers out from under the small clock gates
-# The tree builder gives every gated net a root and a level of its own, so that each of the 384
-# gates of the channel registers, which clock four or five registers, drove three BUFx16f: 1,152
-# clock buffers, most of them in the 20 um channels between the weight store's SRAMs, which
-# they filled, and where the first detailed route left most of its violations. A gate that
-# clocks eight registers or fewer now drives them itself; the early groups that this leaves are
-# padded with the others below. The gate's net also loses the double-spacing rule that the tree
-# builder gave it as the root of its tree: as a leaf net among the channel's registers it took
-# part in 440 of the 1,167 violations there after the second detailed route's second iteration.
-proc gated_tree {net} {
-    set buffers {}
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set out [expr {[string match BUF* [[$inst getMaster] getName]] ? [[$inst findITerm Y] getNet] : "NULL"}]
-        if {$out ne "NULL"} {
-            lassign [gated_tree $out] below_buffers below_sinks
-            lappend buffers $inst {*}$below_buffers
-            lappend sinks {*}$below_sinks
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    return [list $buffers $sinks]
-}
-set collapsed_gates 0
-set collapsed_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gated [[$inst findITerm GCLK] getNet]
-    lassign [gated_tree $gated] buffers sinks
-    if {![llength $buffers] || [llength $sinks] > 8} {
-        continue
-    }
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $gated
-    }
-    $gated setNonDefaultRule NULL
-    foreach buffer $buffers {
-        set out [[$buffer findITerm Y] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $out
-    }
-    incr collapsed_gates
-    incr collapsed_buffers [llength $buffers]
-}
-puts "clocks: $collapsed_buffers clock buffers taken out from under $collapsed_gates small clock gates"
 
 # Legalise the clock buffers
 detailed_placement
@@ -129,12 +323,12 @@ estimate_parasitics -placement
 
 # Strengthen the drivers of slow register clock pins
 # Sign-off bounds the slew at every register clock pin at 60 ps at the typical corner. On the
-# first routed engine the small gates above, which drive their four to eight registers alone,
-# gave up to 133 ps there as ICGx1 (RVT), and some of the tree builder's BUFx8 leaves up to 95
-# ps. Each cell that drives register clock pins over 60 ps at the slow corner (on the same pins
-# the typical corner measured 0.63 to 0.69 of the slow one) takes the next larger size of its
-# family until they meet it. This runs before the gated groups are brought to the mean, so
-# that the balancing below sees the final drivers and their delays.
+# first routed engine the small gates, which drive their four to eight registers alone, gave
+# up to 133 ps there as ICGx1 (RVT), and some of the tree builder's BUFx8 leaves up to 95 ps.
+# Each cell that drives register clock pins over 60 ps at the slow corner (on the same pins the
+# typical corner measured 0.63 to 0.69 of the slow one) takes the next larger size of its family
+# until they meet it. This runs before the roots and gates are delayed, so that the balancing
+# below sees the final drivers and their delays.
 set clock_driver_families {
     {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -220,21 +414,6 @@ proc delay_pin {iterm name} {
     return $buffer
 }
 
-# Undo delay_pin
-proc remove_delay {buffer} {
-    set out [[$buffer findITerm Y] getNet]
-    set net [[$buffer findITerm A] getNet]
-    foreach iterm [$out getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            set load $iterm
-        }
-    }
-    $load disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out
-    $load connect $net
-}
-
 # Arrival of core_clk at every top register at the slow corner, and their mean
 proc register_arrivals {} {
     set arrivals {}
@@ -261,25 +440,148 @@ proc register_gate {inst} {
     return NULL
 }
 
-# Bring the early gated groups up to the mean
-# The tree builder balances the gates and the free registers only coarsely: the registers of the
-# large gated groups (the corner turn's sample clock, the beam lanes) arrive up to 100 ps before
-# the mean at the slow corner, and every step from them to a later register needs hold buffers.
-# Each gate whose registers arrive on average more than 15 ps early gets BUFx2 stages in front of
-# its clock pin, one for every 18 ps. Late groups stay as they are, so the latest arrival and the
-# insertion delay do not grow.
+# Put BUFx2 stages in front of early pins until they reach a target
+# Each early pin takes one stage first, to measure what a stage adds there, and the rest follow
+# together, since each timing update takes about 20 s here. A stage adds less once it drives
+# another BUFx2, so the pins that are still early take a second round at the delay per stage
+# that they gained. The measure command returns the arrival that each pin controls, at the slow
+# corner, by key.
+proc pad_to_target {pins target measure prefix} {
+    set first [{*}$measure]
+    set stages {}
+    dict for {key arrival} $first {
+        if {$target - $arrival >= 8.0} {
+            dict set stages $key 1
+            delay_pin [dict get $pins $key] ${prefix}_[string map {" " _ . _ \\ {} [ _ ] {}} $key]_delay_1
+        }
+    }
+    if {![dict size $stages]} {
+        return {}
+    }
+    estimate_parasitics -placement
+    for {set round 0} {$round < 2} {incr round} {
+        set measured [{*}$measure]
+        set more 0
+        dict for {key count} $stages {
+            set gained [expr {[dict get $measured $key] - [dict get $first $key]}]
+            set stage [expr {$gained / $count}]
+            set rest [expr {$target - [dict get $measured $key]}]
+            set add [expr {$stage > 2.0 ? max(0, round($rest / $stage)) : 0}]
+            for {set next [expr {$count + 1}]} {$next <= $count + $add} {incr next} {
+                delay_pin [dict get $pins $key] ${prefix}_[string map {" " _ . _ \\ {} [ _ ] {}} $key]_delay_$next
+            }
+            dict set stages $key [expr {$count + $add}]
+            incr more $add
+        }
+        estimate_parasitics -placement
+        if {!$more} {
+            break
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    return $stages
+}
+
+# Clock arrival at each column's tile pins at the slow corner, by tap
+proc column_arrivals {} {
+    set arrivals {}
+    dict for {name tap} $::taps {
+        if {[llength [dict get $tap tiles]]} {
+            dict set arrivals $name [mean [lmap tile [dict get $tap tiles] {dict get [clock_arrival_at [$tile getName]/core_clk] ss}]]
+        }
+    }
+    return $arrivals
+}
+
+# Balance the column taps to the latest
+# The trunk reaches each column about 50 ps after the one to its west at the slow corner. The
+# edge strips' taps are left as they are, since their own roots are delayed below.
+set arrivals [column_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set tap_pins [dict map {name arrival} $arrivals {[dict get $taps $name buffer] findITerm A}]
+dict for {name count} [pad_to_target $tap_pins $latest column_arrivals clock_tap] {
+    puts "clocks: tap $name takes $count stages"
+}
+puts "clocks: tile pins at [join [lmap {name arrival} [column_arrivals] {format %.1f $arrival}] {, }] ps at the slow corner"
+
+# Find the root group of each register
+set group_of {}
+dict for {key iterms} $groups {
+    foreach iterm $iterms {
+        dict set group_of [$iterm getInst] $key
+    }
+}
+
+# Arrival of each root group at the slow corner
+# A root of large gates is timed by its latest gate, and the other gates are delayed to it
+# below. Every other root is timed by the mean of its registers.
+proc group_arrivals {} {
+    set values {}
+    set gate_values {}
+    dict for {inst arrival} [register_arrivals] {
+        set gate [register_gate $inst]
+        set head [expr {$gate eq "NULL" ? $inst : $gate}]
+        if {[dict exists $::group_of $head]} {
+            dict lappend values [dict get $::group_of $head] $arrival
+            dict lappend gate_values $head $arrival
+        }
+    }
+    set arrivals [dict map {key list} $values {mean $list}]
+    dict for {head list} $gate_values {
+        set key [dict get $::group_of $head]
+        if {[lindex $key 1] eq "large"} {
+            dict set arrivals $key [expr {max([dict get $arrivals $key], [mean $list])}]
+        }
+    }
+    return $arrivals
+}
+
+# Aim the top's registers at the tiles' registers
+# A tile's registers take the clock one insertion delay, from its slow view, after its pin.
+set insertion [tile_insertion_delay ss]
+set target [expr {[mean [dict values [column_arrivals]]] + $insertion}]
+
+# Feed the late roots from the trunk
+# A root whose registers arrive after the tiles' registers takes the clock ahead of its tap and
+# the tap's stages instead, and is then delayed like the others.
+set root_pins [dict map {key root} $roots {$root findITerm A}]
+set moved 0
+dict for {key arrival} [group_arrivals] {
+    if {$arrival > $target + 5.0} {
+        set trunk [$block findInst clock_trunk_[lindex $key 0]]
+        set pin [dict get $root_pins $key]
+        $pin disconnect
+        $pin connect [[$trunk findITerm Y] getNet]
+        incr moved
+    }
+}
+estimate_parasitics -placement
+puts "clocks: $moved late roots fed from the trunk"
+
+# Delay each early root to the tiles' registers
+dict for {key count} [pad_to_target $root_pins $target group_arrivals clock_root] {
+    puts "clocks: root $key takes $count stages"
+}
+dict for {key arrival} [group_arrivals] {
+    puts [format "clocks: root %s registers at %.1f ps, %+.1f ps from the tiles' registers at the slow corner" $key $arrival [expr {$arrival - $target}]]
+}
+
+# Bring the early gated groups up to the tiles' registers
+# The large gates share a root at each tap, but their own trees differ in depth. Each gate whose
+# registers arrive on average more than 15 ps early gets BUFx2 stages in front of its clock pin,
+# one for every 18 ps. Late groups stay as they are.
 set arrivals [register_arrivals]
-set target [mean [dict values $arrivals]]
-set groups {}
+set gate_groups {}
 dict for {inst arrival} $arrivals {
     set gate [register_gate $inst]
     if {$gate ne "NULL"} {
-        dict lappend groups $gate $arrival
+        dict lappend gate_groups $gate $arrival
     }
 }
 set padding 0
 set padded 0
-dict for {gate values} $groups {
+dict for {gate values} $gate_groups {
     set stages [expr {int(($target - [mean $values] - 5.0) / 18.0)}]
     for {set stage 0} {$stage < $stages} {incr stage} {
         incr padding
@@ -292,52 +594,38 @@ dict for {gate values} $groups {
 detailed_placement
 estimate_parasitics -placement
 set values [dict values [register_arrivals]]
-puts [format "clocks: %d stages in front of %d clock gates, registers %.1f to %.1f ps, mean %.1f ps at the slow corner (mean %.1f before)" \
+puts [format "clocks: %d stages in front of %d clock gates, registers %.1f to %.1f ps, mean %.1f ps at the slow corner, tiles' registers at %.1f ps" \
     $padding $padded [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] $target]
 
-# Clock arrival at each tile pin at the slow corner
-proc tile_arrivals {} {
-    set arrivals {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "bfn_tile"} {
-            dict set arrivals $inst [dict get [clock_arrival_at [$inst getName]/core_clk] ss]
-        }
+# Arrival of fabric_clk at its free registers and behind each of its gates, at the slow corner
+proc fabric_arrivals {} {
+    set values {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] fabric_clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set gate [register_gate $inst]
+        dict lappend values [expr {$gate eq "NULL" ? "free" : [$gate getName]}] [sta::time_sta_ui [dict get $scenes ss]]
     }
-    return $arrivals
+    return [dict map {key list} $values {mean $list}]
 }
 
-# Bring each tile's registers to the top's mean
-# A tile's registers take the clock one insertion delay, from its slow view, after its pin. One
-# stage goes in front of each early tile pin first, to measure what a stage adds there, and the
-# rest follow together. Each timing update takes about 20 s here, so the stages are not tried
-# one at a time.
-set register_mean [mean [dict values [register_arrivals]]]
-set insertion [tile_insertion_delay ss]
-set early {}
-dict for {tile arrival} [tile_arrivals] {
-    if {$register_mean - $arrival - $insertion >= 5.0} {
-        dict set early $tile $arrival
-        delay_pin [$tile findITerm core_clk] [$tile getName]_clock_delay_1
+# Delay the early groups of fabric_clk to the latest
+set arrivals [fabric_arrivals]
+set fabric_pins {}
+dict for {key arrival} $arrivals {
+    if {$key eq "free"} {
+        dict set fabric_pins $key [$fabric_root findITerm A]
+    } else {
+        dict set fabric_pins $key [[$block findInst $key] findITerm CLK]
     }
 }
-estimate_parasitics -placement
-set measured [tile_arrivals]
-dict for {tile arrival} $early {
-    set stage [expr {[dict get $measured $tile] - $arrival}]
-    set rest [expr {$register_mean - [dict get $measured $tile] - $insertion}]
-    set stages [expr {min(11, max(0, round($rest / $stage)))}]
-    for {set count 2} {$count < $stages + 2} {incr count} {
-        delay_pin [$tile findITerm core_clk] [$tile getName]_clock_delay_$count
-    }
-    puts [format "clocks: %s takes %d stages of %.1f ps" [$tile getName] [expr {$stages + 1}] $stage]
-}
-detailed_placement
-estimate_parasitics -placement
-puts "clocks: tile registers [join [lmap {tile arrival} [tile_arrivals] {format %+.1f [expr {$arrival + $insertion - $register_mean}]}] {, }] ps from the top's mean at the slow corner"
+set added [pad_to_target $fabric_pins [tcl::mathfunc::max {*}[dict values $arrivals]] fabric_arrivals clock_fabric]
+set values [dict values [fabric_arrivals]]
+puts [format "clocks: %d stages in front of %d groups of fabric_clk, groups from %.1f to %.1f ps at the slow corner" \
+    [tcl::mathop::+ 0 {*}[dict values $added]] [dict size $added] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # Collect the register tree's buffered nets
 # Only nets behind the tree's own buffers are taken: a gated net would tie a new load to its
-# gate's registers, and the BUFx2 delay stages in front of gates and tiles may still move.
+# gate's registers. The search passes through the BUFx2 delay stages without taking their nets.
 set tree_nets {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
@@ -346,12 +634,15 @@ while {[llength $pending]} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[$iterm getIoType] eq "INPUT" && [string match BUF* $master] && ![string match BUFx2_* $master]} {
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* $master]} {
             set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-                lappend tree_nets [list $out $inst]
-                lappend pending $out
+            if {$out eq "NULL"} {
+                continue
             }
+            if {![string match BUFx2_* $master]} {
+                lappend tree_nets [list $out $inst]
+            }
+            lappend pending $out
         }
     }
 }
@@ -817,6 +1108,6 @@ check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_engine_clocks
-report_scenes bfn_engine 9_cts build/bfn_engine/reports/9_cts_timing.rpt
+report_scenes bfn_engine 9_cts $output_dir/reports/9_cts_timing.rpt
 
-close_stage build/bfn_engine/9_cts.odb
+close_stage $output_dir/9_cts.odb
