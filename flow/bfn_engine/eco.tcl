@@ -115,7 +115,9 @@ if {[count_misses] == 0} {
     puts "eco: $delayed of them clocked one BUFx2 later"
     unset_dont_use *_ASAP7_75t_SL
     set_dont_use $kit_repair_dont_use
-    repair_design
+    # Repair slew and capacitance with a 10 % margin, since the reroute and the later swaps
+    # move them by a few per cent (one pin ended 1.6 ps over the 320 ps limit without it).
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_hold 5
     set_dont_use $kit_dont_use

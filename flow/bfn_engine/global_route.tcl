@@ -29,9 +29,10 @@ puts "grt: before repair [scene_slacks]"
 release_scan_enable
 
 # Repair what the routed wires cost
+# Slew and capacitance keep a 10 % margin for detailed routing and the ECO's reroute.
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $kit_repair_dont_use
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold 10
 set_dont_use $kit_dont_use

@@ -95,6 +95,26 @@ proc cells_on_path {path} {
     return [lmap entry [lsort -real -decreasing -index 0 $found] {lindex $entry 1}]
 }
 
+# Latest slew at a cell's outputs and at the pins that they drive, in ps
+# A swap must leave these within 90 % of the kit's 320 ps limit, or no worse than before where
+# they were already above it, so that the final extraction finds no pin over the limit.
+set slew_bound 288.0
+proc worst_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {$pin ne "NULL" && $pin ne ""} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
 # Swap a cell, or put it back
 proc swap_to {inst master} {
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
@@ -132,10 +152,11 @@ proc mend {pin delay scene step} {
                 continue
             }
             set guard [expr {min([slack_through $inst $other], [slack_at -to $pin $other ss], [slack_at -to $pin $other ff])}]
+            set slew_guard [expr {max($::slew_bound, [worst_slew $inst])}]
             swap_to $inst $variant
             set after [slack_at -to $pin $delay $scene]
             set other_after [expr {min([slack_through $inst $other], [slack_at -to $pin $other ss], [slack_at -to $pin $other ff])}]
-            if {$after > $slack && $other_after >= min(0.0, $guard)} {
+            if {$after > $slack && $other_after >= min(0.0, $guard) && [worst_slew $inst] <= $slew_guard} {
                 incr ::swaps
                 puts "vt_swap: [$inst getName] [$master getName] -> [$variant getName] for [get_full_name $pin] $delay $scene: [format %.1f $slack] -> [format %.1f $after]"
                 set kept 1
