@@ -341,3 +341,4 @@ include flow/bfn_engine/engine.mk
 include mk/project.mk
 include tb/four_state.mk
 include mk/checks.mk
+include mk/handoff.mk

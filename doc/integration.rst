@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-This note is for the chip team that places ``bfn_engine`` twelve times in the gateway ASIC, once per feeder-link sub-band. The behaviour at the ports is in the interface specification (``doc/interface.rst``); the architecture and budgets are in ``doc/plan.rst``.
+``bfn_engine`` is a hard macro that you place twelve times in the gateway ASIC, once per feeder-link sub-band. It contains eight copies of the hardened tile ``bfn_tile`` and twelve SRAMs, and it has two clocks (``core_clk`` at 1.0 GHz and ``fabric_clk`` at 500 MHz, asynchronous to each other) and two modes (``func`` and ``shift``). What the engine does at its ports is in the interface specification (``doc/interface.rst``). Its architecture, floorplan and budgets are in the design specification (``doc/plan.rst``).
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout, through both levels' flows. The files land in ``build/handoff/``:
+``make handoff`` builds both levels from their sources if they are not built yet, and writes the views from the final database of each level into ``build/handoff/``. It also rewrites the generated tables of this document (the pin order and the clock latency), so that the tables and the views always come from the same build.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Hand-off views
      - Engine
      - Tile
    * - Layout
-     - ``bfn_engine.gds`` (tile and kit cells as instances)
+     - ``bfn_engine.gds`` (the tile's layout and the kit's cells included, the SRAMs as empty cells)
      - ``bfn_tile.gds``
    * - Abstract
      - ``bfn_engine.lef``
@@ -27,18 +27,27 @@ Hand-off views
      - ``bfn_engine.v`` (instantiates ``bfn_tile``)
      - ``bfn_tile.v``
    * - Parasitics
-     - ``bfn_engine.spef``
+     - ``bfn_engine.spef`` (the tiles as black boxes)
      - ``bfn_tile.spef``
    * - Constraints
      - ``bfn_engine.func.sdc``, ``bfn_engine.shift.sdc``
      - ``bfn_tile.func.sdc``, ``bfn_tile.shift.sdc``
+   * - Scan chains
+     - ``bfn_engine.chains.tsv``
+     -
 
-Each Liberty view is written in a session with its corner alone, from constraints without a driving cell, so the fast view carries the fast clock-to-output. The SRAMs are the kit's fakeram abstracts, which have one typical timing view and no transistor layout: every timing and power figure that passes through an SRAM is an estimate.
+For the chip you need the engine's views. The tile's views come along because the engine's netlist instantiates ``bfn_tile`` and because a flat timing run of the engine reads the tile's netlist and parasitics for each of its eight instances.
 
-Placement in the chip
----------------------
+Each Liberty view is written in an OpenROAD session with its corner alone, from the final extraction and the functional constraints without a driving cell, so the fast view carries the fast clock-to-output. The views hold the functional mode only. Time the scan shift on the netlists and parasitics.
 
-The engine is a hard macro of 438.048 x 215.73 um. Its pins are on the edges that the neighbouring blocks face:
+The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which counts from the clock edge. The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them.
+
+The SRAMs are the kit's fakeram abstracts. They have one typical timing view, which the SDC derates by 10% either way, and no transistor layout. Every timing and power figure that passes through an SRAM is therefore an estimate, and you must replace the empty SRAM cells in the GDS with the real macros.
+
+Placing the engine
+------------------
+
+The engine was built and analysed in R0 alone, so place it unrotated and unmirrored. Its outline and signal pins are given in the pin order table below. The edges face the neighbouring blocks:
 
 .. list-table::
    :header-rows: 1
@@ -49,53 +58,145 @@ The engine is a hard macro of 438.048 x 215.73 um. Its pins are on the edges tha
    * - West, at the spine's height
      - ``beam_*``, ``core_clk``
      - the channelizer, which abuts the west edge
-   * - East, at the spine's height
-     - ``feed_*``
-     - the channel framers, beyond the SerDes column
-   * - North edge, over the west strip
-     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``, ``scan_in[9]``, ``scan_out[9]``
-     - the fabric interconnect
    * - West, below the beam pins
      - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - test and reset distribution
+   * - North, over the west strip
+     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``, ``scan_in[9]``, ``scan_out[9]``
+     - the fabric interconnect
+   * - East, at the spine's height
+     - ``feed_*``
+     - the SerDes column, beyond which the channel framers sit
 
-Signals use M1 to M7. The supply is an M8 and M9 mesh over the whole block, to be joined to the chip's bump grid on M9. The engine's share of the 3% static IR-drop limit is 2% inside it, with 1% inside each tile; the drop of the chip's grid down to M9 comes on top.
+The channelizer abuts the west edge with no channel between the blocks. Its beam pins must meet the engine's at the same heights and on M4, and its registers must stand at its east edge, since the engine leaves the beam input 450 ps outside the block. On the east edge the ``feed_*`` wires cross the SerDes column to the framers. The 650 ps outside the block must cover that route and the framers' registers.
 
-Timing at the boundary
-----------------------
+The abstract blocks the routing layers M1 to M9 over the area that the engine's shapes occupy, which is the outline but for a strip of about 1 um along the south edge, so no chip signal may cross the engine. Its only connections are the signal pins at the edges and the supply straps on M9. The engine keeps its cells and rails 1.08 um inside its outline. Keep your cells 1.08 um from the north, east and south edges, the same halo that the engine keeps around its macros.
 
-Port budgets are given outside the block and count from the mean clock arrival at the block's port registers, so the chip's clock tree must deliver ``core_clk`` to the block's clock pin with the latency that the block's Liberty view states.
+Pin order
+~~~~~~~~~
+
+Every signal pin is on an edge, on M4 (west and east) or M5 (north and south). Buses run in bit order along their edge as the pin scripts (``flow/bfn_engine/pins.tcl`` and ``flow/bfn_tile/pins.tcl``) place them, and the project's floorplan check (``scripts/check_floorplan.tcl``) fails if a bit is out of order. Note that the feeder-link ports run from port 7 at the south end to port 0 at the north end, each with its data bits from the most significant one upward.
+
+.. include:: pin_order_bfn_engine.rst
+
+For reference, the tile's pins are placed as follows. The tile is placed eight times inside the engine, with the lower row mirrored about the x axis (MX).
+
+.. include:: pin_order_bfn_tile.rst
+
+Clocks
+------
+
+Every port budget counts from the mean clock arrival at the engine's registers, so the chip's tree must deliver each clock to the engine's pin early by the engine's latency. The latency below is measured on the final database with its extraction, from the clock source through the ``BUFx2_ASAP7_75t_R`` that the SDC takes as the driver of each input to the clock pins of the registers, each register counted midway between its early and late arrival. Subtract that driver's delay where your own driver takes its place. The tiles' registers take the clock at their tile's pin plus the tile's insertion delay from its view. The reference register is the one that the hand-off SDC names, nearest the mean at both corners.
+
+.. csv-table:: Clock latency (ps), written by ``make handoff``
+   :file: clock_latency.csv
+   :header: "Level", "Clock", "Corner", "Sinks", "Earliest", "Mean", "Latest", "Reference register"
+
+The engine's Liberty views carry the earliest and latest insertion delay on ``core_clk`` and ``fabric_clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``), which your clock tree tool can take as the pin's insertion delay. The views were written with an ideal edge at the clock pins and no driving cell. A slow edge at the pin lengthens the engine's first clock buffer stage (inside the engine, a 47 ps slew at a tile's clock pin added about 12 ps at SS on the second full pass), so drive the clock pins with a sharp edge.
+
+Port budgets
+------------
+
+Each budget is the time left outside the block, for input and output alike, counted from the mean clock arrival at the engine's registers. The minimum delay is 0 on all ports: an input may change no earlier than the mean arrival, and the receiving side of an output must not need it held past the mean arrival. The budgets hold at SS and at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block (input and output)
+     - Budget outside the block
+     - What it assumes
    * - ``beam_*``
      - ``core_clk``
      - 450 ps
+     - the channelizer's registers at its east edge, abutting the engine
    * - ``feed_*``
      - ``core_clk``
      - 650 ps
+     - the route across the SerDes column and the framers' registers; 350 ps stay inside
    * - ``ahb_*``
      - ``fabric_clk``
-     - 1.0 ns, 10 fF load
-   * - Other ports, functional mode
+     - 1.0 ns
+     - 10 fF on each AHB output
+   * - ``test_mode``, ``scan_en``
+     - both
+     - 500 ps
+     - static in each mode
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - ``core_clk``
      - 500 ps
+     - functional mode
+   * - ``scan_in[9]``, ``scan_out[9]``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 500 ps
+     - functional mode
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 500 ps from the clock edge
+     - asynchronous; the engine bounds it to settle within one core period and gives it no hold relation
    * - Every port, scan shift
-     -
+     - its clock
      - 40% of the 10 ns shift period
+     - both clocks at 100 MHz
 
-``core_clk`` (1.0 GHz) and ``fabric_clk`` (500 MHz) are asynchronous to each other; the block handles every crossing inside. ``core_rst_n`` is asynchronous; ``fabric_rst_n`` must be synchronous to ``fabric_clk``. The minimum reset lengths are in the interface specification.
+The inputs are taken as driven by a ``BUFx2_ASAP7_75t_R`` and the outputs as loaded with 4 fF, unless the table says otherwise. ``core_clk`` and ``fabric_clk`` are asynchronous, and the engine handles every crossing between them inside.
 
-Test
-----
+Resets
+------
 
-In scan shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz. The ten chains are listed with their lengths next to the hand-off netlist (``bfn_engine.scan_chains.tsv``). ASAP7's scan flops have only an inverted output, so a chain may invert: the list gives each chain's polarity. Every clock gate opens while ``scan_en`` is 1. In functional use, tie ``test_mode`` and ``scan_en`` to 0.
+Both resets are active low. The interface specification (section "Resets") gives what each does. The chip's reset controller must meet these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Timing
+     - Minimum length
+   * - ``core_rst_n``
+     - asynchronous, asserted and released at any time
+     - 32 ``core_clk`` cycles and 8 ``fabric_clk`` cycles, both clocks running
+   * - ``fabric_rst_n``
+     - synchronous to ``fabric_clk`` (the AHB HRESETn)
+     - 4 ``fabric_clk`` cycles, both clocks running
+
+The two resets may be asserted in any order and may overlap. In scan shift, ``test_mode`` bypasses the reset synchronizers and the tester holds both resets inactive.
 
 Power
 -----
 
-The twelve SRAMs are counted at 44 mW (3 mW for each of the eight 16-kbit macros and 5 mW for each of the four 256 x 128 macros). The rest of the block's power comes from the sustained workload of the bench on the final netlist, in the sign-off report of the engine.
+The engine takes its supply on M9 from a flip-chip bump array over the block. The supply pins are listed with the pin order above. The static IR-drop analysis of the engine assumed bumps 50 um apart in both directions for each rail, VDD at (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um in the engine's coordinates, each with a 16 um pad on the M9 straps of its rail that it covers. The feed points are listed in ``signoff/bfn_engine.toml`` (table ``[power]``). Your bumps must land on the same straps in the same pattern, or the analysis does not hold.
+
+The 3% limit on static IR drop is shared between the levels, since their drops add: 1% inside each tile and 2% in the engine above the tiles. The analysis feeds the grid at the bumps, so nothing is left for a drop in the bumps or the package, which is yours to keep small. The measured drops are in each level's sign-off report.
+
+The twelve SRAMs are counted at 44 mW (3 mW for each of the eight 16-kbit macros and 5 mW for each of the four 256 x 128 macros). The rest of the engine's power comes from the bench's sustained workload on the final netlist, in the engine's sign-off report.
+
+Test
+----
+
+In scan shift, hold ``test_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz. The ten chains are listed in ``bfn_engine.chains.tsv`` with their lengths, clocks and first and last flops. ASAP7's scan flops have only an inverted output, so a chain may invert: take its polarity from the netlist. Every clock gate opens while ``scan_en`` is 1. In functional use, tie ``test_mode`` and ``scan_en`` to 0.
+
+Timing on the tile's views
+--------------------------
+
+The engine's flow and its sign-off run time the tiles on their Liberty views. ``make handoff-timing`` checks those views against the design: OpenSTA reads each view of the tile with the engine's hand-off netlist, parasitics and SDC, and compares the worst path of each group across the tile boundary and the channels with the flat run of both levels (``make flat-timing``, ``scripts/flat_timing.tcl``), in both modes at SS and FF. The groups are those of the flat run: every path through a tile pin, the partial sum from one tile to the next, the spine into the tiles' operand registers, and the east tiles into the scaling units. A difference of more than 5 ps fails the check. The table is written by ``make handoff-timing`` from its last run.
+
+.. csv-table:: Worst slack (ps) on the tile views against the flat run
+   :file: view_timing.csv
+   :header: "Mode", "Corner", "Check", "Group", "On views", "Flat", "Difference", "Views are"
+
+On the build of the second full pass (flow at commit ``649c5ea``), the views are optimistic by up to 45 ps of setup at SS on the paths into a tile, and by up to 25 ps of hold at SS on the partial-sum chain. Three properties of the views, all from OpenSTA's ``write_timing_model``, cause it, so the release build will differ in its figures but not in kind:
+
+* The arcs are written without the SDC's on-chip variation. The engine applies its 5% derate to the clock-to-output arcs, which are cell delays, but not to the setup and hold constraints at the tile's inputs, which are timing checks. A constraint therefore leaves out 5% of the tile's internal data and clock paths behind it. The setup constraint of ``psum_in[24]`` at SS reads 430.7 ps, and the tile timed with the derate gives 467.5 ps for the same path.
+* Each output has one clock-to-output delay, from the late path, and early analysis derates that same value. At FF the early path from a partial-sum register to its pin is about 6 ps shorter than the late one, which makes hold across the chain optimistic.
+* The views take an ideal edge at the tile's ``core_clk``. The engine drives each tile's clock pin through a ``BUFx2`` with about 47 ps of slew at SS, which delays the tile's first clock buffer by about 12 ps. This makes the paths out of the tile optimistic (the scaling group) and the paths into it a little pessimistic.
+
+The flat run does not have these approximations, so it is the check that counts for the paths across the tile boundaries and the channels. The same properties hold for the engine's views: apply your on-chip variation to the engine's setup and hold constraints as well as to its arcs, or time the engine flat from its netlist and parasitics with the hand-off SDC.
+
+What was not checked
+--------------------
+
+* DRC of the engine covers only the windows that the sign-off command drew. The rest of the engine's area was not checked, and neither was the abutment with the channelizer.
+* LVS treats the SRAMs as black boxes from their LEF pins, since the kit has no transistor layout for them.
+* The SRAM timing and power are estimates from typical-only views.
+* The Liberty views hold the functional mode alone, at SS and FF, and none was written at the typical corner for hand-off.
+* Electromigration and dynamic IR drop were not analysed.

@@ -44,17 +44,6 @@ ci-check-floorplan: $(TILE)/8_dpl.odb
 	$(call logged,bfn_tile,check_floorplan,CHECK_LEVEL=bfn_tile CHECK_DB=$(TILE)/8_dpl.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@tail -n 3 $(TILE)/logs/check_floorplan.log
 
-# Hand-off views of both levels, collected in one folder
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: tile-views engine-views
-	mkdir -p $(HANDOFF)
-	cp $(TILE)/views/bfn_tile.lef $(TILE)/views/bfn_tile_ss.lib $(TILE)/views/bfn_tile_ff.lib \
-		$(TILE)/views/bfn_tile.v $(TILE)/views/bfn_tile.spef $(TILE)/views/bfn_tile.gds \
-		$(TILE)/views/bfn_tile.func.sdc $(TILE)/views/bfn_tile.shift.sdc $(HANDOFF)/
-	cp $(ENGINE)/views/* $(HANDOFF)/
-	@ls -l $(HANDOFF)
-
 # Both levels from their sources to GDS, sign-off and the project's own checks
 # It takes hours and runs outside CI.
 .PHONY: signoff

@@ -1,7 +1,8 @@
 # Floorplan and scan check
 
 # Targets of each level
-# pins: port pattern, edge and layer, first match wins. rows: tile instances that must lie
+# pins: port pattern, edge and layer, first match wins. order: buses whose bits must ascend
+# toward the named direction along each edge that holds them. rows: tile instances that must lie
 # along a core edge in an orientation. srams: SRAM pattern and orientation, matched against the
 # instance name without the netlist's escapes. chains: scan ports, the one clock of the chain's
 # flops and the tile that it passes, if any. The core chains' lengths, each tile counted by its
@@ -16,6 +17,12 @@ set targets {
             psum_in*  west  M4
             psum_out* east  M4
             *         south M5
+        }
+        order {
+            psum_in   north
+            psum_out  north
+            beam_in   east
+            weight_in east
         }
         rows {}
         srams {}
@@ -43,6 +50,20 @@ set targets {
             feed_*    east  M4
             ahb_*     north M5
             fabric_*  north M5
+        }
+        order {
+            beam_tdata  north
+            scan_in     north
+            scan_out    north
+            ahb_htrans  east
+            ahb_hsize   east
+            ahb_haddr   east
+            ahb_hwdata  east
+            ahb_hrdata  east
+            feed_tdata  south
+            feed_tvalid south
+            feed_tlast  south
+            feed_tready south
         }
         rows {
             u_tile_r0_c* north R0
@@ -249,6 +270,20 @@ foreach macro $macros {
     }
 }
 
+# Name the edge that a pin touches
+proc pin_side {pin_box} {
+    if {[$pin_box xMin] == [$::die xMin]} {
+        return west
+    } elseif {[$pin_box xMax] == [$::die xMax]} {
+        return east
+    } elseif {[$pin_box yMax] == [$::die yMax]} {
+        return north
+    } elseif {[$pin_box yMin] == [$::die yMin]} {
+        return south
+    }
+    return inside
+}
+
 # Pin sides and layers
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -262,17 +297,7 @@ foreach bterm [$block getBTerms] {
     }
     set pin_box [lindex [[lindex $bpins 0] getBoxes] 0]
     set layer [[$pin_box getTechLayer] getName]
-    if {[$pin_box xMin] == [$die xMin]} {
-        set side west
-    } elseif {[$pin_box xMax] == [$die xMax]} {
-        set side east
-    } elseif {[$pin_box yMax] == [$die yMax]} {
-        set side north
-    } elseif {[$pin_box yMin] == [$die yMin]} {
-        set side south
-    } else {
-        set side inside
-    }
+    set side [pin_side $pin_box]
     foreach {pattern edge edge_layer} [dict get $target pins] {
         if {[string match $pattern $name]} {
             if {$side ne $edge || $layer ne $edge_layer} {
@@ -293,6 +318,42 @@ if {$level eq "bfn_tile"} {
         }
     }
 }
+
+# Pin order
+# Bit k + 1 of a bus must lie beyond bit k in the bus's direction, on every edge that holds bits
+# of it, as the pin stage placed them.
+set ordered 0
+foreach {bus toward} [dict get $target order] {
+    set by_side {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp "^${bus}\\\[(\\d+)\\\]$" [$bterm getName] -> bit] || ![llength [$bterm getBPins]]} {
+            continue
+        }
+        set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set along [expr {$toward in {north south} ? [$pin_box yMin] + [$pin_box yMax] : [$pin_box xMin] + [$pin_box xMax]}]
+        dict lappend by_side [pin_side $pin_box] [list $bit $along]
+    }
+    if {![dict size $by_side]} {
+        problem "no port $bus\[*\] to hold in order"
+        continue
+    }
+    dict for {side bits} $by_side {
+        set previous {}
+        foreach entry [lsort -integer -index 0 $bits] {
+            lassign $entry bit along
+            if {[llength $previous]} {
+                lassign $previous previous_bit previous_along
+                set beyond [expr {$toward in {north east} ? $along > $previous_along : $along < $previous_along}]
+                if {!$beyond} {
+                    problem "$bus\[$bit\] is not $toward of $bus\[$previous_bit\] on the $side edge"
+                }
+            }
+            set previous $entry
+        }
+        incr ordered [llength $bits]
+    }
+}
+puts "check: $ordered bus pins held in bit order"
 
 # Routing layers
 # The flow's scripts must route signals up to the top layer and no higher, no signal pin or wire

@@ -97,7 +97,8 @@ engine-check-floorplan: $(ENGINE)/8_chains.odb
 	$(call logged,bfn_engine,check_floorplan,CHECK_LEVEL=bfn_engine CHECK_DB=$(ENGINE)/8_chains.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@tail -n 1 $(ENGINE)/logs/check_floorplan.log
 
-# The check must fail on a database with a turned SRAM, a moved beam pin and a cut chain.
+# The check must fail on a database with a turned SRAM, a moved beam pin, two swapped feed pins
+# and a cut chain.
 engine-check-floorplan-negative: $(ENGINE)/8_chains.odb
 	$(call logged,bfn_engine,negative_floorplan,$(OPENROAD) flow/bfn_engine/negative_floorplan.tcl)
 	@echo "[bfn_engine] check_floorplan on the damaged database, which must fail"
@@ -105,7 +106,8 @@ engine-check-floorplan-negative: $(ENGINE)/8_chains.odb
 		$(OPENROAD) scripts/check_floorplan.tcl > $(ENGINE)/logs/check_floorplan_negative.log 2>&1; then \
 		echo "FAIL: check_floorplan passed a damaged engine"; exit 1; \
 	fi
-	@for found in "is R0, not MY" "beam_tdata\[0\] is on the east edge" "scan_in\[9\]: 0 ways on"; do \
+	@for found in "is R0, not MY" "beam_tdata\[0\] is on the east edge" "scan_in\[9\]: 0 ways on" \
+		"feed_tdata\[11\] is not south of feed_tdata\[10\]"; do \
 		grep -q "$$found" $(ENGINE)/logs/check_floorplan_negative.log || { echo "FAIL: no '$$found'"; exit 1; }; \
 	done
 	@echo "PASS: check_floorplan failed as it must"

@@ -2,7 +2,8 @@
 
 # Damage a copy of the placed engine
 # This database is the bad input on which check_floorplan must fail: one output corner-turn SRAM
-# turned to face west, one beam pin moved to the east edge, and chain 9 cut after its first flop.
+# turned to face west, one beam pin moved to the east edge, two feed data bits swapped, and
+# chain 9 cut after its first flop.
 read_db build/bfn_engine/8_chains.odb
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -18,6 +19,18 @@ set die [$block getDieArea]
 place_pin -pin_name {beam_tdata[0]} -layer M4 -pin_size {0.096 0.024} -force_to_die_boundary \
     -location [list [expr {double([$die xMax]) / $units}] 100.02]
 puts "negative_floorplan: beam_tdata\[0\] moved to the east edge"
+
+# Swap two feed data bits
+set heights {}
+foreach name {{feed_tdata[10]} {feed_tdata[11]}} {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    lappend heights [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+foreach name {{feed_tdata[10]} {feed_tdata[11]}} height [lreverse $heights] {
+    place_pin -pin_name $name -layer M4 -pin_size {0.096 0.024} -force_to_die_boundary \
+        -location [list [expr {double([$die xMax]) / $units}] $height]
+}
+puts "negative_floorplan: feed_tdata\[10\] and feed_tdata\[11\] swapped"
 
 # Cut chain 9
 set net [[$block findBTerm {scan_in[9]}] getNet]
