@@ -22,8 +22,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Every port, 40 % of the shift period outside
+# The minimum delays on the partial sums and the spine buses are those of functional mode,
+# since the same registers launch them in both modes.
 set data_inputs [get_ports {psum_in[*] beam_in[*] weight_in[*] weight_load run_enable scan_en scan_in}]
 set_input_delay {*}$core -max 4000 $data_inputs
-set_input_delay {*}$core -min 0 $data_inputs
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -min 25 [get_ports {psum_in[*]}]
+set_input_delay {*}$core -min 10 [get_ports {beam_in[*] weight_in[*] weight_load run_enable}]
 set_output_delay {*}$core -max 4000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
+set_output_delay {*}$core -min -30 [get_ports {psum_out[*]}]

@@ -13,7 +13,7 @@ The first pass gave ``psum_in`` and the south buses a minimum input delay of 0, 
 * ``psum_in``: the west tile's ``psum_q`` reaches its ``psum_out`` pin 42 ps after its reference arrival (first-pass tile, ``psum_q[0]``: clock to QN 28.0 ps, an inverter and the output buffer). Less 15 ps of skew allowed between two neighbouring tiles' clock pins, 27 ps; 25 ps is budgeted. ``psum_out`` takes the matching minimum output delay of -30 ps, so that it changes no earlier than 40 ps after the reference arrival, and a tile that meets both meets hold between two abutted copies.
 * ``beam_in``, ``weight_in``, ``weight_load``, ``run_enable``: the spine's skew and weight registers have 28 ps clock to QN at FF, and their local trees are built to the tile's insertion delay within 15 ps, which leaves 13 ps; 10 ps is budgeted.
 
-The basis is in the functional constraints and in the plan's budget table. The scan ports keep 0, and shift mode keeps 0 on every port, where the scan enable blocks the data paths. The engine's own hold repair covers any shortfall on its side of the pins, and the flat timing shows the margin across them.
+The basis is in the functional constraints and in the plan's budget table. Shift mode takes the same minimum delays, since the same registers launch these pins; the scan ports keep 0. A first whole sign-off run of the new tile, with shift mode still at 0 on every input, missed hold in shift mode at FF by 0.2 ps from ``run_enable`` to ``run_q[1]``, a path that the flow's repair had timed with the functional 10 ps. The engine's own hold repair covers any shortfall on its side of the pins, and the flat timing shows the margin across them.
 
 Hold buffers fell from 1,053 to 838. All but a few of those left are three on each of the 256 ``beam_in`` and ``weight_in`` bits: the operand registers take their clock about 19 ps after the reference pin's early arrival at FF (the 5% derates on a 120 ps insertion, and the beam and weight clock gates' branch), which with the 10 ps uncertainty and 5 ps of hold time still needs about 25 ps on these paths.
 

@@ -57,6 +57,9 @@ def = "build/bfn_engine/final.def"
 gds = "build/bfn_engine/final.gds"
 
 # Power and static IR drop
+# Activity is counted over the workload's streaming frames, which the bench reports as
+# workload_from_ns and workload_to_ns; the first weight load before them runs with the array
+# idle and would halve every figure.
 # The SRAMs count the specification's power for each macro and each tile its own run's. The
 # supply comes from a flip-chip bump array over the engine: each rail's bumps stand 50 um apart
 # in both directions, VDD at (25 + 50 i, 25 + 50 j) and VSS at (50 + 50 i, 50 + 50 j) um, and
@@ -64,6 +67,8 @@ gds = "build/bfn_engine/final.gds"
 # 6.28 + 10.8 k um, VSS at 3.08 + 10.8 k). A pad is modelled by three feed points along each such
 # strap, 6 um apart, since one point a bump overstates the drop in the thin M9.
 [power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 sources.VDD = [
     ["M9", 27.88, 19], ["M9", 27.88, 25], ["M9", 27.88, 31], ["M9", 27.88, 69], ["M9", 27.88, 75], ["M9", 27.88, 81],
     ["M9", 27.88, 119], ["M9", 27.88, 125], ["M9", 27.88, 131], ["M9", 27.88, 169], ["M9", 27.88, 175], ["M9", 27.88, 181],

@@ -41,7 +41,20 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
-# Every port in scan shift: 40 % of the shift period
+# Every port in scan shift: 40 % of the shift period, and the functional minimum delays on
+# the partial sums and the spine buses, 0.25 % and 0.1 % of the shift period
+[[timing.port]]
+name = ["psum_*"]
+modes = ["shift"]
+input_pct = [0.25, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["beam_in*", "weight_in*", "weight_load", "run_enable"]
+modes = ["shift"]
+input_pct = [0.1, 40.0]
+output_pct = [0.0, 40.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -61,6 +74,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are inserted by the flow after synthesis; scan_en is low in functional mode"
+
+# Power over the workload's streaming frames, as for the engine
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # SRAMs of the engine around the tile
 # The tile is tested where it stands, in the engine's bench, whose other RTL holds the SRAM

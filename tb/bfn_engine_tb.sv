@@ -1043,6 +1043,17 @@ module bfn_engine_tb;
     // ------------------------------------------------------------------
     // workload: back-to-back blocks, framers at exactly one beat in eight
 
+    // Keep the beam queue one block ahead while the workload streams
+    bit workload_streaming = 1'b0;
+    int workload_next_block = 0;
+
+    always @(posedge core_clk) begin : workload_feeder
+        if (workload_streaming && beam_queue.size() < block_beats) begin
+            enqueue_block(case_block(workload_next_block % case_block_count), 0, 0);
+            workload_next_block++;
+        end
+    end
+
     task automatic run_workload();
         longint window_start;
         longint window_end;
@@ -1054,11 +1065,24 @@ module bfn_engine_tb;
         set_all_ready(READY_EIGHT);
         underrun_check = 1'b1;
         record_frames = 1'b1;
-        note("streaming 10 blocks, every port ready one cycle in eight");
-        for (int block = 0; block < 10; block++) enqueue_block(case_block(block), 0, 0);
+
+        // Stream the case's blocks in turn until told to stop
+        note("streaming blocks back to back, every port ready one cycle in eight");
+        workload_streaming = 1'b1;
 
         wait_accepted(beats_accepted + 5 * block_beats, 3000, "workload");
         check_status(1'b0, 1'b1, "workload STATUS while running");
+
+        // Rewrite the set into the other page while the blocks stream, then swap to it
+        // In service a weight update is written at the register rate beside full beam traffic.
+        // It also keeps the first load, with the array idle, to under half of the run that
+        // gives the power activity.
+        note("writing the set to the shadow page while the blocks stream");
+        load_shadow(case_set(0));
+        swap();
+        wait_accepted(beats_accepted + 2 * block_beats, 3000, "workload after the swap");
+        workload_streaming = 1'b0;
+        note($sformatf("%0d blocks sent", workload_next_block));
         wait_drained(8000, "workload");
         underrun_check = 1'b0;
 
