@@ -182,7 +182,7 @@ The tile is 81.216 x 54.54 um (1.49 : 1), with a core of 79.056 x 52.38 um (194 
 Engine
 ~~~~~~
 
-The engine is 438.048 x 215.73 um (2.04 : 1), routed on M1 to M7 with an M8 and M9 power mesh. The upper row of four tiles lies along the north edge and the lower row along the south edge, mirrored about the x axis, so the south edges of both rows face the spine. The channels between tiles in a row are 12 um.
+The engine is 438.048 x 211.41 um (2.07 : 1, 92,608 um\ :sup:`2`), routed on M1 to M7 with an M8 and M9 power mesh. The upper row of four tiles lies along the north edge and the lower row along the south edge, mirrored about the x axis, so the south edges of both rows face the spine. The channels between tiles in a row are 12 um.
 
 The spine between the rows is 100 um tall. Its twelve SRAMs stand in one row at mid-height: the input corner turn at the west, the weight store in the middle, the output corner turn at the east, each with a pin-access channel of 10 um on its pin edge (facing pairs share a 20 um channel). Register strips along both edges of the spine hold the beam skew stages at each column's pins. A 20 um west strip holds the beam input and, at its north end, the register interface with the AHB pins. A 20 um east strip holds the scaling units, the shift and peak tables and the feeder-link registers, where the two partial sums arrive from the east ends of the rows.
 

@@ -28,15 +28,17 @@ set_voltage_domain -power VDD -ground VSS
 # nearest M7 strap and lost about 8 mV there. The added pairs take another 6% of M7, so an
 # 81 um tile column keeps about 1,100 of its 1,269 M7 tracks for its 390 drops.
 #
-# M5 runs at 5.4 um in the spine and strips. The rails of a row reach M5 only through the via
+# M5 runs at 2.7 um in the spine and strips. The rails of a row reach M5 only through the via
 # stacks under its straps, and with a pair every 10.8 um the cells in the weight store's pin
-# channel lost 8.7 mV between M5 and their rails (1.8 mV at 5.4 um). The added stacks land on
-# the same rails as the others, so they block no M4 track that was free before. Note that a row
-# piece beside a macro is fed from one end only as far as the first strap, up to 5.4 um away.
+# channel lost 8.7 mV between M5 and their rails (1.8 mV at 5.4 um). A row piece beside a macro
+# is fed from one end only as far as the first strap, and with the workload's power counted over
+# its streaming frames a 5.4 um pitch left 2.07 % on VSS at such a piece (1.41 % at 2.7 um). The
+# added stacks land on the same rails as the others, so they block no M4 track that was free
+# before; global routing on the 5.4 um grid used 13 % of M3 and M5.
 define_pdn_grid -name engine_grid -pins M9
 add_pdn_stripe -grid engine_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid engine_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid engine_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid engine_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid engine_grid -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid engine_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
