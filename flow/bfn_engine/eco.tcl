@@ -118,56 +118,32 @@ if {[count_misses] == 0} {
     # Repair slew and capacitance with a 10 % margin, since the reroute and the later swaps
     # move them by a few per cent (one pin ended 1.6 ps over the 320 ps limit without it).
     repair_design -slew_margin 10 -cap_margin 10
-    repair_hold 5
 
     # Lift the hold buffers off the paths that miss setup
     # Hold repair before routing padded the feed_tready decode where it is shared: a delay cell
     # that one register needs for hold at FF sits on the path of its neighbours that miss setup
-    # at SS (up to 90 ps on a 27 ps miss at global route). Each such buffer comes out, and the
-    # net it leaves is kept from hold repair, so that the padding below puts the delay on the
-    # branches whose setup paths have room. Hold repair runs first, so that the buffers that it
-    # adds on such paths are lifted too.
+    # at SS (up to 90 ps on a 27 ps miss at global route). Each such cell becomes a BUFx2, and
+    # the hold misses that this leaves are padded below on the branches whose setup paths have
+    # room. Hold repair runs first, so that the cells that it adds on such paths are lifted
+    # too. The cells are resized, not removed: removing a buffer on the routed database stops
+    # the incremental global route (GRT-0703).
+    repair_hold 5
     set lifted {}
     foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
         foreach point [get_property $path points] {
             set cell [get_cells -of_objects [get_property $point pin]]
-            set name [get_full_name $cell]
-            if {[string match hold* $name] && [regexp {^(HB|BUF)} [get_property $cell ref_name]]} {
-                dict set lifted $name 1
+            if {[string match hold* [get_full_name $cell]] && [string match HB* [get_property $cell ref_name]]} {
+                dict set lifted [get_full_name $cell] 1
             }
         }
     }
-    set lifted [dict keys $lifted]
-    # Note each chain's first driver by name, walking back over lifted buffers in series.
-    set driver_pins {}
-    foreach name $lifted {
-        set inst [$block findInst $name]
-        while {$inst ne "NULL" && [$inst getName] in $lifted} {
-            set output [[[$inst findITerm A] getNet] getFirstOutput]
-            set inst [expr {$output eq "NULL" ? "NULL" : [$output getInst]}]
-        }
-        if {$inst ne "NULL"} {
-            dict set driver_pins [$inst getName]/[[$output getMTerm] getName] [list [$inst getName] [[$output getMTerm] getName]]
-        }
+    set fast_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+    foreach name [dict keys $lifted] {
+        replace_cell [get_cells $name] $fast_buffer
     }
-    set kept_nets {}
-    if {[llength $lifted]} {
-        remove_buffers {*}$lifted
-        foreach {key pin} $driver_pins {
-            lassign $pin inst_name mterm_name
-            set net [[[$block findInst $inst_name] findITerm $mterm_name] getNet]
-            if {$net ne "NULL"} {
-                $net setDoNotTouch 1
-                lappend kept_nets $net
-            }
-        }
-    }
-    puts "eco: [llength $lifted] hold buffers lifted off paths short of setup"
+    puts "eco: [dict size $lifted] hold cells on paths short of setup made BUFx2"
 
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    foreach net $kept_nets {
-        $net setDoNotTouch 0
-    }
     set_dont_use $kit_dont_use
 
     # Pad the hold misses that repair leaves
