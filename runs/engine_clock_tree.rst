@@ -214,4 +214,19 @@ The remaining misses are the known ``feed_tready`` paths. Hold at FF is -15.4 ps
 
 Note that the ``scenes`` block of the stage report counts the tile and SRAM clock pins with the registers. The tile pins lead their own registers by the tile's insertion delay, so that block reads 210.8 ps of skew and 179.2 ps of port spread at SS. The ``clocks ss`` and ``clocks ff`` lines give the register figures in the table.
 
-The tree has not yet been through global and detailed routing, extraction or sign-off, and it has not been run on the floorplan of the smaller tile.
+On the re-sized tile's floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's third pass ran the stage on the floorplan of the 81.216 x 54.54 um tile (``make engine-cts``, 561 s on four threads). The trunk's taps stand at 11.1, 61.8, 155.0, 248.2, 341.4 and 409.5 um, column 0's tap takes eight BUFx2 stages and the west strip's free-register root eighteen, and the tile pins arrive at 288.5, 279.4, 277.9 and 279.6 ps at SS. The stage's own lines:
+
+.. code-block:: text
+
+   clocks ss: top registers 5418, mean 455.3 ps, skew 62.4 ps
+   clocks ss: beam_ and feed_ port registers within 17.3 ps of the mean
+   clocks ff: top registers 5418, mean 282.1 ps, skew 55.9 ps
+   clocks ff: beam_ and feed_ port registers within 21.5 ps of the mean
+   repair: 1151 hold buffers, 8 of them at SRAM inputs
+
+Insertion is 455 ps at SS, within a few ps of the 450 ps aim, and skew among the top's registers is 62.4 ps at SS, 2.4 ps over the aim of about 60. Port registers stay within 17.3 ps of the mean at SS and 21.5 ps at FF. After repair, setup at SS is +3.9 ps and hold at FF -16.0 ps (``feed_tready`` into ``credit_q`` of port 2).
+
+Global routing then moved the east strip earlier against the mean: with the global route's wires the mean rose from 455.3 to 463.6 ps at SS, the corner turn's input registers moved from -5.8 to +3.7 ps and the feed ports' registers from -17.7 to -28.1 ps at their earliest (a probe of ``9_cts.odb`` and ``10_grt.odb`` with each stage's parasitics). The stage balances on the placement estimate of M5 for every clock wire, and the long trunk to the east strip comes out faster once routed. The ECO's handling of the setup misses that this leaves on the ``feed_tready`` paths is in ``engine_routing.rst``.

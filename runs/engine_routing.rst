@@ -460,3 +460,34 @@ With the new grid the analysis of the trial reads:
 Both nets are under the 2% with 0.34 and 0.25 points to spare, and the output corner turn's SRAMs are at 1.43% and 1.31%. What is left at the worst spot on both nets is the row piece under the clustered delay buffers. The next clock tree is not meant to need them. If a new cluster lands at the end of a row piece, M5 every 2.7 um takes the worst to the SRAMs (1.40% and 1.29%), at the cost of another 360 or so M5 tracks in the strips and twice the via stacks through M3 beside the cells. That was not adopted, to keep the strips routable. A larger SRAM grid halo cut the core straps back around each SRAM and made the row ends worse.
 
 Not checked: the new grid was neither routed nor streamed, so DRC and LVS of the added straps and vias, and the route's congestion with them, wait for the engine's next build from the floorplan. The power and its figures are those of the second pass's workload, with the SRAMs' power from the limits, so the drops are estimates as that run's are.
+
+Third full pass: the re-sized tile and the structured tree
+-----------------------------------------------------------
+
+The third pass rebuilt the engine from its floorplan on the 81.216 x 54.54 um tile (438.048 x 211.41 um), with the power grid's M5 at 2.7 um and M7 at 10.8 um and the structured clock tree (``engine_clock_tree.rst``). Synthesis was unchanged.
+
+A first global route on the grid with M5 at 5.4 um had no overflow and missed setup at SS by -34.6 ps (TNS -442 ps). With M5 at 2.7 um the global route again had no overflow (M2 16.1%, M3 13.1%, M4 20.5%, M5 13.8%, M6 17.5%, M7 1.9%) and missed setup by -37.1 ps (TNS -520.5 ps), hold at FF met at +5.5 ps. The second pass had read -70.1 ps (TNS -3,716 ps) and -26.9 ps hold at the same stage. Of the 18 endpoints short of setup, 15 were ``feed_tready`` paths, and each of them held a hold buffer that repair before routing had put on the shared decode:
+
+.. code-block:: text
+
+   setup u_feed_out.feed_port[5].u_port.out_q[5]$_DFFE_PP_/D           -28.7 from feed_tready[5]   holdbufs hold8276
+   setup u_feed_out.feed_port[3].u_port.out_last_q$_SDFFE_PP0P_/D      -27.1 from feed_tready[3]   holdbufs hold8301
+   setup u_feed_out.feed_port[6].u_port.out_last_q$_SDFFE_PP0P_/D      -25.4 from feed_tready[6]   holdbufs hold8100 hold8256
+
+On ``out_last_q`` of port 3 that buffer (an HB4xp67, 89.8 ps at SS) sat after the NOR2 that decodes ``feed_tready[3]``, while the register's own shortest path at FF, from ``skid_q[48]``, had 32 ps of hold slack: the delay served a neighbour's hold and cost this register its setup. The ECO now runs hold repair first, lifts every hold buffer off the paths still short of setup, keeps the nets that they leave from buffering during setup repair, and pads the hold misses that follow only on branches whose setup paths have room. A trial of these steps on the global route's database, with estimated wires, took setup TNS from -313.5 to -56.6 ps and mended every ``feed_tready`` miss, with one hold miss of 1.2 ps left for the padding.
+
+Two scan paths in functional mode are left, which the earlier passes met: ``scan_out[7]`` from the last flop of chain 7 in the east strip (``u_scale_r1.psum_1_q[43]``) misses by -30.4 ps after five BUFx12f across the die to the west edge, and ``scan_in[7]`` to ``u_tile_r1_c3/scan_in`` by -24.9 ps, on one repeater and a 468 ps slew at the tile pin. The scan ports stand on the west edge, while chain 7 starts in the east tile ``u_tile_r1_c3`` and ends in the east strip, so both of its port wires cross most of the die. The ECO's repair on the routed wires is the next chance for them; a chain order that starts and ends near its ports needs the chains stage again.
+
+The detailed route converged in seven iterations (10,491, 1,348, 1,089, 70, 4, 4, 0 violations; 47 minutes on twelve threads), against five iterations from 8,219 in the second pass: the denser M5 grid adds work in the first iterations.
+
+The ECO's first run stopped after its hold repair with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position``: removing buffers on the routed database is not carried through the incremental global route. The stage now resizes each hold cell on a path short of setup to a BUFx2 by ``replace_cell`` instead. In the second run (``runs/excerpts/bfn_engine_12_eco.txt``) eight cells were resized, setup repair met its four endpoints, no endpoint was left short of hold, and the whole reroute converged in five iterations (10,603, 1,363, 1,028, 63, 0; 45 minutes on twelve threads).
+
+The extraction after the reroute read -41.1 ps at SS on ``credit_q[1]`` of port 7, where the ECO's own hold repair had put an HB4xp67 on the decode after its timing on the estimated wires. The threshold-voltage swaps mended it and the other three ports' misses with ten swaps on the paths (the HB4xp67 cells and the decode gates to SLVT) and seven drivers for slew, with every swap held to 288 ps of slew at its outputs and loads (``runs/excerpts/bfn_engine_final.txt``):
+
+.. code-block:: text
+
+   vt_swap: before ss_setup_wns_ps -41.1 ss_setup_tns_ps -94.3 ss_hold_wns_ps 24.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 132.2 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.7 ff_hold_tns_ps 0.0
+   vt_swap: 7 swaps for slew, 0 slew misses left
+   vt_swap: after ss_setup_wns_ps 0.1 ss_setup_tns_ps 0.0 ss_hold_wns_ps 24.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 135.8 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.6 ff_hold_tns_ps 0.0
+
+The final database meets setup at SS by 0.1 ps and hold at FF by 5.6 ps in the flow's own timing on the final extraction, with no slew or capacitance miss. The margin on setup is thin, and the ``feed_tready`` decode still depends on SLVT cells and on where hold repair puts its delay cells.

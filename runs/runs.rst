@@ -322,6 +322,69 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      -
      -
+   * - bfn_engine
+     - third full pass (81.216 x 54.54 um tile, 438.048 x 211.41 um engine): structured clock tree and repair
+     - +3.9
+     - 0
+     - -16.0
+     -
+     -
+     - 24,289
+     -
+   * - bfn_engine
+     - global route and repair, M5 grid at 5.4 um
+     - -34.6
+     - -442
+     - -2.9
+     - 0
+     -
+     - 24,413
+     -
+   * - bfn_engine
+     - global route and repair, M5 grid at 2.7 um (the floorplan, grid and tree run again from the grid stage)
+     - -37.1
+     - -521
+     - +5.5
+     - 0
+     -
+     -
+     -
+   * - bfn_engine
+     - detailed route on that global route (twelve threads), converged in seven iterations
+     -
+     -
+     -
+     -
+     - 10,491 after the first iteration, 0 after the seventh
+     -
+     -
+   * - bfn_engine
+     - ECO, first attempt: stopped by GRT-0703 after removing the hold buffers on paths short of setup
+     - -12.8 before
+     - -90 before
+     - -3.7 before
+     -
+     -
+     -
+     -
+   * - bfn_engine
+     - ECO with the lifted hold cells resized to BUFx2 (8 cells), repair, whole reroute on the guides (twelve threads), converged in five iterations
+     - -12.8 before
+     - -90 before
+     - -3.7 before
+     -
+     - 10,603 after the first iteration, 0 after the fifth
+     -
+     -
+   * - bfn_engine
+     - threshold-voltage swaps on the routed wires (10 on paths, 7 for slew, no slew miss left), final extraction
+     - +0.1
+     - 0
+     - +5.6
+     -
+     - 0
+     - 1,058,294 with fill
+     - 83,974 with fill
 
 Records
 -------
