@@ -385,6 +385,24 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 1,058,294 with fill
      - 83,974 with fill
+   * - bfn_tile
+     - whole sign-off run on the 81.216 x 54.54 um tile: SIGNOFF PASS (27 checks); release bars: SIGNOFF PASS (28 checks)
+     - +19.4
+     - 0
+     - +9.8
+     -
+     - 0
+     -
+     - 2,380
+   * - bfn_engine
+     - whole sign-off run on the third pass's final files: SIGNOFF FAIL (28 passed; clocks failed with no pending row), then a whole run with the row: SIGNOFF OPEN (29 passed; clocks open); release bars: SIGNOFF FAIL on clocks
+     - +0.05
+     - 0
+     - +4.7
+     -
+     - 0
+     - 24,441
+     - 3,895
 
 Records
 -------
