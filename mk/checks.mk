@@ -46,9 +46,15 @@ check-scan-negative: $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_CHAINS) $(SCAN_SCRIPTS
 	fi
 
 # Flat timing of both levels, one session for each mode and corner
+# The sessions read the engine's hand-off SDC, written from the final database with the port
+# budgets' reference pins written out. The project's SDC would place the budgets again at the
+# mean clock arrival of every register that the flat netlist shows, the tiles' own included,
+# which the engine's sign-off and its hand-off leave out: on the third full pass that moved
+# the feeder-link budgets 4.5 ps later at SS, a budget that the engine was not signed off for.
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+FLAT_SDC_DIR := build/handoff
 FLAT_INPUTS := $(CHECKS_ENGINE_NETLIST) $(CHECKS_ENGINE_SPEF) $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_SPEF) \
-	constraints/bfn_engine.func.sdc constraints/bfn_engine.shift.sdc scripts/flat_timing.tcl
+	$(FLAT_SDC_DIR)/bfn_engine.func.sdc $(FLAT_SDC_DIR)/bfn_engine.shift.sdc scripts/flat_timing.tcl
 FLAT_STA := sta -no_init -no_splash -threads 1 -exit
 FLAT_FILES := FLAT_ENGINE_NETLIST=$(CHECKS_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(CHECKS_ENGINE_SPEF) \
 	FLAT_TILE_NETLIST=$(CHECKS_TILE_NETLIST) FLAT_TILE_SPEF=$(CHECKS_TILE_SPEF)
@@ -58,7 +64,7 @@ $(CHECKS)/flat/%/verdict: $(FLAT_INPUTS)
 	@mkdir -p $(@D) $(CHECKS)/logs
 	@echo "[checks] flat timing, $*"
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	if FLAT_MODE=$$mode FLAT_CORNER=$${corner^^} FLAT_SDC=constraints/bfn_engine.$$mode.sdc $(FLAT_FILES) FLAT_OUT=$(@D) \
+	if FLAT_MODE=$$mode FLAT_CORNER=$${corner^^} FLAT_SDC=$(FLAT_SDC_DIR)/bfn_engine.$$mode.sdc $(FLAT_FILES) FLAT_OUT=$(@D) \
 		$(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_$*.log 2>&1; then \
 		echo PASS > $@; \
 	else \
@@ -82,7 +88,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(CHECKS)/flat/$(session)/verdic
 
 # Run a flat timing session that must fail: $(call flat_must_fail,NAME,SETTINGS,PATTERN)
 flat_must_fail = @echo "[checks] flat timing with $(1), which must fail"; \
-	if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=constraints/bfn_engine.func.sdc $(FLAT_FILES) \
+	if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(FLAT_SDC_DIR)/bfn_engine.func.sdc $(FLAT_FILES) \
 		FLAT_OUT=$(CHECKS)/negative/flat_$(1) $(2) $(FLAT_STA) scripts/flat_timing.tcl \
 		> $(CHECKS)/logs/flat_negative_$(1).log 2>&1; then \
 		echo "FAIL: flat timing passed with $(1)"; exit 1; \
@@ -100,9 +106,9 @@ flat-timing-negative: $(FLAT_INPUTS)
 	$(call flat_must_fail,missing_spef,FLAT_TILE_SPEF=$(CHECKS)/negative/absent.spef,FAIL missing)
 	@echo "// no modules" > $(CHECKS)/negative/no_tile.v
 	$(call flat_must_fail,black_box,FLAT_TILE_NETLIST=$(CHECKS)/negative/no_tile.v,FAIL 8 black boxes)
-	@sed 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period 700 /' \
-		constraints/bfn_engine.func.sdc > $(CHECKS)/negative/bfn_engine.func.sdc
-	@if cmp -s constraints/bfn_engine.func.sdc $(CHECKS)/negative/bfn_engine.func.sdc; then \
+	@sed 's/^create_clock -name core_clk -period 1000\.0* /create_clock -name core_clk -period 700 /' \
+		$(FLAT_SDC_DIR)/bfn_engine.func.sdc > $(CHECKS)/negative/bfn_engine.func.sdc
+	@if cmp -s $(FLAT_SDC_DIR)/bfn_engine.func.sdc $(CHECKS)/negative/bfn_engine.func.sdc; then \
 		echo "FAIL: the period cut found no core_clk period of 1000 ps"; exit 1; \
 	fi
 	$(call flat_must_fail,short_period,FLAT_SDC=$(CHECKS)/negative/bfn_engine.func.sdc,FAIL func SS: setup slack -)

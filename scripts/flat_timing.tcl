@@ -137,8 +137,9 @@ if {[llength $missing]} {
 say "parasitics read, $unannotated drivers without load left out"
 
 # Read the mode's constraints on the built clock tree
-# The SDC places its port delays at the mean clock arrival, which it measures once
-# clock_tree_built is set.
+# The make rules give the engine's hand-off SDC, whose port delays name the reference pins
+# that the engine's own timing chose. A project SDC would place them again at the mean clock
+# arrival, which it measures once clock_tree_built is set, over the tiles' registers too.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -302,11 +302,24 @@ foreach iterm $fabric_free {
 }
 detailed_placement
 
+# The large gates of fabric_clk
+# Their nets need a tree as the core_clk ones do: on the first engine with the structured tree,
+# the register interface's fabric-side request gate (an ICGx5) drove its 31 registers, in two
+# groups 100 um apart, with 97.2 ps of slew at the typical corner against 60.
+set fabric_large_gate_nets {}
+foreach iterm [$fabric_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [gate_loads $inst] > 8} {
+        lappend fabric_large_gate_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+puts "clocks: [llength $fabric_large_gate_nets] large clock gates of fabric_clk"
+
 # Build the trees below the roots, the large gates and fabric_clk
 # Only the listed nets get a tree, so the trunk and the taps stay as placed, and the small gates
 # drive their registers alone. BUFx16f heads each tree and BUFx4 to BUFx12f the clusters.
 set built_nets [concat [lmap root [dict values $roots] {[$root findITerm Y] getNet}] $large_gate_nets \
-    $fabric_net [[$fabric_root findITerm Y] getNet]]
+    $fabric_large_gate_nets $fabric_net [[$fabric_root findITerm Y] getNet]]
 clock_tree_synthesis \
     -clk_nets [join [lmap net $built_nets {$net getName}] " "] \
     -root_buf BUFx16f_ASAP7_75t_L \
@@ -341,6 +354,26 @@ set clock_driver_families {
     {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 }
+# Move a clock driver to the centre of the pins that it drives
+# The tree builder leaves some leaf buffers at their branch point: on the first engine with the
+# structured tree, a BUFx16f stood 55 um west and 30 um north of its nine spine registers and
+# gave them 63 ps of slew at the typical corner. Legalisation follows in the caller.
+proc centre_driver {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+    }
+    if {$loads} {
+        $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    }
+}
 proc strengthen_clock_drivers {bound} {
     set drivers {}
     foreach pin [all_registers -clock_pins] {
@@ -364,7 +397,8 @@ proc strengthen_clock_drivers {bound} {
             }
         }
         if {![llength $family]} {
-            puts "clocks: no larger size for $name ([get_property $cell ref_name])"
+            puts "clocks: no larger size for $name ([get_property $cell ref_name]), moved to the centre of its loads"
+            centre_driver [sta::sta_to_db_inst $cell]
             incr left
             continue
         }
@@ -395,7 +429,13 @@ proc strengthen_clock_drivers {bound} {
 lassign [strengthen_clock_drivers 60.0] resized left
 detailed_placement
 estimate_parasitics -placement
-puts "clocks: $resized clock drivers resized for register pin slew, $left still over 60 ps at the slow corner"
+set over 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 60.0} {
+        incr over
+    }
+}
+puts "clocks: $resized clock drivers resized for register pin slew and $left moved or at their largest size; $over register clock pins still over 60 ps at the slow corner"
 
 # Put a BUFx2 in front of a pin, beside it
 proc delay_pin {iterm name} {
