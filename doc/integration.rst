@@ -40,7 +40,7 @@ For the chip you need the engine's views. The tile's views come along because th
 
 Each Liberty view is written in an OpenROAD session with its corner alone, from the final extraction and the functional constraints without a driving cell, so the fast view carries the fast clock-to-output. The views hold the functional mode only. Time the scan shift on the netlists and parasitics.
 
-The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which counts from the clock edge. The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them.
+The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which counts from the clock edge. The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them. Time the engine flat, with the tiles' netlists, from these files and not from the project's SDC: the project's SDC places each budget at the mean clock arrival of the registers that the timer sees, and in a flat netlist those include the tiles' own registers, which moved the feeder-link budgets 4.5 ps later at SS on the third full pass. The project's flat timing check (``make flat-timing``) reads the hand-off SDC for that reason.
 
 The SRAMs are the kit's fakeram abstracts. They have one typical timing view, which the SDC derates by 10% either way, and no transistor layout. Every timing and power figure that passes through an SRAM is therefore an estimate, and you must replace the empty SRAM cells in the GDS with the real macros.
 

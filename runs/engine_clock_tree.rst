@@ -230,3 +230,26 @@ The engine's third pass ran the stage on the floorplan of the 81.216 x 54.54 um 
 Insertion is 455 ps at SS, within a few ps of the 450 ps aim, and skew among the top's registers is 62.4 ps at SS, 2.4 ps over the aim of about 60. Port registers stay within 17.3 ps of the mean at SS and 21.5 ps at FF. After repair, setup at SS is +3.9 ps and hold at FF -16.0 ps (``feed_tready`` into ``credit_q`` of port 2).
 
 Global routing then moved the east strip earlier against the mean: with the global route's wires the mean rose from 455.3 to 463.6 ps at SS, the corner turn's input registers moved from -5.8 to +3.7 ps and the feed ports' registers from -17.7 to -28.1 ps at their earliest (a probe of ``9_cts.odb`` and ``10_grt.odb`` with each stage's parasitics). The stage balances on the placement estimate of M5 for every clock wire, and the long trunk to the east strip comes out faster once routed. The ECO's handling of the setup misses that this leaves on the ``feed_tready`` paths is in ``engine_routing.rst``.
+
+Clock-pin slew on the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third pass's whole sign-off run left the engine at SIGNOFF OPEN on one item, clock-pin slew at the typical corner: 97.2 ps against 60 on 38 of 5,495 register clock pins. The sign-off report's register table (``timing/func/TT/sta.tsv``) and a probe of the final database gave two causes:
+
+* 31 pins behind the register interface's fabric-side request gate ``u_cdc_regbus.u_gate_fabric_request``, an ICGx5 that drove its 31 registers alone, in two groups 100 um apart (address at x = 115 to 120 um, write data at 212 to 216 um), up to 97.2 ps. The stage builds trees only on the nets that it lists, and the gated nets of ``fabric_clk`` were not listed; the stage's sizing step had taken the gate to its largest size and counted it among three drivers still over.
+* 7 spine registers (``u_spine.tag_q``, ``slot_start_q[5]``), 60.0 to 63.3 ps, on a leaf of the column-2 free-register tree: a BUFx16f that the tree builder left at its branch point, 55 um west and 30 um north of its nine registers. The sizing step had reported it with no larger size.
+
+The stage now lists the nets of ``fabric_clk``'s gates with more than eight registers for the tree builder (three gates), as it did for ``core_clk``'s, and moves each driver that has no larger size to the centre of its loads before legalisation (two leaves). On the fourth pass (``make engine-final`` from the tree stage, flow at commit ``f6588b8``) the stage reports no register clock pin over 60 ps at SS (three before), and its own lines:
+
+.. code-block:: text
+
+   clocks: 3 large clock gates of fabric_clk
+   clocks: 253 clock drivers resized for register pin slew and 2 moved or at their largest size; 0 register clock pins still over 60 ps at the slow corner
+   clocks: 3 stages in front of 3 groups of fabric_clk, groups from 313.8 to 326.9 ps at the slow corner
+   clocks ss: top registers 5418, mean 456.1 ps, skew 56.7 ps
+   clocks ss: beam_ and feed_ port registers within 16.8 ps of the mean
+   clocks ff: top registers 5418, mean 282.1 ps, skew 55.8 ps
+   clocks ff: beam_ and feed_ port registers within 20.4 ps of the mean
+   repair: 1137 hold buffers, 8 of them at SRAM inputs
+
+The ``fabric_clk`` groups arrive about 20 ps later than on the third pass (294.9 to 302.3 ps), since the request gate now drives a tree; its port budgets allow 100 ps of spread. Skew among the top's registers fell from 62.4 to 56.7 ps at SS, since the spine leaf was among the latest.

@@ -491,3 +491,50 @@ The extraction after the reroute read -41.1 ps at SS on ``credit_q[1]`` of port 
    vt_swap: after ss_setup_wns_ps 0.1 ss_setup_tns_ps 0.0 ss_hold_wns_ps 24.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 135.8 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.6 ff_hold_tns_ps 0.0
 
 The final database meets setup at SS by 0.1 ps and hold at FF by 5.6 ps in the flow's own timing on the final extraction, with no slew or capacitance miss. The margin on setup is thin, and the ``feed_tready`` decode still depends on SLVT cells and on where hold repair puts its delay cells.
+
+Fourth full pass: trees on the fabric gates, and the ECO's own hold cells
+--------------------------------------------------------------------------
+
+The fourth pass changed the tree stage only (``engine_clock_tree.rst``, clock-pin slew) and ran twice at commit ``f6588b8``: once from the tree stage over the working build (``make engine-final``), and once as ``make signoff`` in one piece, from an empty build folder in a fresh clone (20:29 to about 00:30 UTC). The two did not give the same database: from the same tree figures, the clean clone's global route read -31.7 ps (TNS -339.1 ps) at SS where the working build's read -35.9 ps (TNS -416.0 ps), both with no overflow, so a stage of this flow does not repeat exactly from one run to the next even at a fixed thread count. Both detailed routes converged to 0 violations (working build 10,590 to 0 in seven iterations, 53 minutes; clean clone 10,724 to 0 in eight, 64 minutes, with the two runs side by side on the machine).
+
+Both ended short of setup at SS after the ECO's reroute, on the ``credit_q`` registers of the feeder-link ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS, worst / total (ps)
+     - working build
+     - clean clone
+   * - before the ECO (routed, extracted)
+     - -22.0 / -157.1
+     - -10.9 / -66.8
+   * - after the ECO's reroute (extracted)
+     - -73.1 / -433.6
+     - -67.6 / -398.3
+   * - after the threshold-voltage swaps
+     - -19.2 / -68.5
+     - -14.7 / -42.1
+
+A probe of ``feed_tready[5]`` into ``credit_q[0]`` of port 5 on the working build's databases (``11_route.odb`` and ``12_eco.odb`` with their extractions, SS) found the cause. After routing, the path met by +70.1 ps: input buffer, AND2 decode, XNOR2, AND2. After the ECO, an HB4xp67 (``hold8390``) stood between the AND2 decode and the XNOR2 and took 146.0 ps, with 126.7 ps of slew at its output:
+
+.. code-block:: text
+
+     2    2.5   20.2   25.1 1145.3 ^ input6311/Y (BUFx2_ASAP7_75t_L)
+     3   12.5   87.1   50.1 1195.4 ^ _28526_/Y (AND2x2_ASAP7_75t_L)
+     2    6.3  126.7  146.0 1341.4 ^ hold8390/Y (HB4xp67_ASAP7_75t_L)
+     1    0.6   14.8   58.0 1399.3 v _28527_/Y (XNOR2x2_ASAP7_75t_L)
+                             -73.1   slack (VIOLATED)
+
+The ECO's hold repair had put it there for the FF hold of a neighbouring register. The ECO session times the cells that it adds with no wire on their nets (``EST-0027``, wire load models), while the other nets keep their extracted wires; it reported +0.5 ps of setup after its repair, so it counted at most about 73 ps for that cell, half of what it took once routed. The third pass had the same in kind (an HB4xp67 on ``credit_q[1]`` of port 7, -41.1 ps, mended by the swaps to +0.1 ps).
+
+The ECO now makes every hold cell that it added itself a BUFx2 where the cell's worst setup path leaves less than 80 ps (``flow/bfn_engine/eco.tcl``), and the hold misses that this gives back go to the padding step, which places HB2xp67 cells on branches whose setup paths have room. Over the working build, from the routed database (``make engine-final`` from the ECO, 57 minutes for the ECO):
+
+.. code-block:: text
+
+   eco: 8 hold cells on paths short of setup made BUFx2
+   eco: 6 hold cells added here with less than 80 ps of setup made BUFx2
+   eco: 6 HB2 cells in front of 6 endpoints that repair left short of hold
+   vt_swap: before ss_setup_wns_ps -30.7 ss_setup_tns_ps -94.4 ss_hold_wns_ps 19.8 ss_hold_tns_ps 0.0 ff_setup_wns_ps 132.1 ff_setup_tns_ps 0.0 ff_hold_wns_ps 4.2 ff_hold_tns_ps 0.0
+   vt_swap: after ss_setup_wns_ps 0.4 ss_setup_tns_ps 0.0 ss_hold_wns_ps 19.8 ss_hold_tns_ps 0.0 ff_setup_wns_ps 139.2 ff_setup_tns_ps 0.0 ff_hold_wns_ps 4.2 ff_hold_tns_ps 0.0
+
+After the reroute the worst path was -30.7 ps (was -73.1), and fourteen swaps met it. What is left on the decode is a weakness, not a miss: the worst paths after the reroute still held HB4xp67 cells from the tree stage's hold repair (``hold8234``, ``hold8239``) and one of the ECO's own HB2xp67 pads each (``eco_hold_38400``, ``eco_hold_68403``). The padding step checks a pad's setup room at twice the hold shortfall plus 10 ps, which does not bound the pad's own delay at SS on routed wires, and the margin after the swaps is 0.4 ps in the flow's timing.

@@ -403,6 +403,69 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 24,441
      - 3,895
+   * - bfn_engine
+     - clock tree and repair, fourth pass: trees on fabric_clk's large gates, leaf drivers centred (working build, commit f6588b8)
+     - +3.9
+     - 0
+     - -16.0
+     -
+     -
+     - 24,285
+     -
+   * - bfn_engine
+     - global route and repair, fourth pass, working build
+     - -35.9
+     - -416
+     - +2.0
+     - 0
+     -
+     - 24,406
+     -
+   * - bfn_engine
+     - global route and repair, fourth pass, clean clone within make signoff (same tree figures, another global route)
+     - -31.7
+     - -339
+     - +1.3
+     - 0
+     -
+     -
+     -
+   * - bfn_engine
+     - detailed route, fourth pass: working build 7 iterations (53 min), clean clone 8 (64 min)
+     -
+     -
+     -
+     -
+     - 0 after the last iteration
+     -
+     -
+   * - bfn_engine
+     - ECO and swaps at commit f6588b8, working build: -22.0 before, -73.1 after the reroute, then swaps
+     - -19.2
+     - -69
+     - +2.7
+     -
+     - 0
+     -
+     -
+   * - bfn_engine
+     - make signoff in one piece from an empty build in a fresh clone at commit f6588b8 (20:29 to 00:15 UTC): ECO -10.9 before, -67.6 after the reroute, swaps to -14.7; tile SIGNOFF PASS (27 checks); engine SIGNOFF FAIL (28 passed, slack failed, clocks passed); flat timing -14.7 ps; every other own check passes
+     - -14.9
+     - -43
+     - +4.9
+     - 0
+     - 0
+     -
+     - 3,894
+   * - bfn_engine
+     - ECO with the ECO's own hold cells lifted under 80 ps of setup, and swaps (working build from the routed database): -30.7 after the reroute
+     - +0.4
+     - 0
+     - +4.2
+     -
+     - 0
+     -
+     -
 
 Records
 -------

@@ -1,21 +1,22 @@
 #!/usr/bin/env bash
 # Short excerpts of the last make signoff for runs/excerpts/
-# Generator of runs/excerpts/own_checks.txt, flat_timing.txt and bfn_engine_signoff.txt: each
-# names this script in its first line. Run after make signoff; a missing log fails.
+# Generator of runs/excerpts/own_checks.txt, flat_timing.txt, bfn_tile_signoff.txt and
+# bfn_engine_signoff.txt: each names this script in its first line. Run after make signoff; a
+# missing log fails.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 run=build/signoff_run
 out=runs/excerpts
 commit=$(git rev-parse --short HEAD)
-for log in tile-checks engine-checks scan-shift four-state flat-timing engine-signoff; do
+for log in tile-checks engine-checks scan-shift four-state flat-timing tile-signoff engine-signoff; do
     [ -s "$run/$log.log" ] || { echo "signoff_excerpts: no $run/$log.log" >&2; exit 1; }
 done
 [ -s build/checks/flat/summary.txt ] || { echo "signoff_excerpts: no flat timing summary" >&2; exit 1; }
-started=$(date -u -r "$run/tile-build.log" +%H:%M)
+tile_built=$(date -u -r "$run/tile-build.log" +%H:%M)
 ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
 
 {
-    echo "make signoff at commit $commit ($started to $ended UTC): the project's own checks, each with its case that must fail (made by scripts/signoff_excerpts.sh)"
+    echo "make signoff at commit $commit (tile built at $tile_built, engine sign-off ended at $ended UTC): the project's own checks, each with its case that must fail (made by scripts/signoff_excerpts.sh)"
     echo
     echo "step verdicts"
     for name in tile-build tile-signoff engine-build engine-signoff tile-checks engine-checks scan-shift flat-timing four-state; do
@@ -38,8 +39,14 @@ ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
 } > "$out/flat_timing.txt"
 
 {
+    echo "bfn_tile whole sign-off run within make signoff at commit $commit: signoff run signoff/bfn_tile.toml -j 4 --record (made by scripts/signoff_excerpts.sh)"
+    echo
+    grep -v '^ *note: paths that touch\|^signoff: ' "$run/tile-signoff.log" | cut -c1-400
+} > "$out/bfn_tile_signoff.txt"
+
+{
     echo "bfn_engine whole sign-off run within make signoff at commit $commit: signoff run signoff/bfn_engine.toml -j 8 --record (made by scripts/signoff_excerpts.sh)"
     echo
     grep -v '^ *note: paths that touch\|^signoff: ' "$run/engine-signoff.log" | cut -c1-400
 } > "$out/bfn_engine_signoff.txt"
-echo "signoff_excerpts: wrote $out/own_checks.txt, flat_timing.txt and bfn_engine_signoff.txt"
+echo "signoff_excerpts: wrote $out/own_checks.txt, flat_timing.txt, bfn_tile_signoff.txt and bfn_engine_signoff.txt"

@@ -143,6 +143,29 @@ if {[count_misses] == 0} {
     }
     puts "eco: [dict size $lifted] hold cells on paths short of setup made BUFx2"
 
+    # Lift the hold cells that this session added where setup has less than 80 ps
+    # The session times a cell that it adds with no wire on its nets (EST-0027), while the
+    # rest keep their extracted wires. On the fourth pass an HB4xp67 that hold repair put on
+    # feed_tready[5] into credit_q[0] of port 5 took 146 ps at SS once routed, with 127 ps of
+    # slew at its output, and left that path 73 ps short, about twice what the session had
+    # counted for it. A cell added here whose worst setup path leaves less than 80 ps
+    # becomes a BUFx2 as well, and the hold that this gives back is padded below, where the
+    # pad's setup room is checked at twice its size.
+    set new_lifted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] || ![string match hold* $name] \
+                || ![string match HB* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -corner ss -through [get_pins $name/Y] -group_path_count 1]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] < 80.0} {
+            replace_cell [get_cells $name] $fast_buffer
+            incr new_lifted
+        }
+    }
+    puts "eco: $new_lifted hold cells added here with less than 80 ps of setup made BUFx2"
+
     repair_timing -setup -setup_margin 0 -repair_tns 100
     set_dont_use $kit_dont_use
 
