@@ -184,7 +184,7 @@ The engine's flow and its sign-off run time the tiles on their Liberty views. ``
    :file: view_timing.csv
    :header: "Mode", "Corner", "Check", "Group", "On views", "Flat", "Difference", "Views are"
 
-On the release build (third full pass, flow at commit ``bb85ccf``), the views are optimistic by up to 52 ps of setup at SS and 58 ps at FF on the paths into a tile's operand registers, and by up to 22.6 ps of hold at SS on the partial-sum chain, so ``make handoff-timing`` fails. The second full pass showed the same in kind (45 ps and 25 ps). Three properties of the views, all from OpenSTA's ``write_timing_model``, cause it:
+On the release build (the working build of the fourth full pass, ECO at commit ``0dd9336``), the views are optimistic by up to 52.2 ps of setup at SS and 59.0 ps at FF on the paths into a tile's operand registers, and by up to 22.6 ps of hold at SS on the partial-sum chain, so ``make handoff-timing`` fails. The second and third full passes showed the same in kind (45 and 58 ps, 25 and 22.6 ps). Three properties of the views, all from OpenSTA's ``write_timing_model``, cause it:
 
 * The arcs are written without the SDC's on-chip variation. The engine applies its 5% derate to the clock-to-output arcs, which are cell delays, but not to the setup and hold constraints at the tile's inputs, which are timing checks. A constraint therefore leaves out 5% of the tile's internal data and clock paths behind it. The setup constraint of ``psum_in[24]`` at SS reads 430.7 ps, and the tile timed with the derate gives 467.5 ps for the same path.
 * Each output has one clock-to-output delay, from the late path, and early analysis derates that same value. At FF the early path from a partial-sum register to its pin is about 6 ps shorter than the late one, which makes hold across the chain optimistic.

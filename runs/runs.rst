@@ -466,6 +466,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      -
      -
+   * - bfn_engine
+     - whole sign-off run on the working build at commit 0dd9336 (00:19 to 00:51 UTC): SIGNOFF PASS (29 checks); flat timing passes
+     - +0.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 24,416
+     - 3,894
 
 Records
 -------
