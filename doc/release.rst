@@ -18,9 +18,9 @@ Contents
    * - One-piece sign-off
      - ``make signoff`` in a fresh clone at ``f6588b8``, 20:29 UTC on 2026-12-25 to 00:15 UTC on 2026-12-26: tile SIGNOFF PASS (27 checks); engine SIGNOFF FAIL (28 passed; slack failed, -14.9 ps setup at SS on ``feed_tready[7]`` into ``credit_q[0]``); own checks pass but the flat timing (-14.7 ps on the same path)
    * - Tile sign-off
-     - SIGNOFF PASS, 27 checks, within that ``make signoff``; release bars: RELEASE_TILE
+     - SIGNOFF PASS, 27 checks, within that ``make signoff``; release bars SIGNOFF PASS, 28 checks, on the same tile files (``--release``, 00:52 to about 01:15 UTC on 2026-12-26)
    * - Engine sign-off
-     - SIGNOFF PASS, 29 checks, on the working build at ``0dd9336`` (``signoff run signoff/bfn_engine.toml --record``, 00:19 to 00:51 UTC on 2026-12-26); release bars: RELEASE_ENGINE
+     - SIGNOFF PASS, 29 checks, on the working build at ``0dd9336`` (``signoff run signoff/bfn_engine.toml --record``, 00:19 to 00:51 UTC on 2026-12-26); release bars SIGNOFF PASS, 30 checks, on the same files (``--release``, 00:52 to 01:22 UTC)
    * - Hand-off views
      - ``make handoff`` in ``build/handoff/`` from the working build: GDS, LEF, Liberty at SS and FF, netlists, SPEF and stand-alone SDC for ``func`` and ``shift``, for both levels
    * - Integration notes

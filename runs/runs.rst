@@ -475,6 +475,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 24,416
      - 3,894
+   * - bfn_tile, bfn_engine
+     - release bars (``--release``) on the working build at commit 0dd9336: tile SIGNOFF PASS (28 checks), engine SIGNOFF PASS (30 checks)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -9,7 +9,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 Figures come from the runs named in the last column (records in `runs/`; RTL frozen at `9ee04ea`). The design is **not signed off**: no one-piece `make signoff` from an empty build folder has given SIGNOFF PASS at both levels.
 
 * The last one-piece `make signoff`, in a fresh clone at commit `f6588b8` (20:29 to 00:15 UTC, 3 h 45 min), gave the tile SIGNOFF PASS and the engine SIGNOFF FAIL on one check, setup slack: -14.9 ps at SS on `feed_tready[7]` into `credit_q[0]` of feeder-link port 7. Every other check of both levels passed, the engine's clock check among them, and every own check passed but the flat timing, which read the same path at -14.7 ps (`runs/excerpts/own_checks.txt`, `bfn_tile_signoff.txt`, `bfn_engine_signoff.txt`, `flat_timing.txt`).
-* The ECO was then changed at its cause (commit `0dd9336`, `runs/engine_routing.rst`, fourth full pass) and run again over the working build from the routed database. On that build the engine's whole sign-off run reads **SIGNOFF PASS** (29 checks, `runs/excerpts/bfn_engine_signoff_working_build.txt`, figures in `runs/signoff.csv`), and the flat timing passes in both modes at SS and FF. A one-piece `make signoff` at that commit has not been run.
+* The ECO was then changed at its cause (commit `0dd9336`, `runs/engine_routing.rst`, fourth full pass) and run again over the working build from the routed database. On that build the engine's whole sign-off run reads **SIGNOFF PASS** (29 checks, `runs/excerpts/bfn_engine_signoff_working_build.txt`, figures in `runs/signoff.csv`), and its release bars (`--release`) pass as well, as do the tile's; the flat timing passes in both modes at SS and FF. A one-piece `make signoff` at that commit has not been run.
 
 The engine column below is the working build at `0dd9336`, the tile column the tile of the third pass, which the clean run rebuilt and signed off again with the same figures.
 
@@ -19,8 +19,8 @@ The engine column below is the working build at `0dd9336`, the tile column the t
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26/30 and 14/20 mutants | 12 of 12 runs; 100% and 100%; 30/30 and 20/20 | engine function checks |
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 19,947 routed | tile sign-off |
 | Top cells | about 14,000 (size limit 28,000) | 21,464 synthesised, 24,416 placed without fill (tiles and SRAMs one each) | engine synthesis, engine sign-off `size` |
-| Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the clean `make signoff` at `f6588b8`; release bars (`--release`) in the release record | `runs/excerpts/bfn_tile_signoff.txt`, `runs/excerpts/bfn_tile_release.txt` |
-| Engine sign-off | SIGNOFF PASS | **PASS**, 29 checks, on the working build at `0dd9336`; **FAIL** on slack (-14.9 ps) in the clean `make signoff` at `f6588b8` | `runs/excerpts/bfn_engine_signoff_working_build.txt`, `runs/excerpts/bfn_engine_signoff.txt` |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the clean `make signoff` at `f6588b8`; release bars (`--release`) **PASS**, 28 checks, on the same tile files | `runs/excerpts/bfn_tile_signoff.txt`, `runs/excerpts/bfn_tile_release.txt` |
+| Engine sign-off | SIGNOFF PASS | **PASS**, 29 checks, on the working build at `0dd9336`, and its release bars **PASS**, 30 checks; **FAIL** on slack (-14.9 ps) in the clean `make signoff` at `f6588b8` | `runs/excerpts/bfn_engine_signoff_working_build.txt`, `runs/excerpts/bfn_engine_release.txt`, `runs/excerpts/bfn_engine_signoff.txt` |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +19.4 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.8 ps | tile sign-off |
 | Tile clock | skew; clock-pin slew at TT at most 60 ps | 18.8 ps skew and 208.6 ps insertion at SS, 20.8 ps slew at TT, port registers within 10.8 ps of the mean | tile sign-off |
