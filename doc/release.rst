@@ -29,7 +29,7 @@ Contents
 Open items
 ----------
 
-* A one-piece ``make signoff`` from an empty build folder at ``0dd9336`` or later. The flow's stages do not repeat exactly from one run to the next (the clean clone's global route read -31.7 ps where the working build's read -35.9 ps from the same clock tree), so the working build's pass does not show that a clean run passes.
+* A one-piece ``make signoff`` from an empty build folder at ``0dd9336`` or later. The working build and the clean clone were not the same database (their global routes read -35.9 and -31.7 ps after trees with the same figures, and the databases differ already before the tree, for a cause not analysed), so the working build's pass does not show that a clean run passes.
 * The tile's Liberty views are optimistic against the flat run (``make handoff-timing`` fails; see below and ``signoff/pending``).
 
 Known weaknesses

@@ -495,7 +495,7 @@ The final database meets setup at SS by 0.1 ps and hold at FF by 5.6 ps in the f
 Fourth full pass: trees on the fabric gates, and the ECO's own hold cells
 --------------------------------------------------------------------------
 
-The fourth pass changed the tree stage only (``engine_clock_tree.rst``, clock-pin slew) and ran twice at commit ``f6588b8``: once from the tree stage over the working build (``make engine-final``), and once as ``make signoff`` in one piece, from an empty build folder in a fresh clone (20:29 to about 00:30 UTC). The two did not give the same database: from the same tree figures, the clean clone's global route read -31.7 ps (TNS -339.1 ps) at SS where the working build's read -35.9 ps (TNS -416.0 ps), both with no overflow, so a stage of this flow does not repeat exactly from one run to the next even at a fixed thread count. Both detailed routes converged to 0 violations (working build 10,590 to 0 in seven iterations, 53 minutes; clean clone 10,724 to 0 in eight, 64 minutes, with the two runs side by side on the machine).
+The fourth pass changed the tree stage only (``engine_clock_tree.rst``, clock-pin slew) and ran twice at commit ``f6588b8``: once from the tree stage over the working build (``make engine-final``), and once as ``make signoff`` in one piece, from an empty build folder in a fresh clone (20:29 to about 00:30 UTC). The two did not give the same database. The working build's stages before the tree date from the third pass, and its ``8_chains.odb`` is not byte for byte the clean clone's (the cause was not analysed); the tree stage then printed the same figures in both, but the clean clone's global route read -31.7 ps (TNS -339.1 ps) at SS where the working build's read -35.9 ps (TNS -416.0 ps), both with no overflow. A result of the working build therefore does not stand for a clean run. Both detailed routes converged to 0 violations (working build 10,590 to 0 in seven iterations, 53 minutes; clean clone 10,724 to 0 in eight, 64 minutes, with the two runs side by side on the machine).
 
 Both ended short of setup at SS after the ECO's reroute, on the ``credit_q`` registers of the feeder-link ports:
 

@@ -79,7 +79,7 @@ The fourth pass closed the engine's two open items of the third:
 * Clock-pin slew: the tree stage now builds trees on the gated nets of `fabric_clk` with more than eight registers, as it did for `core_clk`, and moves a leaf driver that has no larger size to the centre of its registers. Clock-pin slew at TT fell from 97.2 to 50.9 ps, and the clock check passed in the clean run and on the working build.
 * Flat timing: the flat check reads the engine's hand-off SDC, whose port budgets name the reference pins that the engine is signed off and handed off with. The project's SDC placed them again at the mean arrival of every register in the flat netlist, the tiles' own included, which moved the feeder-link budgets 4.5 ps later. With the hand-off SDC the flat run reads what the engine's run reads (-14.7 against -14.9 ps in the clean run).
 
-The clean `make signoff` at `f6588b8` then missed setup by 14.9 ps on the feeder-link ready decode, after the ECO's reroute: the ECO's hold repair had put an HB4xp67 there, timed in the ECO session without wires, which took 146 ps at SS once routed. The ECO now makes each hold cell that it added a BUFx2 where its setup path leaves under 80 ps (`0dd9336`). Over the working build this gave -30.7 ps after the reroute (was -73.1), +0.2 ps setup and +4.6 ps hold at sign-off after the threshold-voltage swaps, and SIGNOFF PASS. The margin is thin, and the decode still holds delay cells from the tree stage's hold repair; the flow's stages also do not repeat exactly from run to run (the clean clone's global route read -31.7 ps where the working build's read -35.9 from the same tree), so a one-piece `make signoff` at `0dd9336` is what decides closure, and it has not been run.
+The clean `make signoff` at `f6588b8` then missed setup by 14.9 ps on the feeder-link ready decode, after the ECO's reroute: the ECO's hold repair had put an HB4xp67 there, timed in the ECO session without wires, which took 146 ps at SS once routed. The ECO now makes each hold cell that it added a BUFx2 where its setup path leaves under 80 ps (`0dd9336`). Over the working build this gave -30.7 ps after the reroute (was -73.1), +0.2 ps setup and +4.6 ps hold at sign-off after the threshold-voltage swaps, and SIGNOFF PASS. The margin is thin, and the decode still holds delay cells from the tree stage's hold repair; the working build and the clean clone are not the same database (their global routes read -31.7 and -35.9 ps after trees with the same figures, and their databases differ already before the tree, for a cause not analysed), so a one-piece `make signoff` at `0dd9336` is what decides closure, and it has not been run.
 
 On the working build the project's own checks pass with their failing cases: SLVT share, tile outline, register slices, engine floorplan, channels and pin order, scan shift through all ten engine chains and the tile's chain, flat timing and the four-state reset check (the clean run's in `runs/excerpts/own_checks.txt`; the working build's flat timing in `runs/excerpts/flat_timing_working_build.txt`). One own check fails and stands in `signoff/pending`: the comparison of the tile's Liberty views with the flat run (`make handoff-timing`), since the views carry no on-chip variation on their checks (`doc/integration.rst`). Release 1.0 is handed off from the working build, which is not signed off in one piece (`doc/release.rst`).
 
