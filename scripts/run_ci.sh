@@ -32,7 +32,7 @@ for name in "${!pids[@]}"; do
         passed=$((passed + 1))
     else
         echo "ci: FAIL $name (last lines of build/ci/$name.log follow)"
-        tail -n 25 "build/ci/$name.log"
+        tail -n 60 "build/ci/$name.log"
         failed=$((failed + 1))
     fi
 done

@@ -38,7 +38,7 @@ $(ENGINE)/1_synth.stamp: $(ENGINE_RTL) flow/bfn_engine/config.mk $(ENGINE_SDC) F
 
 $(ENGINE)/1_synth.v: $(ENGINE)/1_synth.stamp
 	rm -rf $(ENGINE)/orfs
-	$(call logged,bfn_engine,1_synth,$(ENGINE_ORFS) $(ENGINE_ORFS_RESULTS)/1_2_yosys.v)
+	$(call logged_orfs,bfn_engine,1_synth,$(ENGINE_ORFS) $(ENGINE_ORFS_RESULTS)/1_2_yosys.v)
 	cp $(ENGINE)/orfs/reports/asap7/bfn_engine/base/synth_stat.txt $(ENGINE)/1_synth_stat.txt
 	cp $(ENGINE_ORFS_RESULTS)/1_2_yosys.v $@
 	@grep -E "cells$$|Chip area" $(ENGINE)/1_synth_stat.txt
