@@ -269,18 +269,54 @@ tile-views: $(TILE_VIEWS)/bfn_tile.lef $(TILE_VIEWS)/bfn_tile_ss.lib $(TILE_VIEW
 	$(TILE_VIEWS)/bfn_tile.v $(TILE_VIEWS)/bfn_tile.spef $(TILE_VIEWS)/bfn_tile.gds \
 	$(TILE_VIEWS)/bfn_tile.func.sdc $(TILE_VIEWS)/bfn_tile.shift.sdc
 
-$(TILE_VIEWS)/bfn_tile_ss.lib $(TILE_VIEWS)/bfn_tile.lef &: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
+# write_timing_model's views go to views/model. The views that the engine reads and the chip
+# team takes are those views with each input's setup and hold constraints written as tables
+# over the input's transition from the routed tile's derated timing, and each input's slew limit
+# (scripts/view_margin.tcl and .py, whose header says why). The written view is timed again and
+# must match the tile within 0.5 ps at every input and transition.
+# The typical view serves the engine's power and clock slew checks, and is not handed off.
+$(TILE_VIEWS)/model/bfn_tile_ss.lib $(TILE_VIEWS)/bfn_tile.lef &: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
 	$(call logged,bfn_tile,views_ss,TILE_VIEW_CORNER=SS $(OPENROAD) flow/bfn_tile/views.tcl)
 	@grep "^views:" $(TILE)/logs/views_ss.log
 
-$(TILE_VIEWS)/bfn_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
+$(TILE_VIEWS)/model/bfn_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
 	$(call logged,bfn_tile,views_ff,TILE_VIEW_CORNER=FF $(OPENROAD) flow/bfn_tile/views.tcl)
 	@grep "^views:" $(TILE)/logs/views_ff.log
 
-# The typical view serves the engine's power and clock slew checks, and is not handed off.
-$(TILE_VIEWS)/bfn_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
+$(TILE_VIEWS)/model/bfn_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/bfn_tile/views.tcl $(TILE_SDC)
 	$(call logged,bfn_tile,views_tt,TILE_VIEW_CORNER=TT $(OPENROAD) flow/bfn_tile/views.tcl)
 	@grep "^views:" $(TILE)/logs/views_tt.log
+
+VIEW_MARGIN_STA := sta -no_init -no_splash -threads 1 -exit
+$(TILE_VIEWS)/bfn_tile_%.lib: $(TILE_VIEWS)/model/bfn_tile_%.lib $(TILE)/final.odb $(TILE)/final.spef \
+		scripts/view_margin.tcl scripts/view_margin.py $(TILE_KIT)
+	@rm -rf $(TILE_VIEWS)/margin_$*
+	$(call logged,bfn_tile,view_margin_design_$*,MARGIN_SESSION=design MARGIN_CORNER=$(shell echo $* | tr a-z A-Z) \
+		MARGIN_OUT=$(TILE_VIEWS)/margin_$* MARGIN_DB=$(TILE)/final.odb MARGIN_SPEF=$(TILE)/final.spef \
+		$(OPENROAD) scripts/view_margin.tcl)
+	$(call logged,bfn_tile,view_margin_model_$*,MARGIN_SESSION=model MARGIN_CORNER=$(shell echo $* | tr a-z A-Z) \
+		MARGIN_OUT=$(TILE_VIEWS)/margin_$* MARGIN_LIB=$< MARGIN_WRAPPER=$(TILE_VIEWS)/margin_$*/wrapper.v \
+		$(VIEW_MARGIN_STA) scripts/view_margin.tcl)
+	python3 scripts/view_margin.py $< $(TILE_VIEWS)/margin_$*/design.csv $(TILE_VIEWS)/margin_$*/model.csv \
+		$(TILE_VIEWS)/margin_$*/limits.csv $@.new $(TILE_VIEWS)/margin_$*/shifts.csv
+	$(call logged,bfn_tile,view_margin_check_$*,MARGIN_SESSION=model MARGIN_CORNER=$(shell echo $* | tr a-z A-Z) \
+		MARGIN_OUT=$(TILE_VIEWS)/margin_$*/check MARGIN_LIB=$@.new MARGIN_WRAPPER=$(TILE_VIEWS)/margin_$*/wrapper.v \
+		$(VIEW_MARGIN_STA) scripts/view_margin.tcl)
+	python3 scripts/view_margin.py --compare $(TILE_VIEWS)/margin_$*/design.csv $(TILE_VIEWS)/margin_$*/check/model.csv
+	mv $@.new $@
+
+# The comparison must fail on write_timing_model's own view
+.PHONY: tile-view-margin-negative
+tile-view-margin-negative: $(TILE_VIEWS)/bfn_tile_ss.lib
+	@echo "[bfn_tile] view comparison on write_timing_model's view, which must fail"
+	@if python3 scripts/view_margin.py --compare $(TILE_VIEWS)/margin_ss/design.csv $(TILE_VIEWS)/margin_ss/model.csv \
+			> $(TILE)/logs/view_margin_negative.log 2>&1; then \
+		echo "FAIL: the comparison passed write_timing_model's view"; exit 1; \
+	elif grep "differ" $(TILE)/logs/view_margin_negative.log; then \
+		echo "PASS: the comparison failed as it must"; \
+	else \
+		cat $(TILE)/logs/view_margin_negative.log; echo "FAIL: the comparison failed for another reason"; exit 1; \
+	fi
 
 $(TILE_VIEWS)/bfn_tile.v: $(TILE)/final.v
 	@mkdir -p $(TILE_VIEWS)
@@ -334,7 +370,8 @@ tile_must_fail = @echo "[bfn_tile] $(1) on $(2), which must fail"; \
 	fi
 
 .PHONY: tile-checks-negative tile-check-slvt-negative tile-check-outline-negative
-tile-checks-negative: tile-check-slvt-negative tile-check-outline-negative tile-check-slices-negative
+tile-checks-negative: tile-check-slvt-negative tile-check-outline-negative tile-check-slices-negative \
+	tile-view-margin-negative
 
 tile-check-slvt-negative: $(TILE)/final.odb flow/bfn_tile/negative_slvt.tcl
 	$(call logged,bfn_tile,negative_slvt,$(OPENROAD) flow/bfn_tile/negative_slvt.tcl)

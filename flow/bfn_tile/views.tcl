@@ -25,9 +25,12 @@ set_propagated_clock [all_clocks]
 read_spef build/bfn_tile/final.spef
 
 # Write the timing model
+# The engine reads this view once scripts/view_margin.py has written its input constraints and
+# slew limits (Makefile, hand-off views).
 set library bfn_tile_[string tolower $corner]
-write_timing_model -library_name $library -cell_name bfn_tile $views/$library.lib
-puts "views: $views/$library.lib"
+file mkdir $views/model
+write_timing_model -library_name $library -cell_name bfn_tile $views/model/$library.lib
+puts "views: $views/model/$library.lib"
 
 # Write the abstract once, with the slow corner
 # The pins stay where the pin stage put them, so the engine's floorplan holds for every view.
