@@ -288,22 +288,30 @@ $(TILE_VIEWS)/model/bfn_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/b
 	@grep "^views:" $(TILE)/logs/views_tt.log
 
 VIEW_MARGIN_STA := sta -no_init -no_splash -threads 1 -exit
+
+# Write a level's view with its input constraints moved and its slew limits:
+# $(call view_margin,LEVEL,CORNER,MODEL_LIB,DB,SPEF,OUT_DIR,LIMITS,TARGET)
+# LIMITS is the folder's limits.csv, or - to write none. The written view is timed again and
+# must match the routed level within 0.5 ps at every input and transition.
+define view_margin
+	@rm -rf $(6)
+	$(call logged,$(1),view_margin_design_$(2),MARGIN_LEVEL=$(1) MARGIN_SESSION=design \
+		MARGIN_CORNER=$(shell echo $(2) | tr a-z A-Z) MARGIN_LIB=$(3) \
+		MARGIN_OUT=$(6) MARGIN_DB=$(4) MARGIN_SPEF=$(5) $(OPENROAD) scripts/view_margin.tcl)
+	$(call logged,$(1),view_margin_model_$(2),MARGIN_LEVEL=$(1) MARGIN_SESSION=model \
+		MARGIN_CORNER=$(shell echo $(2) | tr a-z A-Z) MARGIN_LIB=$(3) \
+		MARGIN_OUT=$(6) MARGIN_WRAPPER=$(6)/wrapper.v $(VIEW_MARGIN_STA) scripts/view_margin.tcl)
+	python3 scripts/view_margin.py $(3) $(6)/design.csv $(6)/model.csv $(7) $(8).new $(6)/shifts.csv
+	$(call logged,$(1),view_margin_check_$(2),MARGIN_LEVEL=$(1) MARGIN_SESSION=model \
+		MARGIN_CORNER=$(shell echo $(2) | tr a-z A-Z) MARGIN_LIB=$(8).new \
+		MARGIN_OUT=$(6)/check MARGIN_WRAPPER=$(6)/wrapper.v $(VIEW_MARGIN_STA) scripts/view_margin.tcl)
+	python3 scripts/view_margin.py --compare $(6)/design.csv $(6)/check/model.csv
+	mv $(8).new $(8)
+endef
+
 $(TILE_VIEWS)/bfn_tile_%.lib: $(TILE_VIEWS)/model/bfn_tile_%.lib $(TILE)/final.odb $(TILE)/final.spef \
 		scripts/view_margin.tcl scripts/view_margin.py $(TILE_KIT)
-	@rm -rf $(TILE_VIEWS)/margin_$*
-	$(call logged,bfn_tile,view_margin_design_$*,MARGIN_SESSION=design MARGIN_CORNER=$(shell echo $* | tr a-z A-Z) \
-		MARGIN_OUT=$(TILE_VIEWS)/margin_$* MARGIN_DB=$(TILE)/final.odb MARGIN_SPEF=$(TILE)/final.spef \
-		$(OPENROAD) scripts/view_margin.tcl)
-	$(call logged,bfn_tile,view_margin_model_$*,MARGIN_SESSION=model MARGIN_CORNER=$(shell echo $* | tr a-z A-Z) \
-		MARGIN_OUT=$(TILE_VIEWS)/margin_$* MARGIN_LIB=$< MARGIN_WRAPPER=$(TILE_VIEWS)/margin_$*/wrapper.v \
-		$(VIEW_MARGIN_STA) scripts/view_margin.tcl)
-	python3 scripts/view_margin.py $< $(TILE_VIEWS)/margin_$*/design.csv $(TILE_VIEWS)/margin_$*/model.csv \
-		$(TILE_VIEWS)/margin_$*/limits.csv $@.new $(TILE_VIEWS)/margin_$*/shifts.csv
-	$(call logged,bfn_tile,view_margin_check_$*,MARGIN_SESSION=model MARGIN_CORNER=$(shell echo $* | tr a-z A-Z) \
-		MARGIN_OUT=$(TILE_VIEWS)/margin_$*/check MARGIN_LIB=$@.new MARGIN_WRAPPER=$(TILE_VIEWS)/margin_$*/wrapper.v \
-		$(VIEW_MARGIN_STA) scripts/view_margin.tcl)
-	python3 scripts/view_margin.py --compare $(TILE_VIEWS)/margin_$*/design.csv $(TILE_VIEWS)/margin_$*/check/model.csv
-	mv $@.new $@
+	$(call view_margin,bfn_tile,$*,$<,$(TILE)/final.odb,$(TILE)/final.spef,$(TILE_VIEWS)/margin_$*,$(TILE_VIEWS)/margin_$*/limits.csv,$@)
 
 # The comparison must fail on write_timing_model's own view
 .PHONY: tile-view-margin-negative

@@ -38,7 +38,16 @@ Hand-off views
 
 For the chip you need the engine's views. The tile's views come along because the engine's netlist instantiates ``bfn_tile`` and because a flat timing run of the engine reads the tile's netlist and parasitics for each of its eight instances.
 
-Each Liberty view is written in an OpenROAD session with its corner alone, from the final extraction and the functional constraints without a driving cell, so the fast view carries the fast clock-to-output. The views hold the functional mode only. Time the scan shift on the netlists and parasitics.
+Each Liberty view is written in an OpenROAD session with its corner alone, from the final extraction and the functional constraints without a driving cell, so the fast view carries the fast clock-to-output. OpenSTA's ``write_timing_model`` writes each input's setup and hold constraint as one figure, whatever the input's slew, leaves the SDC's 5% on-chip variation out of it, and gives the inputs no slew limit. Both levels' Liberty views are therefore rewritten before they are handed off (``scripts/view_margin.tcl`` and ``scripts/view_margin.py``):
+
+* Each constrained input is timed twice under the same boundary conditions: in the routed level with its parasitics, and in the written view placed alone in a wrapper. The clocks are ideal at their ports, each input has an input delay of 0 on the clock that its constraints name, the 5% derates apply, and the input's transition takes each of 5, 10, 20, 40, 80, 160 and 320 ps in turn.
+* Each setup and hold constraint becomes a table over the input's transition (``constrained_pin_transition``) that gives the level's own figure at each transition.
+* The rewritten view is timed again and must match the level within 0.5 ps at every input and transition, or the build stops. ``make tile-view-margin-negative`` shows this comparison failing on ``write_timing_model``'s own view.
+* The tile's inputs also carry a slew limit (``max_transition``): the kit's 320 ps less what the tile's wire adds between the pin and the first cell, found by driving each input with 320 ps. The engine's repair and its sign-off hold these limits at the tile pins.
+* The engine's inputs carry no slew limit. With an ideal 320 ps ramp at the pin, the wire from some AHB pins to their first cell adds up to 270 ps, so a limit found that way would lie far below what the SDC's ``BUFx2`` driver gives, with which the engine is signed off (Port budgets). Drive each input with a ``BUFx2`` or stronger beside the pin.
+* The arcs from the clocks to the outputs are left as ``write_timing_model`` wrote them (see Timing on the tile's views).
+
+The views hold the functional mode only. Time the scan shift on the netlists and parasitics.
 
 The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which counts from the clock edge. The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them. Time the engine flat, with the tiles' netlists, from these files and not from the project's SDC: the project's SDC places each budget at the mean clock arrival of the registers that the timer sees, and in a flat netlist those include the tiles' own registers, which moved the feeder-link budgets 4.5 ps later at SS on the third full pass. The project's flat timing check (``make flat-timing``) reads the hand-off SDC for that reason.
 

@@ -4,7 +4,8 @@ HANDOFF := build/handoff
 
 # Hand-off files of each level
 HANDOFF_TILE := $(addprefix $(HANDOFF)/bfn_tile,.gds .lef _ss.lib _ff.lib .v .spef)
-HANDOFF_ENGINE := $(addprefix $(HANDOFF)/bfn_engine,.gds .lef _ss.lib _ff.lib .v .spef .chains.tsv)
+HANDOFF_ENGINE_COPIES := $(addprefix $(HANDOFF)/bfn_engine,.gds .lef .v .spef .chains.tsv)
+HANDOFF_ENGINE := $(HANDOFF_ENGINE_COPIES) $(HANDOFF)/bfn_engine_ss.lib $(HANDOFF)/bfn_engine_ff.lib
 HANDOFF_CONSTRAINTS := $(foreach level,bfn_tile bfn_engine,$(foreach mode,func shift,$(HANDOFF)/$(level).$(mode).sdc))
 HANDOFF_DOC := doc/pin_order_bfn_tile.rst doc/pin_order_bfn_engine.rst doc/clock_latency.csv
 
@@ -17,9 +18,19 @@ $(HANDOFF_TILE): $(HANDOFF)/%: $(TILE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_ENGINE): $(HANDOFF)/%: $(ENGINE_VIEWS)/%
+$(HANDOFF_ENGINE_COPIES): $(HANDOFF)/%: $(ENGINE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The engine's Liberty views with each input's setup and hold constraints moved to the routed
+# engine's derated timing, as the tile's are (Makefile, hand-off views). They carry no slew
+# limit: with an ideal ramp at the pin, the wire from some AHB pins to their first cell adds up
+# to 270 ps, so a ramp-based limit would be far below what the SDC's BUFx2 driver gives and
+# sign-off passes with (integration notes, Port budgets).
+$(HANDOFF)/bfn_engine_%.lib: $(ENGINE_VIEWS)/bfn_engine_%.lib $(ENGINE)/final.odb $(ENGINE)/final.spef \
+		scripts/view_margin.tcl scripts/view_margin.py $(ENGINE_LAYOUT) $(ENGINE_TILE_LIBS)
+	@mkdir -p $(@D)
+	$(call view_margin,bfn_engine,$*,$<,$(ENGINE)/final.odb,$(ENGINE)/final.spef,$(ENGINE_VIEWS)/margin_$*,-,$@)
 
 # Check a hand-off SDC: $(call handoff_check_sdc,FILE)
 # The chip team has neither the sign-off script that the project's SDC sources nor this

@@ -1,7 +1,8 @@
-# Input-pin timing of the tile, from its routed database or from its Liberty view
+# Input timing of a hardened level, from its routed database or from its Liberty view
 #
 # write_timing_model leaves the SDC's on-chip variation out of the setup and hold constraints
-# that it writes at the tile's inputs. This script times every input of the tile in the same
+# that it writes at a block's inputs, and writes each as one figure whatever the input's slew.
+# This script times every constrained input of the block (bfn_tile or bfn_engine) in the same
 # boundary conditions twice, once in the routed database with its parasitics (MARGIN_SESSION
 # = design) and once as the Liberty view in a one-instance wrapper (MARGIN_SESSION = model),
 # and writes each input's worst setup and hold slack at each of a set of input transitions.
@@ -9,18 +10,20 @@
 # moved by the difference at each.
 #
 # write_timing_model also gives the inputs no slew limit, so that the level above neither
-# repairs nor checks the slew at the tile's pins, while the cells behind them have the kit's
-# limit of 320 ps. The design session therefore also drives every input, the clock included,
+# repairs nor checks the slew at the block's pins, while the cells behind them have the kit's
+# limit of 320 ps. The design session therefore also drives every input, the clocks included,
 # with 320 ps and writes the worst slew at the cells on its net (limits.csv): the view's limit
-# at that input is 320 ps less what the wire inside the tile adds.
+# at that input is 320 ps less what the wire inside the block adds.
 #
-# Boundary conditions of both sessions: core_clk ideal at the tile's clock port, every other
-# input with an input delay of 0 and each transition of MARGIN_TRANSITIONS in turn (5 to 320 ps,
-# the slew limit, unless set), the functional case (scan_en low),
+# Boundary conditions of both sessions: the level's clocks ideal at their ports with the SDC's
+# periods and no path between them, each constrained input with an input delay of 0 on the
+# clock that its constraints in the view name, each transition of MARGIN_TRANSITIONS in turn
+# (5 to 320 ps, the slew limit, unless set), the functional case (scan_en and test_mode low),
 # the SDC's 5% early and late derates and propagated clocks (the view's clock tree path).
 #
-# Settings: MARGIN_SESSION, MARGIN_CORNER (SS, TT or FF), MARGIN_OUT (a folder); for design,
-# MARGIN_DB and MARGIN_SPEF; for model, MARGIN_LIB and MARGIN_WRAPPER (written by design).
+# Settings: MARGIN_LEVEL, MARGIN_SESSION, MARGIN_CORNER (SS, TT or FF), MARGIN_OUT (a folder),
+# MARGIN_LIB (write_timing_model's view); for design, MARGIN_DB and MARGIN_SPEF; for model,
+# MARGIN_WRAPPER (written by design).
 
 proc say {message} {
     puts "view_margin: $message"
@@ -49,22 +52,86 @@ if {$corner ni {SS TT FF}} {
 set slew_limit 320
 file mkdir $out
 
+# The level's clocks, with their periods, and the ports held by case analysis
+if {![info exists ::env(MARGIN_LEVEL)] || $::env(MARGIN_LEVEL) ni {bfn_tile bfn_engine}} {
+    fail "MARGIN_LEVEL must be bfn_tile or bfn_engine"
+}
+set level $::env(MARGIN_LEVEL)
+if {$level eq "bfn_tile"} {
+    set clocks {core_clk 1000}
+    set held {scan_en}
+} else {
+    set clocks {core_clk 1000 fabric_clk 2000}
+    set held {scan_en test_mode}
+}
+if {![info exists ::env(MARGIN_LIB)] || ![file isfile $::env(MARGIN_LIB)]} {
+    fail "MARGIN_LIB is not set or not a file"
+}
+
+# The clock of each input's setup and hold constraints, from write_timing_model's view
+# Both sessions take the input delay of each input from the clock that its constraints name.
+proc view_input_clocks {lib} {
+    set channel [open $lib r]
+    set pin ""
+    set related ""
+    set map {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
+            set related $name
+        } elseif {[regexp {^\s*timing_type\s*:\s*(setup_rising|hold_rising)\s*;} $line]} {
+            if {$pin eq "" || $related eq ""} {
+                fail "a constraint without its pin or clock in $lib"
+            }
+            if {![dict exists $map $pin] || $related ni [dict get $map $pin]} {
+                dict lappend map $pin $related
+            }
+        }
+    }
+    close $channel
+    if {![dict size $map]} {
+        fail "no setup or hold constraint in $lib"
+    }
+    return $map
+}
+set input_clocks [view_input_clocks $::env(MARGIN_LIB)]
+
 # The boundary conditions, the same in both sessions
 proc boundary_constraints {} {
-    create_clock -name core_clk -period 1000 [get_ports core_clk]
-    set_case_analysis 0 [get_ports scan_en]
+    foreach {clock period} $::clocks {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
+    if {[llength $::clocks] > 2} {
+        set names [dict keys $::clocks]
+        foreach from $names {
+            foreach to $names {
+                if {$from ne $to} {
+                    set_false_path -from [get_clocks $from] -to [get_clocks $to]
+                }
+            }
+        }
+    }
+    foreach port $::held {
+        set_case_analysis 0 [get_ports $port]
+    }
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
     set_timing_derate -early 0.95 -net_delay
     set_timing_derate -late 1.05 -net_delay
     set inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ne "core_clk"} {
-            lappend inputs $port
+    dict for {name names} $::input_clocks {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            fail "the view's input $name is not a port"
         }
+        foreach clock $names {
+            set_input_delay 0 -clock $clock -add_delay $port
+        }
+        lappend inputs $port
     }
-    set_input_delay 0 -clock core_clk $inputs
-    set_output_delay 0 -clock core_clk [all_outputs]
     set_load 4 [all_outputs]
     set_propagated_clock [all_clocks]
     return $inputs
@@ -76,7 +143,13 @@ if {$session eq "design"} {
             fail "$name is not set or not a file"
         }
     }
-    source flow/common/kit.tcl
+    if {$level eq "bfn_tile"} {
+        source flow/common/kit.tcl
+    } else {
+        source flow/bfn_engine/engine.tcl
+        read_macro_liberty $corner
+        set_cmd_units -time ps -capacitance fF -resistance kOhm -voltage V -current mA -power pW -distance um
+    }
     open_stage $::env(MARGIN_DB) "" $corner
     set_cmd_units -time ps -capacitance fF
     read_spef $::env(MARGIN_SPEF)
@@ -102,8 +175,8 @@ if {$session eq "design"} {
     }
     set wrapper $out/wrapper.v
     set channel [open $wrapper w]
-    puts $channel "// Generated by scripts/view_margin.tcl: one bfn_tile in a wrapper of its own ports"
-    puts $channel "module bfn_tile_wrapper ([join [dict keys $buses] {, }]);"
+    puts $channel "// Generated by scripts/view_margin.tcl: one $level in a wrapper of its own ports"
+    puts $channel "module ${level}_wrapper ([join [dict keys $buses] {, }]);"
     set connections {}
     foreach base [dict keys $buses] {
         set indices [dict get $buses $base]
@@ -114,12 +187,12 @@ if {$session eq "design"} {
         puts $channel "  [dict get $directions $base] $range$base;"
         lappend connections ".$base\($base\)"
     }
-    puts $channel "  bfn_tile u_tile ([join $connections {, }]);"
+    puts $channel "  $level u_block ([join $connections {, }]);"
     puts $channel "endmodule"
     close $channel
     say "wrote $wrapper"
 } else {
-    foreach name {MARGIN_LIB MARGIN_WRAPPER} {
+    foreach name {MARGIN_WRAPPER} {
         if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
             fail "$name is not set or not a file"
         }
@@ -127,11 +200,11 @@ if {$session eq "design"} {
     read_liberty $::env(MARGIN_LIB)
     set_cmd_units -time ps -capacitance fF
     read_verilog $::env(MARGIN_WRAPPER)
-    if {![link_design bfn_tile_wrapper]} {
+    if {![link_design ${level}_wrapper]} {
         fail "the wrapper does not link"
     }
-    if {[[[get_cells u_tile] liberty_cell] name] ne "bfn_tile"} {
-        fail "u_tile is not the view's bfn_tile"
+    if {[[[get_cells u_block] liberty_cell] name] ne $level} {
+        fail "u_block is not the view's $level"
     }
     set inputs [boundary_constraints]
 }
@@ -172,19 +245,23 @@ foreach transition $transitions {
 close $channel
 say "$session $corner: written to $table"
 
-# Slew limit of each input: the kit's limit less what the tile's own wire adds behind the pin
+# Slew limit of each input: the kit's limit less what the block's own wire adds behind the pin
 if {$session eq "design"} {
-    set all [concat [get_ports core_clk] $inputs]
+    set all [all_inputs]
     set_input_transition $slew_limit $all
     set table $out/limits.csv
     set channel [open $table w]
     puts $channel "pin,load_slew_ps,max_transition_ps"
     set worst 0
+    set unread 0
     foreach port $all {
         set name [get_full_name $port]
-        set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+        set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
         if {![llength $loads]} {
-            fail "input $name drives no cell"
+            # An input that the design leaves unread takes the kit's limit.
+            puts $channel "$name,none,[format %.1f $slew_limit]"
+            incr unread
+            continue
         }
         set slew 0
         foreach load $loads {
@@ -198,5 +275,9 @@ if {$session eq "design"} {
         puts $channel "$name,[format %.2f $slew],[format %.1f $limit]"
     }
     close $channel
-    say "design $corner: slew limits of [llength $all] inputs, the wire inside adds up to [format %.1f $worst] ps, written to $table"
+    set message "design $corner: slew limits of [llength $all] inputs, the wire inside adds up to [format %.1f $worst] ps"
+    if {$unread} {
+        append message ", $unread inputs unread"
+    }
+    say "$message, written to $table"
 }

@@ -76,7 +76,8 @@ $(ENGINE)/5_scan.odb: $(ENGINE)/5_scan.stamp
 	@grep "^scan:" $(ENGINE)/logs/5_scan.log
 
 # Timing-driven global placement
-$(ENGINE)/6_gpl.stamp: $(ENGINE)/5_scan.odb flow/bfn_engine/global_place.tcl $(ENGINE_KIT) $(ENGINE_SDC) $(ENGINE_TILE_LEF) FORCE
+$(ENGINE)/6_gpl.stamp: $(ENGINE)/5_scan.odb flow/bfn_engine/global_place.tcl $(ENGINE_KIT) $(ENGINE_SDC) $(ENGINE_TILE_LEF) \
+		$(ENGINE_TILE_LIBS) FORCE
 	$(stamp)
 
 $(ENGINE)/6_gpl.odb: $(ENGINE)/6_gpl.stamp
@@ -84,7 +85,8 @@ $(ENGINE)/6_gpl.odb: $(ENGINE)/6_gpl.stamp
 	@grep "RSZ-002[78]\|^elapsed" $(ENGINE)/logs/6_gpl.log
 
 # Repair and detailed placement
-$(ENGINE)/7_dpl.stamp: $(ENGINE)/6_gpl.odb flow/bfn_engine/detail_place.tcl $(ENGINE_KIT) $(ENGINE_SDC) $(ENGINE_TILE_LEF) FORCE
+$(ENGINE)/7_dpl.stamp: $(ENGINE)/6_gpl.odb flow/bfn_engine/detail_place.tcl $(ENGINE_KIT) $(ENGINE_SDC) $(ENGINE_TILE_LEF) \
+		$(ENGINE_TILE_LIBS) FORCE
 	$(stamp)
 
 $(ENGINE)/7_dpl.odb: $(ENGINE)/7_dpl.stamp
