@@ -1,7 +1,8 @@
 # Naiad-BFN build
 
 SHELL := /bin/bash
-FLOW_HOME ?= /opt/orfs/flow
+# The stages read FLOW_HOME from the environment, so it is exported with its default.
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS := 4
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 STAMP := tclsh flow/common/stamp.tcl
