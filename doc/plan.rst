@@ -217,6 +217,11 @@ Clock structure
 
 ``core_clk`` enters on the west edge at the spine. Its tree is balanced to the eight tile clock pins, allowing for the tiles' own insertion delay from their timing views, and to the top's registers. The SRAM clock pins are joined to the register tree after it is built, about 30 ps ahead of the registers that drive them, so that the SRAMs' 50 ps hold is met without a buffer on each of their inputs; their read paths have the room. ``fabric_clk`` enters at the north-west corner with the AHB pins and clocks only the register interface. On both clocks, a clock gate with more than eight registers drives a tree of its own, and a gate with eight or fewer drives its registers alone, sized so that every register clock pin stays within the 60 ps slew limit at the typical corner.
 
+Tile views at the top
+---------------------
+
+The tile is timed at the top on its Liberty views. Their input constraints are written from the routed tile's own derated timing, as tables over the input's slew, and each input carries its slew limit, so that the engine's repair and sign-off see the tile's boundary as the flat netlist has it (``runs/hand_off_views.rst``).
+
 Budgets
 -------
 
@@ -253,6 +258,9 @@ Budgets
    * - SRAM power
      - 44 mW
      - 3 mW for each 16-kbit macro (8), 5 mW for each 256 x 128 macro (4)
+   * - Slew at a tile pin
+     - 305.4 to 319.9 ps at SS, a limit for each input in the tile's views
+     - the kit's 320 ps at the first cell inside, less what the tile's wire from the pin adds
 
 RTL freeze
 ----------
