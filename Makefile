@@ -28,20 +28,6 @@ stamp = @$(STAMP) $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 logged = @echo "[$(1)] $(2)"; mkdir -p build/$(1)/logs; \
 	$(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
 
-# Run an ORFS synthesis step, once more if it fails: $(call logged_orfs,LEVEL,STEP,COMMAND)
-# In two continuous-integration runs out of about fifteen, the ORFS make of the tile's synthesis
-# stopped between Yosys and OpenROAD with no message of its own (cause not found; it never
-# happened on this machine). The first attempt's status, its log and the ORFS logs are kept
-# beside the step's log, and printed in part; a second failure stops the build.
-logged_orfs = @echo "[$(1)] $(2)"; mkdir -p build/$(1)/logs; \
-	$(3) > build/$(1)/logs/$(2).log 2>&1 || { status=$$?; \
-	echo "[$(1)] $(2): the ORFS make failed with status $$status; the step runs once more"; \
-	tail -n 40 build/$(1)/logs/$(2).log; mv build/$(1)/logs/$(2).log build/$(1)/logs/$(2).try1.log; \
-	rm -rf build/$(1)/logs/$(2).try1.orfs; cp -r build/$(1)/orfs/logs build/$(1)/logs/$(2).try1.orfs 2>/dev/null; \
-	for log in $$(find build/$(1)/orfs/logs -name '*.log' 2>/dev/null); do echo "== $$log"; tail -n 15 $$log; done; \
-	rm -rf build/$(1)/orfs; \
-	$(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; }
-
 
 # ============================================================================
 # Tile level: bfn_tile
@@ -71,7 +57,11 @@ tile-clean:
 # DONT_USE_CELLS must be given on the command line because the platform sets it. DFFHQx4 has
 # no scan twin, and the RVT and SLVT cells are barred so that mapping uses LVT alone.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
-TILE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially (-j1): its rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets
+# without grouping them, so under a parallel make it ran Yosys twice at once into the same
+# files, and the synthesis stopped now and then with no message (seen in CI, which runs
+# make -j 3; make signoff builds the tile serially and never met it).
+TILE_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/bfn_tile/config.mk WORK_HOME=$(CURDIR)/$(TILE)/orfs \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_ORFS_RESULTS := $(TILE)/orfs/results/asap7/bfn_tile/base
@@ -81,7 +71,7 @@ $(TILE)/1_synth.stamp: $(TILE_RTL) flow/bfn_tile/config.mk $(TILE_SDC) FORCE
 
 $(TILE)/1_synth.odb: $(TILE)/1_synth.stamp
 	rm -rf $(TILE)/orfs
-	$(call logged_orfs,bfn_tile,1_synth,$(TILE_ORFS) synth)
+	$(call logged,bfn_tile,1_synth,$(TILE_ORFS) synth)
 	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $(TILE)/1_synth.v
 	cp $(TILE)/orfs/reports/asap7/bfn_tile/base/synth_stat.txt $(TILE)/1_synth_stat.txt
 	cp $(TILE_ORFS_RESULTS)/1_synth.odb $@

@@ -28,7 +28,8 @@ engine-clean:
 # the command line because the platform sets it: DFFHQx4 has no scan twin, and RVT and SLVT are
 # barred so that mapping uses LVT alone.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
-ENGINE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially, as for the tile (Makefile, synthesis).
+ENGINE_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/bfn_engine/config.mk WORK_HOME=$(CURDIR)/$(ENGINE)/orfs \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 ENGINE_ORFS_RESULTS := $(CURDIR)/$(ENGINE)/orfs/results/asap7/bfn_engine/base
@@ -38,7 +39,7 @@ $(ENGINE)/1_synth.stamp: $(ENGINE_RTL) flow/bfn_engine/config.mk $(ENGINE_SDC) F
 
 $(ENGINE)/1_synth.v: $(ENGINE)/1_synth.stamp
 	rm -rf $(ENGINE)/orfs
-	$(call logged_orfs,bfn_engine,1_synth,$(ENGINE_ORFS) $(ENGINE_ORFS_RESULTS)/1_2_yosys.v)
+	$(call logged,bfn_engine,1_synth,$(ENGINE_ORFS) $(ENGINE_ORFS_RESULTS)/1_2_yosys.v)
 	cp $(ENGINE)/orfs/reports/asap7/bfn_engine/base/synth_stat.txt $(ENGINE)/1_synth_stat.txt
 	cp $(ENGINE_ORFS_RESULTS)/1_2_yosys.v $@
 	@grep -E "cells$$|Chip area" $(ENGINE)/1_synth_stat.txt
