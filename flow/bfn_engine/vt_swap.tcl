@@ -120,6 +120,12 @@ proc swap_to {inst master} {
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
 }
 
+# Setup is mended to a margin above zero: sign-off times each corner in a session of its own
+# and read the swaps' last endpoint 0.2 ps (working build of the fourth pass, +0.4 to +0.2 ps)
+# and 0.26 ps (clean run at 89b587c, +0.2 to -0.06 ps) worse than this stage, which loads both
+# corners in one. 3 ps is ten times the larger difference. Hold is mended to zero.
+set setup_margin 3.0
+
 # Mend one endpoint: delay is max for setup at SS, min for hold at the scene given
 # step is +1 for a faster cell, -1 for a slower one. A swap stays only where the endpoint's
 # slack rises and the other kind's worst slack through the cell stays at or above zero, or
@@ -133,7 +139,7 @@ proc mend {pin delay scene step} {
             return
         }
         set slack [get_property [lindex $paths 0] slack]
-        if {$slack >= 0} {
+        if {$slack >= ($delay eq "max" ? $::setup_margin : 0.0)} {
             return
         }
         set kept 0
@@ -172,7 +178,8 @@ proc mend {pin delay scene step} {
 
 # The endpoints short at a scene, collected before any swap
 proc short_endpoints {delay scene} {
-    return [lmap path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set limit [expr {$delay eq "max" ? $::setup_margin : 0.0}]
+    return [lmap path [find_timing_paths -path_delay $delay -corner $scene -group_path_count 500 -endpoint_path_count 1 -slack_max $limit] {
         get_property $path endpoint
     }]
 }
