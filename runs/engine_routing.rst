@@ -538,3 +538,38 @@ The ECO now makes every hold cell that it added itself a BUFx2 where the cell's 
    vt_swap: after ss_setup_wns_ps 0.4 ss_setup_tns_ps 0.0 ss_hold_wns_ps 19.8 ss_hold_tns_ps 0.0 ff_setup_wns_ps 139.2 ff_setup_tns_ps 0.0 ff_hold_wns_ps 4.2 ff_hold_tns_ps 0.0
 
 After the reroute the worst path was -30.7 ps (was -73.1), and fourteen swaps met it. What is left on the decode is a weakness, not a miss: the worst paths after the reroute still held HB4xp67 cells from the tree stage's hold repair (``hold8234``, ``hold8239``) and one of the ECO's own HB2xp67 pads each (``eco_hold_38400``, ``eco_hold_68403``). The padding step checks a pad's setup room at twice the hold shortfall plus 10 ps, which does not bound the pad's own delay at SS on routed wires, and the margin after the swaps is 0.4 ps in the flow's timing.
+
+Fifth full pass: rewritten tile views, and the swap stage's margin
+------------------------------------------------------------------
+
+The one-piece ``make signoff`` at commit ``89b587c`` built the engine on the rewritten tile views (``hand_off_views.rst``). Placement's repair buffered every tile pin over its new slew limit, and the stages read (flow's own timing, SS setup / FF hold, ps; ``excerpts/bfn_engine_*.txt`` of that run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fourth pass, clean run at ``f6588b8``
+     - Fifth pass, clean run at ``89b587c``
+   * - global route
+     - -31.7 / +1.3
+     - -1.7 / -0.6
+   * - after detailed route, before the ECO
+     - -10.9
+     - -9.8 / +1.5
+   * - after the ECO's reroute
+     - -67.6
+     - -12.9 / +5.8
+   * - after the swaps
+     - -14.7
+     - +0.2 / +5.8
+   * - sign-off
+     - -14.9 / +4.9
+     - -0.06 / +5.8
+
+Sign-off failed on one endpoint, ``feed_tready[1]`` into ``out_q[14]`` of port 1, by 0.06 ps, where the swap stage had read +0.2 ps. The swap stage loads both corners in one session; sign-off times each corner alone, and read the stage's last endpoint 0.26 ps worse here and 0.2 ps worse on the fourth pass's working build (+0.4 to +0.2 ps). The stage now mends setup at SS to 3 ps above zero (``flow/bfn_engine/vt_swap.tcl``, commit ``0bab580``), ten times the larger difference; hold is still mended to zero. On this run's ECO database the stage then ended at +3.0 ps with 12 swaps (was 3), hold at FF unchanged at +5.8 ps:
+
+.. code-block:: text
+
+   vt_swap: before ss_setup_wns_ps -12.9 ss_setup_tns_ps -136.5 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 112.0 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0
+   vt_swap: round 1, 12 swaps: ss_setup_wns_ps 3.0 ss_setup_tns_ps 0.0 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 118.1 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0
+   vt_swap: after ss_setup_wns_ps 3.0 ss_setup_tns_ps 0.0 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 118.1 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0

@@ -484,6 +484,33 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      -
      -
+   * - bfn_engine
+     - make signoff in a fresh clone at commit 44abd84, stopped by hand in the tile's build after 11 minutes to take the tile views' rewrite (``hand_off_views.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bfn_engine
+     - placement to global route on the working build with the rewritten tile views (commit fd8ba8e): repair buffered every tile pin over its slew limit; global route -1.7 ps (fourth pass: -35.9)
+     - -1.7
+     - -1.7
+     - -0.6
+     - 0
+     -
+     -
+     -
+   * - bfn_tile, bfn_engine
+     - make signoff in one piece from an empty build in a fresh clone at commit 89b587c (02:09 to 05:23 UTC, 3 h 14 min): global route -1.7, ECO -9.8 before and -12.9 after the reroute, swaps to +0.2 in the flow's timing; tile SIGNOFF PASS (27 checks); engine SIGNOFF FAIL (28 passed, slack failed: -0.06 ps setup at SS on ``feed_tready[1]`` into ``out_q[14]``); every own check passes, flat timing +0.2 ps setup at SS and +5.8 ps hold at FF
+     - -0.06
+     - -0.06
+     - +5.8
+     - 0
+     - 0
+     -
+     - 3,939
 
 Records
 -------
@@ -492,5 +519,6 @@ Records
 * ``tile_outline.rst``: the tile's minimum input delays and its outline derived from the measured routed area.
 * ``engine_area.rst``: the top's cell count cut from 30,164 to 20,141.
 * ``engine_clock_tree.rst``: the top's clock tree rebuilt, with the trials of the tree builder's settings.
+* ``hand_off_views.rst``: what the Liberty views of both levels left out (on-chip variation and slew on their input constraints, the tile pins' slew limits), their rewrite and its effect on one engine.
 * ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.
 * ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree, routes, ECO, swaps and final timing.
