@@ -193,13 +193,12 @@ The engine's flow and its sign-off run time the tiles on their Liberty views. ``
    :file: view_timing.csv
    :header: "Mode", "Corner", "Check", "Group", "On views", "Flat", "Difference", "Views are"
 
-On the release build (the working build of the fourth full pass, ECO at commit ``0dd9336``), the views are optimistic by up to 52.2 ps of setup at SS and 59.0 ps at FF on the paths into a tile's operand registers, and by up to 22.6 ps of hold at SS on the partial-sum chain, so ``make handoff-timing`` fails. The second and third full passes showed the same in kind (45 and 58 ps, 25 and 22.6 ps). Three properties of the views, all from OpenSTA's ``write_timing_model``, cause it:
+The table above, and the clock latency table, come from the last ``make handoff``: the clean run at commit ``89b587c`` resumed from the swap stage at ``0bab580`` (the build on which the views' rewrite was first used; it is not signed off, see the release notes). On it the views agree with the flat run within 3 ps on setup at FF and on the boundary and partial-sum setup at SS, and ``make handoff-timing`` still fails on four groups:
 
-* The arcs are written without the SDC's on-chip variation. The engine applies its 5% derate to the clock-to-output arcs, which are cell delays, but not to the setup and hold constraints at the tile's inputs, which are timing checks. A constraint therefore leaves out 5% of the tile's internal data and clock paths behind it. The setup constraint of ``psum_in[24]`` at SS reads 430.7 ps, and the tile timed with the derate gives 467.5 ps for the same path.
-* Each output has one clock-to-output delay, from the late path, and early analysis derates that same value. At FF the early path from a partial-sum register to its pin is about 6 ps shorter than the late one, which makes hold across the chain optimistic.
-* The views take an ideal edge at the tile's ``core_clk``. The engine drives each tile's clock pin through a ``BUFx2`` with about 47 ps of slew at SS, which delays the tile's first clock buffer by about 12 ps. This makes the paths out of the tile optimistic (the scaling group) and the paths into it a little pessimistic.
+* Hold on the partial sums, +14.1 ps at SS and +6.5 ps at FF, and hold into the scaling units, +10.3 ps at SS (views optimistic). These are paths out of a tile. Each output of a view has one clock-to-output delay, from the late path, which early analysis derates as it stands, and the view takes an ideal edge at the tile's ``core_clk``, which the engine drives through a ``BUFx2`` with about 47 ps of slew at SS. Liberty has one figure an arc for early and late analysis alike, so the early path cannot be written beside the late one.
+* Setup into the operand registers at SS, -10.5 ps (views pessimistic), and hold there, +6.5 ps (optimistic). The input constraints are written as tables over the input's slew from ideal ramps at the pin; the spine drives these pins over long wires whose waveform is not a ramp.
 
-The flat run does not have these approximations, so it is the check that counts for the paths across the tile boundaries and the channels. The same properties hold for the engine's views: apply your on-chip variation to the engine's setup and hold constraints as well as to its arcs, or time the engine flat from its netlist and parasitics with the hand-off SDC.
+Before the rewrite, on the fourth pass's engine, the same check read up to 52.2 ps optimistic on setup at SS and 59.0 ps at FF, and 22.6 ps on hold (``runs/hand_off_views.rst``). The flat run has none of these approximations, so it is the check that counts for the paths across the tile boundaries and the channels; on the same build it meets every boundary group by 13.4 ps or more. For the engine's own views, whose outputs are written the same way, time the engine flat from its netlist and parasitics with the hand-off SDC where the chip's hold margin at the engine's outputs is below about 15 ps.
 
 What was not checked
 --------------------

@@ -100,3 +100,12 @@ What is left:
 
 * The operand paths at SS read 21.4 ps pessimistic: their tile pins had slews of up to 578 ps on this build, beyond the tables' 320 ps, where OpenSTA extrapolates. A build made with the rewritten views keeps them under the limits.
 * The paths out of a tile (scaling, and the partial sums' hold) are unchanged: each output still has one clock-to-output figure, from the late path, and the tile's clock pin is taken with an ideal edge. Liberty has one figure an arc for both early and late analysis, so the early path cannot be written beside the late one.
+
+On the first build made with them
+---------------------------------
+
+The one-piece ``make signoff`` at ``89b587c`` built the engine on the rewritten tile views (``engine_routing.rst``, fifth full pass), and was resumed from the swap stage at ``0bab580`` to write its hand-off (``make handoff``, ``make handoff-timing``):
+
+* Slew at the tile pins at SS, with the views' limits: no pin over, the highest tile input at 232.9 ps (``u_tile_r0_c3/weight_in[36]``), against 578.5 ps on the fourth pass's engine. Sign-off's electrical check passed in the clean run.
+* The engine's hand-off views: input constraints moved by +9.8 to +99.1 ps on setup and -35.5 to +17.5 ps on hold at FF, and matched the routed engine within 0.01 ps after the rewrite.
+* The engine on the tile views against the flat run (``doc/view_timing.csv``): every setup group at FF and the boundary and partial-sum setup at SS within 3 ps. Four groups still differ by more than 5 ps: hold on the partial sums (+14.1 ps at SS, +6.5 ps at FF) and into the scaling units (+10.3 ps at SS), which are paths out of a tile, and the operand registers at SS (setup -10.5 ps, hold +6.5 ps), whose pins are driven over long wires whose waveform is not the ramp that the tables were made with. ``make handoff-timing`` therefore still fails, and the item stays in ``signoff/pending``.
