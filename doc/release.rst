@@ -17,6 +17,8 @@ Status
      - ``make signoff`` in a fresh clone at ``89b587c``, 02:09 to 05:23 UTC on 2026-12-26: tile SIGNOFF PASS (27 checks); engine SIGNOFF FAIL (28 passed; slack failed by 0.06 ps on ``feed_tready[1]`` into ``out_q[14]``, one of 15,582 endpoints); every own check passes
    * - Change since
      - the swap stage mends setup to 3 ps above zero (``0bab580``), since sign-off reads that stage's last endpoint up to 0.26 ps worse than the stage does
+   * - Resumed run
+     - the same databases resumed from the swap stage at ``0bab580``: engine SIGNOFF PASS (30 checks, setup +2.8 ps at SS, hold +5.8 ps at FF, 05:42 to 06:15 UTC); flat timing passes; the hand-off written from them is in ``doc/integration.rst``. It is not a one-piece run, so nothing is released from it
    * - Candidate
      - a one-piece ``make signoff`` at ``0bab580``, started at 05:21 UTC on 2026-12-26; its result is not in these notes
    * - Earlier hand-off

@@ -511,6 +511,24 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      -
      - 3,939
+   * - bfn_engine
+     - the clean run at 89b587c resumed from the swap stage at commit 0bab580 (3 ps setup margin, 12 swaps), with ``make -o`` on the ECO database; the engine's placement was rebuilt because its stamp now lists the tile views, byte for byte as before (the chain stage's stamp did not change); whole sign-off run (05:42 to 06:15 UTC): SIGNOFF PASS (30 checks); flat timing passes (+3.0 ps setup at SS, +5.8 ps hold at FF); hand-off written, ``make handoff-timing`` fails on four groups (``hand_off_views.rst``)
+     - +2.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     -
+     - 3,939
+   * - bfn_tile, bfn_engine
+     - make signoff in one piece from an empty build in a fresh clone at commit 0bab580, started at 05:21 UTC
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -9,7 +9,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 Figures come from the runs named in the last column (records in `runs/`; RTL frozen at `9ee04ea`). The design is **not signed off**: no one-piece `make signoff` from an empty build folder has given SIGNOFF PASS at both levels.
 
 * The last one-piece `make signoff`, in a fresh clone at commit `89b587c` (02:09 to 05:23 UTC on 2026-12-26, 3 h 14 min), gave the tile SIGNOFF PASS (27 checks) and the engine SIGNOFF FAIL on one item of one check: setup at SS missed by 0.06 ps on `feed_tready[1]` into `out_q[14]` of feeder-link port 1, one of 15,582 endpoints. Every other check of both levels passed, and every own check passed with its failing case (`runs/excerpts/own_checks.txt`, `bfn_tile_signoff.txt`, `bfn_engine_signoff.txt`, `flat_timing.txt`).
-* The swap stage had left that endpoint at +0.2 ps in its own timing, which loads both corners in one session; sign-off times each corner alone and read it 0.26 ps worse (0.2 ps on the fourth pass). The stage now mends setup to 3 ps (commit `0bab580`, `runs/engine_routing.rst`).
+* The swap stage had left that endpoint at +0.2 ps in its own timing, which loads both corners in one session; sign-off times each corner alone and read it 0.26 ps worse (0.2 ps on the fourth pass). The stage now mends setup to 3 ps (commit `0bab580`, `runs/engine_routing.rst`). Resumed from the swap stage with that change, the same databases give the engine SIGNOFF PASS (30 checks, setup +2.8 ps, hold +5.8 ps; `runs/excerpts/bfn_engine_signoff_resumed.txt`); that is not a one-piece run.
 * That run rebuilt the tile and the engine on tile views rewritten from the routed tile's own timing, with a slew limit on each tile pin (`runs/hand_off_views.rst`). The engine's global route came out at -1.7 ps (the fourth pass's clean run: -31.7 ps), and sign-off's electrical check passed.
 
 The figures below are those of the clean run at `89b587c`. Its tile's final database is byte for byte the fourth pass's working build's.
@@ -21,7 +21,7 @@ The figures below are those of the clean run at `89b587c`. Its tile's final data
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 19,947 routed | tile sign-off |
 | Top cells | about 14,000 (size limit 28,000) | 21,464 synthesised; 19,659 routed as sign-off counts them (buffers and ties aside), 24,925 in the final database (tiles and SRAMs one each) | engine synthesis, engine sign-off `size`, own SLVT check |
 | Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the clean `make signoff` at `89b587c`; release bars (`--release`) **PASS**, 28 checks, on the fourth pass's tile, the same database | `runs/excerpts/bfn_tile_signoff.txt`, `runs/excerpts/bfn_tile_release.txt` |
-| Engine sign-off | SIGNOFF PASS | **FAIL** in the clean `make signoff` at `89b587c`: 28 checks pass, slack fails by 0.06 ps on one endpoint | `runs/excerpts/bfn_engine_signoff.txt` |
+| Engine sign-off | SIGNOFF PASS | **FAIL** in the clean `make signoff` at `89b587c`: 28 checks pass, slack fails by 0.06 ps on one endpoint; **PASS**, 30 checks, on the same databases resumed from the swap stage at `0bab580` (setup +2.8 ps), which is not a one-piece run | `runs/excerpts/bfn_engine_signoff.txt`, `runs/excerpts/bfn_engine_signoff_resumed.txt` |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +19.4 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.8 ps | tile sign-off |
 | Tile clock | skew; clock-pin slew at TT at most 60 ps | 18.8 ps skew and 208.6 ps insertion at SS, 20.8 ps slew at TT, port registers within 10.8 ps of the mean | tile sign-off |
