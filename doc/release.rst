@@ -14,13 +14,11 @@ Status
    * - RTL freeze
      - commit ``9ee04ea`` (first frozen at ``035da03``)
    * - Last one-piece sign-off
-     - ``make signoff`` in a fresh clone at ``89b587c``, 02:09 to 05:23 UTC on 2026-12-26: tile SIGNOFF PASS (27 checks); engine SIGNOFF FAIL (28 passed; slack failed by 0.06 ps on ``feed_tready[1]`` into ``out_q[14]``, one of 15,582 endpoints); every own check passes
-   * - Change since
-     - the swap stage mends setup to 3 ps above zero (``0bab580``), since sign-off reads that stage's last endpoint up to 0.26 ps worse than the stage does
+     - ``make signoff`` in a fresh clone at ``0bab580``, 05:21 to 08:32 UTC on 2026-12-26: tile SIGNOFF PASS (27 checks) and its release bars SIGNOFF PASS (28 checks); engine SIGNOFF FAIL (28 passed; clocks failed on one register clock pin, 61.6 ps at TT against 60); setup +3.6 ps, hold +5.0 ps; every own check passes
+   * - The run before it
+     - ``make signoff`` in a fresh clone at ``89b587c``, 02:09 to 05:23 UTC: tile SIGNOFF PASS; engine SIGNOFF FAIL (slack failed by 0.06 ps on one endpoint), which the swap stage's 3 ps margin (``0bab580``) answers
    * - Resumed run
      - the same databases resumed from the swap stage at ``0bab580``: engine SIGNOFF PASS (30 checks, setup +2.8 ps at SS, hold +5.8 ps at FF, 05:42 to 06:15 UTC); flat timing passes; the hand-off written from them is in ``doc/integration.rst``. It is not a one-piece run, so nothing is released from it
-   * - Candidate
-     - a one-piece ``make signoff`` at ``0bab580``, started at 05:21 UTC on 2026-12-26; its result is not in these notes
    * - Earlier hand-off
      - the fourth pass's working build (ECO at ``0dd9336``) had SIGNOFF PASS at both levels and their release bars, from databases that no one-piece run made; its views were written before the views' rewrite and are superseded
    * - Hand-off views
@@ -31,7 +29,7 @@ Status
 Open items
 ----------
 
-* SIGNOFF PASS at both levels from one ``make signoff`` in a fresh clone, then ``make handoff`` and ``signoff run --release`` on both levels from its databases.
+* SIGNOFF PASS at both levels from one ``make signoff`` in a fresh clone, then ``make handoff`` and ``signoff run --release`` on both levels from its databases. The last run missed one register's clock-pin slew at TT by 1.6 ps after the ECO's reroute (``signoff/pending``, ``runs/engine_routing.rst``).
 * The engine timed on the tile's views still differs from the flat run by more than 5 ps on the paths out of a tile (``make handoff-timing``; ``signoff/pending``, ``runs/hand_off_views.rst``).
 
 Known weaknesses

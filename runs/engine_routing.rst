@@ -573,3 +573,5 @@ Sign-off failed on one endpoint, ``feed_tready[1]`` into ``out_q[14]`` of port 1
    vt_swap: before ss_setup_wns_ps -12.9 ss_setup_tns_ps -136.5 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 112.0 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0
    vt_swap: round 1, 12 swaps: ss_setup_wns_ps 3.0 ss_setup_tns_ps 0.0 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 118.1 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0
    vt_swap: after ss_setup_wns_ps 3.0 ss_setup_tns_ps 0.0 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 118.1 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0
+
+The one-piece ``make signoff`` at ``0bab580`` then read, in the same terms: global route -1.7 / -0.6 ps, -20.8 / +1.1 ps before the ECO, -6.1 / +5.0 ps after its reroute, +3.6 / +5.0 ps after 4 swaps, and at sign-off setup +3.6 ps and hold +5.0 ps. Sign-off failed on the clock check alone: one register clock pin at 61.6 ps at TT against 60, ``u_channel_regs.shift_cell[135].value_q[0]``, on the gated clock of its shift cell, which an ``ICGx2`` drives with no tree below it (four registers; gates of eight or fewer drive their registers alone). A probe of the final database at TT read the same 61.6 ps at that pin. The run at ``89b587c`` had 52.1 ps at worst on the same check. The tree stage sizes such gates for the 60 ps limit at TT on estimated wires, and no later stage checks the clock-pin slew; the ECO's swap of clock gates to ``ICGx2`` is for gates that miss setup on their enable, and swapped none in this run. It is listed in ``signoff/pending``; a check of the gated clocks' pin slew after the ECO's reroute, with a larger gate or a tree where it is over, is the next step, and a one-piece run after it.

@@ -521,14 +521,14 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      - 3,939
    * - bfn_tile, bfn_engine
-     - make signoff in one piece from an empty build in a fresh clone at commit 0bab580, started at 05:21 UTC
+     - make signoff in one piece from an empty build in a fresh clone at commit 0bab580 (05:21 to 08:32 UTC, 3 h 11 min): global route -1.7, ECO -20.8 before and -6.1 after the reroute, swaps to +3.6 (4 swaps); tile SIGNOFF PASS (27 checks) and its release bars PASS (28); engine SIGNOFF FAIL (28 passed, clocks failed: one clock pin 61.6 ps at TT against 60); slack passes; every own check passes, flat timing +3.6 ps setup at SS and +5.0 ps hold at FF
+     - +3.6
+     - 0
+     - +5.0
+     - 0
+     - 0
      -
-     -
-     -
-     -
-     -
-     -
-     -
+     - 3,938
 
 Records
 -------
