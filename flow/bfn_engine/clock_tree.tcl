@@ -342,18 +342,8 @@ estimate_parasitics -placement
 # typical corner measured 0.63 to 0.69 of the slow one) takes the next larger size of its family
 # until they meet it. This runs before the roots and gates are delayed, so that the balancing
 # below sees the final drivers and their delays.
-set clock_driver_families {
-    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-    {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-    {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-    {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-}
+source flow/bfn_engine/clock_drivers.tcl
+
 # Move a clock driver to the centre of the pins that it drives
 # The tree builder leaves some leaf buffers at their branch point: on the first engine with the
 # structured tree, a BUFx16f stood 55 um west and 30 um north of its nine spine registers and

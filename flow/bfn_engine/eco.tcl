@@ -16,6 +16,33 @@ read_sdc constraints/bfn_engine.func.sdc
 set_propagated_clock [all_clocks]
 release_scan_enable
 
+# Read the clock drivers to resize
+# The clock slew stage lists them from the same routed wires at the typical corner, where
+# sign-off bounds register clock-pin slew, which this session does not load.
+proc read_clock_drivers {file} {
+    set block [ord::get_db_block]
+    set resizes {}
+    set channel [open $file r]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line \t] name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+            error "eco: clock driver $name of $from not found in the routed database"
+        }
+        set master [[ord::get_db] findMaster $to]
+        if {$master eq "NULL"} {
+            error "eco: no cell $to for clock driver $name"
+        }
+        lappend resizes $inst $master
+    }
+    close $channel
+    return $resizes
+}
+set clock_resizes [read_clock_drivers build/bfn_engine/11_clock_drivers.tsv]
+
 # Count the misses
 # scan_en is left free here, so hold covers the shift paths as well. Fanout is not counted:
 # neither the kit nor the SDC sets a limit, and the count crashes OpenSTA without one.
@@ -24,7 +51,8 @@ proc count_misses {} {
         setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] < 0}] \
         hold [expr {min([sta::worst_slack_scene [sta::find_scene ss] min], [sta::worst_slack_scene [sta::find_scene ff] min]) < 0}] \
         slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
+        capacitance [sta::max_capacitance_violation_count] \
+        clock_drivers [expr {[llength $::clock_resizes] / 2}]]
     puts "eco: misses $misses"
     return [tcl::mathop::+ {*}[dict values $misses]]
 }
@@ -50,6 +78,13 @@ if {[count_misses] == 0} {
 
     # Repair on the extracted wires
     global_route -start_incremental
+
+    # Resize the listed clock drivers
+    # This comes ahead of the repairs, so that they see the drivers' new delays.
+    foreach {inst master} $clock_resizes {
+        puts "eco: clock driver [$inst getName] [[$inst getMaster] getName] made [$master getName]"
+        $inst swapMaster $master
+    }
 
     # Swap each clock gate that misses setup on its enable to an LVT ICGx2
     # The wrapper names the RVT ICGx1, which needs 78 ps of setup on its enable at SS. The LVT

@@ -158,7 +158,7 @@ $(ENGINE)/8_chains.odb: $(ENGINE)/8_chains.stamp
 $(ENGINE)/scan_chains.tsv: $(ENGINE)/8_chains.odb
 
 # Clock trees, SRAM clocks, timing repair at both corners
-$(ENGINE)/9_cts.stamp: $(ENGINE)/8_chains.odb flow/bfn_engine/clock_tree.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) FORCE
+$(ENGINE)/9_cts.stamp: $(ENGINE)/8_chains.odb flow/bfn_engine/clock_tree.tcl flow/bfn_engine/clock_drivers.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) FORCE
 	$(stamp)
 
 $(ENGINE)/9_cts.odb: $(ENGINE)/9_cts.stamp
@@ -207,10 +207,20 @@ $(ENGINE)/11_route.odb: $(ENGINE)/11_route.stamp
 $(ENGINE)/%.spef: $(ENGINE)/%.odb flow/bfn_engine/extract.tcl
 	$(call logged,bfn_engine,extract_$*,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/bfn_engine/extract.tcl)
 
+# Register clock-pin slew on the routed wires at the typical corner
+# It lists the clock drivers that the ECO resizes.
+$(ENGINE)/11_clock_drivers.stamp: $(ENGINE)/11_route.odb $(ENGINE)/11_route.spef flow/bfn_engine/clock_slew.tcl \
+		flow/bfn_engine/clock_drivers.tcl $(ENGINE_KIT) $(ENGINE_SDC) $(TILE)/views/bfn_tile_tt.lib FORCE
+	$(stamp)
+
+$(ENGINE)/11_clock_drivers.tsv: $(ENGINE)/11_clock_drivers.stamp
+	$(call logged,bfn_engine,11_clock_slew,$(OPENROAD) flow/bfn_engine/clock_slew.tcl)
+	@grep "^clock_slew:" $(ENGINE)/logs/11_clock_slew.log
+
 # ECO on the extracted wires, incremental route and fill
 # It always runs, and changes no routed cell when nothing misses, so the final database always
 # comes from this stage.
-$(ENGINE)/12_eco.stamp: $(ENGINE)/11_route.odb $(ENGINE)/11_route.spef flow/bfn_engine/eco.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) FORCE
+$(ENGINE)/12_eco.stamp: $(ENGINE)/11_route.odb $(ENGINE)/11_route.spef $(ENGINE)/11_clock_drivers.tsv flow/bfn_engine/eco.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) FORCE
 	$(stamp) ENGINE_ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
 
 $(ENGINE)/12_eco.odb: $(ENGINE)/12_eco.stamp
