@@ -215,7 +215,7 @@ The spine's east-west bus runs on M4 and M6 in the strips and on M6 over the SRA
 Clock structure
 ---------------
 
-``core_clk`` enters on the west edge at the spine. Its tree is balanced to the eight tile clock pins, allowing for the tiles' own insertion delay from their timing views, and to the top's registers. The SRAM clock pins are joined to the register tree after it is built, about 30 ps ahead of the registers that drive them, so that the SRAMs' 50 ps hold is met without a buffer on each of their inputs; their read paths have the room. ``fabric_clk`` enters at the north-west corner with the AHB pins and clocks only the register interface. On both clocks, a clock gate with more than eight registers drives a tree of its own, and a gate with eight or fewer drives its registers alone, sized so that every register clock pin stays within the 60 ps slew limit at the typical corner.
+``core_clk`` enters on the west edge at the spine. Its tree is balanced to the eight tile clock pins, allowing for the tiles' own insertion delay from their timing views, and to the top's registers. The SRAM clock pins are joined to the register tree after it is built, about 30 ps ahead of the registers that drive them, so that the SRAMs' 50 ps hold is met without a buffer on each of their inputs; their read paths have the room. ``fabric_clk`` enters at the north-west corner with the AHB pins and clocks only the register interface. On both clocks, a clock gate with more than eight registers drives a tree of its own, and a gate with eight or fewer drives its registers alone, sized so that every register clock pin stays within the 60 ps slew limit at the typical corner. The tree stage sizes these drivers on estimated wires at the slow corner; after detailed routing, a stage reads the extracted wires at the typical corner and lists each driver whose register pins are over 54 ps with the larger size that brings them under, and the ECO resizes those ahead of its repair and reroute (``runs/engine_routing.rst``, clock-pin slew after routing).
 
 Tile views at the top
 ---------------------

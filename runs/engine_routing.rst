@@ -575,3 +575,12 @@ Sign-off failed on one endpoint, ``feed_tready[1]`` into ``out_q[14]`` of port 1
    vt_swap: after ss_setup_wns_ps 3.0 ss_setup_tns_ps 0.0 ss_hold_wns_ps 21.5 ss_hold_tns_ps 0.0 ff_setup_wns_ps 118.1 ff_setup_tns_ps 0.0 ff_hold_wns_ps 5.8 ff_hold_tns_ps 0.0
 
 The one-piece ``make signoff`` at ``0bab580`` then read, in the same terms: global route -1.7 / -0.6 ps, -20.8 / +1.1 ps before the ECO, -6.1 / +5.0 ps after its reroute, +3.6 / +5.0 ps after 4 swaps, and at sign-off setup +3.6 ps and hold +5.0 ps. Sign-off failed on the clock check alone: one register clock pin at 61.6 ps at TT against 60, ``u_channel_regs.shift_cell[135].value_q[0]``, on the gated clock of its shift cell, which an ``ICGx2`` drives with no tree below it (four registers; gates of eight or fewer drive their registers alone). A probe of the final database at TT read the same 61.6 ps at that pin. The run at ``89b587c`` had 52.1 ps at worst on the same check. The tree stage sizes such gates for the 60 ps limit at TT on estimated wires, and no later stage checks the clock-pin slew; the ECO's swap of clock gates to ``ICGx2`` is for gates that miss setup on their enable, and swapped none in this run. It is listed in ``signoff/pending``; a check of the gated clocks' pin slew after the ECO's reroute, with a larger gate or a tree where it is over, is the next step, and a one-piece run after it.
+
+Register clock-pin slew after routing
+-------------------------------------
+
+Probes of the ``0bab580`` run's engine databases at the typical corner (OpenSTA, each with its own extraction; the tree stage's database with placement estimates) followed the pin that sign-off failed, ``u_channel_regs.shift_cell[135].value_q[0]``, through the stages: under 48 ps after the tree stage (no register clock pin of the database was over 47.9 ps there), 65.0 ps after detailed routing, 61.6 ps after the ECO's reroute and the same on the final database. At the slow corner the same pin read 89.2 ps after the ECO: 0.69 of it at TT, the top of the 0.63 to 0.69 on which the tree stage's 60 ps bound at SS was set. The gate's four registers stand in a strip 7 um wide and 31 um tall, with the ``ICGx2`` near its north end (final DEF); the routed net leaves the gate north to the two northern registers, turns west on M6 to 5 um past the strip, runs 28 um south on M5 and comes back east on M4 to the southern one: about 58 um of wire against some 40 um for the shortest tree, a load that the tree stage's estimate did not count.
+
+The tree stage cannot see such a detour, so a stage after detailed routing now measures what sign-off measures (``flow/bfn_engine/clock_slew.tcl``, commit ``590c158``): it reads the routed database with its extraction at TT, and for each driver of a register clock pin over 54 ps it tries the larger sizes of its family (``flow/bfn_engine/clock_drivers.tcl``, which the tree stage now shares) on the same wires and lists the first that brings all its pins under 54 ps. The ECO resizes the listed drivers ahead of its repairs and counts them as misses, so it runs whenever the list is not empty; its whole reroute then routes the resized cell's nets again. The bound is 10% under the 60 ps limit, since the reroute moved that pin by 3.4 ps in the ``0bab580`` run.
+
+On the ``0bab580`` run's routed database, resumed at ``590c158`` (``runs.rst``; ``excerpts/bfn_engine_clock_slew_resumed.txt``), the stage listed that one gate as an ``ICGx3`` at 49.7 ps. After the ECO, the swaps and a partial sign-off run (``--only clocks,slack,electrical``), the clocks check passed with its worst pin at 51.3 ps at TT, a leaf ``BUFx16f`` of the spine's skew stage 3 whose nine registers stand some 25 um from it (wire-bound: 52.9 ps at SS on the same pins), and slack passed at +4.2 ps setup and +5.3 ps hold. That ECO ran on eight threads, not the build's twelve, so its database is not the one that the build gives; the one-piece run at ``590c158`` is the test.

@@ -529,6 +529,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      -
      - 3,938
+   * - bfn_engine
+     - the clean run at 0bab580 resumed from its routed database at commit 590c158 (``make -o`` on the tree, route and extraction; the ECO on eight threads, not the build's twelve): the new clock slew stage read 65.0 ps at TT on the routed wires and listed one ICGx2 for an ICGx3 (49.7 ps); ECO -20.8 before, -1.6 after its reroute, swaps to +4.2; ``signoff run --only clocks,slack,electrical``: all three PASS, worst register clock pin 51.3 ps at TT (was 61.6), setup +4.2, hold +5.3 (``engine_routing.rst``, ``excerpts/bfn_engine_clock_slew_resumed.txt``)
+     - +4.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     -
+     -
 
 Records
 -------

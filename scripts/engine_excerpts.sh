@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 logs=build/bfn_engine/logs
 out=runs/excerpts
 commit=$(git rev-parse --short HEAD)
-for log in 9_cts 10_grt 11_route 12_eco 13_swap final_report; do
+for log in 9_cts 10_grt 11_route 11_clock_slew 12_eco 13_swap final_report; do
     [ -s "$logs/$log.log" ] || { echo "engine_excerpts: no $logs/$log.log" >&2; exit 1; }
 done
 
@@ -43,7 +43,9 @@ done
 } > "$out/bfn_engine_11_route.txt"
 
 {
-    echo "bfn_engine 12_eco: ECO on the routed, extracted database, whole reroute on its guides (make engine-eco at $commit; made by scripts/engine_excerpts.sh)"
+    echo "bfn_engine 12_eco: register clock-pin slew at TT on the routed wires, then the ECO on the routed, extracted database, whole reroute on its guides (make engine-eco at $commit; made by scripts/engine_excerpts.sh)"
+    echo
+    grep '^clock_slew:' "$logs/11_clock_slew.log"
     echo
     grep '^eco:\|RSZ-0094\|RSZ-0046\|RSZ-0062\|RSZ-0064\|^ *final |\|DRT-0199\|^elapsed' "$logs/12_eco.log"
 } > "$out/bfn_engine_12_eco.txt"

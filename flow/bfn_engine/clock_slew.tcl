@@ -3,12 +3,12 @@
 # Sign-off bounds the slew at every register clock pin at 60 ps at the typical corner. The tree
 # stage sizes the clock drivers at the slow corner on estimated wires, and a routed net can
 # come out longer: in the one-piece run at 0bab580 the router took the net of an ICGx2 that
-# clocks four registers 31 um apart round a 10 um detour, about 55 um of wire where placement
-# had counted some 35, and its far register read 65.0 ps at the typical corner after detailed
-# route and 61.6 ps after the ECO's reroute. This stage reads the routed database with its
-# extracted wires at the typical corner, where sign-off measures, and lists each driver of a
-# register clock pin over the stage's bound with the smallest larger size of its family that
-# brings all its pins under it on the same wires. The ECO stage applies the list ahead of its
+# clocks four registers 31 um apart round a detour west of them, about 58 um of wire against
+# some 40 um for the shortest tree, and its far register read 65.0 ps at the typical corner
+# after detailed route and 61.6 ps after the ECO's reroute. This stage reads the routed
+# database with its extracted wires at the typical corner, where sign-off measures, and lists
+# each driver of a register clock pin over the stage's bound with the smallest larger size of
+# its family that brings all its pins under it on the same wires. The ECO stage applies the list ahead of its
 # repair and reroute, and runs whenever the list is not empty.
 #
 # The bound is 54 ps, 10 % under the limit: the ECO's reroute moved the worst pin by 3.4 ps in
