@@ -193,12 +193,12 @@ The engine's flow and its sign-off run time the tiles on their Liberty views. ``
    :file: view_timing.csv
    :header: "Mode", "Corner", "Check", "Group", "On views", "Flat", "Difference", "Views are"
 
-The table above, and the clock latency table, come from the last ``make handoff``: the clean run at commit ``89b587c`` resumed from the swap stage at ``0bab580`` (the build on which the views' rewrite was first used; it is not signed off, see the release notes). On it the views agree with the flat run within 3 ps on setup at FF and on the boundary and partial-sum setup at SS, and ``make handoff-timing`` still fails on four groups:
+The table above, and the clock latency table, come from the release build: ``make handoff`` and ``make handoff-timing`` on the databases of the one-piece ``make signoff`` at commit ``590c158``, which gave SIGNOFF PASS at both levels (12:18 to 12:28 UTC). On it the views agree with the flat run within 3 ps on setup at FF and on the boundary and partial-sum setup at SS, and ``make handoff-timing`` fails on four groups:
 
-* Hold on the partial sums, +14.1 ps at SS and +6.5 ps at FF, and hold into the scaling units, +10.3 ps at SS (views optimistic). These are paths out of a tile. Each output of a view has one clock-to-output delay, from the late path, which early analysis derates as it stands, and the view takes an ideal edge at the tile's ``core_clk``, which the engine drives through a ``BUFx2`` with about 47 ps of slew at SS. Liberty has one figure an arc for early and late analysis alike, so the early path cannot be written beside the late one.
-* Setup into the operand registers at SS, -10.5 ps (views pessimistic), and hold there, +6.5 ps (optimistic). The input constraints are written as tables over the input's slew from ideal ramps at the pin; the spine drives these pins over long wires whose waveform is not a ramp.
+* Hold on the partial sums, +14.1 ps at SS and +6.5 ps at FF, and hold into the scaling units, +10.2 ps at SS (views optimistic). These are paths out of a tile. Each output of a view has one clock-to-output delay, from the late path, which early analysis derates as it stands, and the view takes an ideal edge at the tile's ``core_clk``, which the engine drives through a ``BUFx2`` with about 47 ps of slew at SS. Liberty has one figure an arc for early and late analysis alike, so the early path cannot be written beside the late one.
+* Setup into the operand registers at SS, -11.3 ps (views pessimistic), and hold there, +6.5 ps (optimistic). The input constraints are written as tables over the input's slew from ideal ramps at the pin; the spine drives these pins over long wires whose waveform is not a ramp.
 
-Before the rewrite, on the fourth pass's engine, the same check read up to 52.2 ps optimistic on setup at SS and 59.0 ps at FF, and 22.6 ps on hold (``runs/hand_off_views.rst``). The flat run has none of these approximations, so it is the check that counts for the paths across the tile boundaries and the channels; on the same build it meets every boundary group by 13.4 ps or more. For the engine's own views, whose outputs are written the same way, time the engine flat from its netlist and parasitics with the hand-off SDC where the chip's hold margin at the engine's outputs is below about 15 ps.
+Before the rewrite, on the fourth pass's engine, the same check read up to 52.2 ps optimistic on setup at SS and 59.0 ps at FF, and 22.6 ps on hold (``runs/hand_off_views.rst``). The flat run has none of these approximations, so it is the check that counts for the paths across the tile boundaries and the channels; on the same build it meets every boundary group by 13.5 ps or more. For the engine's own views, whose outputs are written the same way, time the engine flat from its netlist and parasitics with the hand-off SDC where the chip's hold margin at the engine's outputs is below about 15 ps.
 
 What was not checked
 --------------------

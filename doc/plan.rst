@@ -266,3 +266,8 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit ``035da03``, once both levels had been synthesized and placed at full size. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The first full pass called for one change: the engine's whole sign-off run missed setup and hold on the paths from ``feed_tready`` into the feeder-link ports (``runs/engine_routing.rst``), and the ports were changed so that ``feed_tready`` only selects between prepared next states (commits ``1da008e`` and ``9ee04ea``; the ports behave the same cycle for cycle). The RTL is frozen at commit ``9ee04ea``.
+
+Sign-off against the budgets
+----------------------------
+
+The one-piece ``make signoff`` at commit ``590c158`` (08:59 to 12:17 UTC on 2026-12-26) gave SIGNOFF PASS at both levels, and its figures stand against the budgets above (``runs/runs.rst``, ``runs/excerpts/``): the tile met setup at SS by 19.4 ps and hold at FF by 9.8 ps; the engine met setup by 3.3 ps and hold by 5.1 ps, and the flat run of both levels met every group across the tile boundaries and channels by 13.5 ps or more. The feeder-link port registers arrived within 32.4 ps of the mean at SS, the worst register clock pin had 52.5 ps of slew at TT, SLVT was 1.7% of the tile's cells and 0.3% of the engine's, and the static drop was 0.30% in the tile and 1.72% (VDD) and 1.44% (VSS) in the engine, at 161.5 mW with the SRAMs counted at their 44 mW.

@@ -584,3 +584,5 @@ Probes of the ``0bab580`` run's engine databases at the typical corner (OpenSTA,
 The tree stage cannot see such a detour, so a stage after detailed routing now measures what sign-off measures (``flow/bfn_engine/clock_slew.tcl``, commit ``590c158``): it reads the routed database with its extraction at TT, and for each driver of a register clock pin over 54 ps it tries the larger sizes of its family (``flow/bfn_engine/clock_drivers.tcl``, which the tree stage now shares) on the same wires and lists the first that brings all its pins under 54 ps. The ECO resizes the listed drivers ahead of its repairs and counts them as misses, so it runs whenever the list is not empty; its whole reroute then routes the resized cell's nets again. The bound is 10% under the 60 ps limit, since the reroute moved that pin by 3.4 ps in the ``0bab580`` run.
 
 On the ``0bab580`` run's routed database, resumed at ``590c158`` (``runs.rst``; ``excerpts/bfn_engine_clock_slew_resumed.txt``), the stage listed that one gate as an ``ICGx3`` at 49.7 ps. After the ECO, the swaps and a partial sign-off run (``--only clocks,slack,electrical``), the clocks check passed with its worst pin at 51.3 ps at TT, a leaf ``BUFx16f`` of the spine's skew stage 3 whose nine registers stand some 25 um from it (wire-bound: 52.9 ps at SS on the same pins), and slack passed at +4.2 ps setup and +5.3 ps hold. That ECO ran on eight threads, not the build's twelve, so its database is not the one that the build gives; the one-piece run at ``590c158`` is the test.
+
+The one-piece ``make signoff`` at ``590c158`` (08:59 to 12:17 UTC, ``runs.rst``) built its own engine, whose stages read (flow's own timing, SS setup / FF hold, ps): global route -1.7 / -0.6, -10.7 / +0.6 after detailed routing, +1.3 / +5.1 after the ECO's reroute and +3.3 / +5.1 after the swaps. The clock slew stage found the same gate, at 64.2 ps, and made it an ``ICGx3`` (49.9 ps on the routed wires; ``excerpts/bfn_engine_12_eco.txt``). Sign-off passed at both levels; the engine's clocks check read 52.5 ps at worst at TT, on the same ``BUFx16f`` leaf as above, with no pin over, and slack +3.3 ps setup at SS and +5.1 ps hold at FF (``excerpts/bfn_engine_signoff.txt``).

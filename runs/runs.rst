@@ -538,6 +538,24 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      -
      -
+   * - bfn_tile, bfn_engine
+     - make signoff in one piece from an empty build in a fresh clone at commit 590c158 (08:59 to 12:17 UTC, 3 h 18 min): global route -1.7 / -0.6; the clock slew stage read 64.2 ps at TT after detailed routing and made one ICGx2 an ICGx3 (49.9 ps); ECO -10.7 before and +1.3 after its reroute, swaps to +3.3; tile SIGNOFF PASS (27 checks); engine SIGNOFF PASS (29 checks), worst register clock pin 52.5 ps at TT; every own check passes, flat timing +3.3 ps setup at SS and +5.1 ps hold at FF
+     - +3.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     -
+     - 3,938
+   * - bfn_tile, bfn_engine
+     - release on the databases of the make signoff at 590c158, in the same clone (12:17 to 13:03 UTC): ``make handoff`` wrote every view of both levels (the engine's two Liberty views rewritten and checked within 0.00 ps at 875 inputs and transitions each); ``make handoff-timing`` fails on four groups (hold on the partial sums +14.1 ps at SS and +6.5 ps at FF, into the scaling units +10.2 ps at SS; operands at SS -11.3 ps setup and +6.5 ps hold), as listed in ``signoff/pending``; ``signoff run --release``: tile SIGNOFF PASS (28 checks), engine SIGNOFF PASS (30 checks)
+     - +3.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     -
+     - 3,938
 
 Records
 -------

@@ -6,35 +6,35 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`; RTL frozen at `9ee04ea`). The design is **not signed off**: no one-piece `make signoff` from an empty build folder has given SIGNOFF PASS at both levels.
+Figures come from the runs named in the last column (records in `runs/`; RTL frozen at `9ee04ea`). The design is **signed off** at both levels: one `make signoff` in one piece, from an empty build folder in a fresh clone at commit `590c158` (08:59 to 12:17 UTC on 2026-12-26, 3 h 18 min), gave SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check passed with its failing case (`runs/excerpts/own_checks.txt`, `bfn_tile_signoff.txt`, `bfn_engine_signoff.txt`, `flat_timing.txt`). Release 1.0 is cut from that run: `make handoff` wrote both levels' views from its databases, and `signoff run --release` gave SIGNOFF PASS on both levels on the same files (`doc/release.rst`). To rebuild it, run `make signoff` and then `make handoff` in a fresh clone; the engine's database then comes out as a build of its own (`doc/release.rst`, known weaknesses).
 
-* The last one-piece `make signoff`, in a fresh clone at commit `0bab580` (05:21 to 08:32 UTC on 2026-12-26, 3 h 11 min), gave the tile SIGNOFF PASS (27 checks; its release bars too, 28 checks) and the engine SIGNOFF FAIL on one item of one check: the clock-pin slew at TT of one register, 61.6 ps against 60 (`u_channel_regs.shift_cell[135].value_q[0]`, behind an `ICGx2` that clocks four registers), one of 5,495 clock pins. Setup met by 3.6 ps and hold by 5.0 ps, and every other check of both levels and every own check passed (`runs/excerpts/own_checks.txt`, `bfn_tile_signoff.txt`, `bfn_engine_signoff.txt`, `flat_timing.txt`).
-* The one-piece run before it, at `89b587c`, missed setup by 0.06 ps on one endpoint, which the swap stage had left at +0.2 ps in its own timing; sign-off, which times each corner alone, read it 0.26 ps worse. The stage now mends setup to 3 ps (`0bab580`, `runs/engine_routing.rst`); resumed from that stage, the `89b587c` databases gave the engine SIGNOFF PASS (30 checks, `runs/excerpts/bfn_engine_signoff_resumed.txt`), and the one-piece run at `0bab580` met setup by 3.6 ps.
-* Both runs built the engine on tile views rewritten from the routed tile's own timing, with a slew limit on each tile pin (`runs/hand_off_views.rst`). Their global routes read -1.7 ps (the fourth pass's clean run: -31.7 ps), and sign-off's electrical check passed.
+* The one-piece run before it, at `0bab580`, missed the engine's clock-pin slew limit at TT on one register by 1.6 ps (61.6 ps against 60), behind a clock gate whose routed net had detoured. A stage after detailed routing now measures register clock-pin slew on the extracted wires at TT and has the ECO resize the drivers over 54 ps (`590c158`); in this run it made that gate an `ICGx3` (64.2 to 49.9 ps), and the worst clock pin was 52.5 ps (`runs/engine_routing.rst`, clock-pin slew after routing).
+* The run at `89b587c` missed setup by 0.06 ps on one endpoint, which the swap stage had left at +0.2 ps in its own timing; the stage now mends setup to 3 ps (`0bab580`).
+* These runs built the engine on tile views rewritten from the routed tile's own timing, with a slew limit on each tile pin (`runs/hand_off_views.rst`).
 
-The figures below are those of the one-piece run at `0bab580`. Its tile's final database is byte for byte the earlier runs'.
+The figures below are those of the one-piece run at `590c158`. Its tile's final database is byte for byte that of the runs at `0bab580` and `89b587c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 128 feed samples every 64 cycles | `frame_cycles` 64, no framer underrun, also with a weight set written beside the stream | bench `workload` |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26/30 and 14/20 mutants | 12 of 12 runs; 100% and 100%; 30/30 and 20/20 | engine function checks |
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 19,947 routed | tile sign-off |
-| Top cells | about 14,000 (size limit 28,000) | 21,464 synthesised; 19,659 routed as sign-off counts them (buffers and ties aside), 24,922 in the final database (tiles and SRAMs one each) | engine synthesis, engine sign-off `size`, own SLVT check |
-| Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the clean `make signoff` at `0bab580`; release bars (`--release`) **PASS**, 28 checks, on the same files | `runs/excerpts/bfn_tile_signoff.txt`, `runs/excerpts/bfn_tile_release.txt` |
-| Engine sign-off | SIGNOFF PASS | **FAIL** in the clean `make signoff` at `0bab580`: 28 checks pass, clocks fails on one clock pin (61.6 ps at TT against 60); at `89b587c` slack failed by 0.06 ps, and those databases resumed from the swap stage at `0bab580` gave **PASS** (30 checks), not in one piece | `runs/excerpts/bfn_engine_signoff.txt`, `runs/excerpts/bfn_engine_signoff_resumed.txt` |
+| Top cells | about 14,000 (size limit 28,000) | 21,464 synthesised; 19,659 routed as sign-off counts them (buffers and ties aside), 24,920 in the final database (tiles and SRAMs one each) | engine synthesis, engine sign-off `size`, own SLVT check |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the clean `make signoff` at `590c158`; release bars (`--release`) **PASS**, 28 checks, on the same files | `runs/excerpts/bfn_tile_signoff.txt`, `runs/excerpts/bfn_tile_release.txt` |
+| Engine sign-off | SIGNOFF PASS | **PASS**, 29 checks, in the clean `make signoff` at `590c158`; release bars (`--release`) **PASS**, 30 checks, on the same files | `runs/excerpts/bfn_engine_signoff.txt`, `runs/excerpts/bfn_engine_release.txt` |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +19.4 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.8 ps | tile sign-off |
 | Tile clock | skew; clock-pin slew at TT at most 60 ps | 18.8 ps skew and 208.6 ps insertion at SS, 20.8 ps slew at TT, port registers within 10.8 ps of the mean | tile sign-off |
-| Engine setup at SS | slack >= 0 | +3.6 ps in both modes (+3.6 ps in the flow's own timing) | engine sign-off, `runs/excerpts/bfn_engine_final.txt` |
-| Engine hold at FF | slack >= 0 | +5.0 ps in both modes | engine sign-off |
-| Engine clock | port registers within 50 ps of the mean arrival; clock-pin slew at TT at most 60 ps | port registers within 32.3 ps of the mean at SS, 21.1 ps at TT and 14.4 ps at FF; clock-pin slew at TT **61.6 ps** on one of 5,495 pins (`89b587c`: 52.1 ps, none over) | engine sign-off, `runs/engine_routing.rst` |
-| Engine routing | no overflow; routed clean | 0 overflow at global route; detailed route converged to 0 violations (44 min on twelve threads), the ECO's whole reroute likewise (43 min with the stage); sign-off's routing check passes | `runs/excerpts/bfn_engine_11_route.txt`, `bfn_engine_12_eco.txt`, `runs/engine_routing.rst` |
-| SLVT share | at most 28% at each level | tile 1.7% (339 of 19,947 cells), engine 0.3% (79 of 24,922) | own SLVT check |
+| Engine setup at SS | slack >= 0 | +3.3 ps in both modes (+3.3 ps in the flow's own timing) | engine sign-off, `runs/excerpts/bfn_engine_final.txt` |
+| Engine hold at FF | slack >= 0 | +5.1 ps in both modes | engine sign-off |
+| Engine clock | port registers within 50 ps of the mean arrival; clock-pin slew at TT at most 60 ps | port registers within 32.4 ps of the mean at SS, 21.1 ps at TT and 14.4 ps at FF; clock-pin slew at TT 52.5 ps at worst, none of 5,495 pins over (`0bab580`: 61.6 ps on one pin) | engine sign-off, `runs/engine_routing.rst` |
+| Engine routing | no overflow; routed clean | 0 overflow at global route; detailed route converged to 0 violations (47 min on twelve threads), the ECO's whole reroute likewise (44 min with the stage); sign-off's routing check passes | `runs/excerpts/bfn_engine_11_route.txt`, `bfn_engine_12_eco.txt`, `runs/engine_routing.rst` |
+| SLVT share | at most 28% at each level | tile 1.7% (339 of 19,947 cells), engine 0.3% (76 of 24,920) | own SLVT check |
 | Tile outline | about 1.5 : 1, 58% utilisation; die at most 4,500 um2 | 81.216 x 54.54 um (1.49 : 1, 4,430 um2), 57.9% routed | own outline check, tile sign-off `goals` |
 | Engine outline | about 2 : 1, channels at most 12 um; die at most 94,000 um2 | 438.048 x 211.41 um (2.07 : 1, 92,608 um2), 12 um channels | own floorplan check, engine sign-off `goals` |
-| Power | | tile 8.36 mW over the workload's streaming frames (beam_in 0.48 and weight_in 0.23 toggles per bit per cycle); engine 161.6 mW (estimates, since the SRAM views are typical only) | `runs/power.rst`, both sign-off runs |
-| Static IR drop | 1% tile, 2% engine | tile 0.30% (2.1 mV); engine 1.72% on VDD and 1.44% on VSS at 161.6 mW | both sign-off runs |
-| Flat timing across both levels | slack >= 0 in both modes at SS and FF | passes: +3.6 ps setup at SS and +5.0 ps hold at FF; the tile boundaries and channels by 13.4 ps or more | `make flat-timing`, `runs/excerpts/flat_timing.txt` |
+| Power | | tile 8.36 mW over the workload's streaming frames (beam_in 0.48 and weight_in 0.23 toggles per bit per cycle); engine 161.5 mW (estimates, since the SRAM views are typical only) | `runs/power.rst`, both sign-off runs |
+| Static IR drop | 1% tile, 2% engine | tile 0.30% (2.1 mV); engine 1.72% on VDD and 1.44% on VSS at 161.5 mW | both sign-off runs |
+| Flat timing across both levels | slack >= 0 in both modes at SS and FF | passes: +3.3 ps setup at SS and +5.1 ps hold at FF; the tile boundaries and channels by 13.5 ps or more | `make flat-timing`, `runs/excerpts/flat_timing.txt` |
 | Register slices | each register in its slice, within 2 um | 572 registers, 0.000 um after detailed placement, routing and the ECO | tile flow |
 | DRC, LVS | no class of error beyond a stock block's | tile: DRC and LVS pass; engine: DRC and LVS pass (the SRAMs as black boxes from their LEF pins; DRC on 194 of 968 windows, as the command draws them) | both sign-off runs |
 
@@ -77,9 +77,11 @@ The third full pass re-sized the tile from its measured routed area to 58% (81.2
 
 The fourth pass closed the engine's clock-pin slew (trees on the large gated nets of `fabric_clk` and leaf drivers moved to the centre of their registers, 97.2 to 50.9 ps at TT) and made the flat timing read the engine's hand-off SDC (`runs/engine_clock_tree.rst`, `runs/engine_routing.rst`).
 
-The fifth pass found that the Liberty views of both levels, as `write_timing_model` writes them, leave the 5% on-chip variation and the input's slew out of their setup and hold constraints and give the inputs no slew limit (`runs/hand_off_views.rst`). On the fourth pass's engine, 349 tile pins were over the slew limit of the cell behind them at SS, up to 578.5 ps against 320, which neither the engine's repair nor its sign-off could see, and the engine's boundary paths read up to 52.2 ps optimistic. The tile's views are now rewritten from the routed tile's own timing, as tables over the input's slew, with a slew limit on each pin, and checked within 0.5 ps; the engine's hand-off views are rewritten the same way. The clean run at `89b587c` was the first built on them: the global route read -1.7 ps (the fourth pass's clean run: -31.7 ps), and it missed sign-off by 0.06 ps on one endpoint, which the swap stage's new 3 ps margin answers (`0bab580`). The one-piece run at `0bab580` then met setup by 3.6 ps and missed the clock-pin slew limit at TT on one register by 1.6 ps (`runs/engine_routing.rst`); closure needs a one-piece run that gives SIGNOFF PASS at both levels.
+The fifth pass found that the Liberty views of both levels, as `write_timing_model` writes them, leave the 5% on-chip variation and the input's slew out of their setup and hold constraints and give the inputs no slew limit (`runs/hand_off_views.rst`). On the fourth pass's engine, 349 tile pins were over the slew limit of the cell behind them at SS, up to 578.5 ps against 320, which neither the engine's repair nor its sign-off could see, and the engine's boundary paths read up to 52.2 ps optimistic. The tile's views are now rewritten from the routed tile's own timing, as tables over the input's slew, with a slew limit on each pin, and checked within 0.5 ps; the engine's hand-off views are rewritten the same way. The clean run at `89b587c` was the first built on them: the global route read -1.7 ps (the fourth pass's clean run: -31.7 ps), and it missed sign-off by 0.06 ps on one endpoint, which the swap stage's new 3 ps margin answers (`0bab580`). The one-piece run at `0bab580` then met setup by 3.6 ps and missed the clock-pin slew limit at TT on one register by 1.6 ps (`runs/engine_routing.rst`).
 
-The project's own checks all pass with their failing cases in the clean run at `0bab580`: SLVT share, tile outline, register slices, engine floorplan, channels and pin order, the tile views' comparison, scan shift through all ten engine chains and the tile's chain, flat timing and the four-state reset check (`runs/excerpts/own_checks.txt`). The comparison of the engine timed on the tile views with the flat run (`make handoff-timing`) stands in `signoff/pending`. The earlier release 1.0 notes describe the fourth pass's working build; no build since has been signed off, so no release is cut from it (`doc/release.rst`).
+The sixth pass found that miss's cause: the register's clock gate drove a routed net that had detoured round its registers, a load that the tree stage's estimate did not count (65.0 ps after detailed routing, against under 48 ps on the tree stage's estimate). A stage after detailed routing now measures register clock-pin slew at TT on the extracted wires and has the ECO resize each driver over 54 ps. The one-piece run at `590c158` gave SIGNOFF PASS at both levels, with the worst register clock pin at 52.5 ps.
+
+The project's own checks all pass with their failing cases in the clean run at `590c158`: SLVT share, tile outline, register slices, engine floorplan, channels and pin order, the tile views' comparison, scan shift through all ten engine chains and the tile's chain, flat timing and the four-state reset check (`runs/excerpts/own_checks.txt`). The comparison of the engine timed on the tile views with the flat run (`make handoff-timing`) fails on four groups of the release build and stands in `signoff/pending` after three attempts; the flat run, which meets every boundary group by 13.5 ps or more, is the check that counts across the tile boundaries. Release 1.0 and its notes: `doc/release.rst`.
 
 ![Routed engine: the SRAM spine between the two rows of tiles, from the final GDS](runs/img/bfn_engine_route.png)
 
