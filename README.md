@@ -79,10 +79,10 @@ The fourth pass closed the engine's clock-pin slew (trees on the large gated net
 
 The fifth pass found that the Liberty views of both levels, as `write_timing_model` writes them, leave the 5% on-chip variation and the input's slew out of their setup and hold constraints and give the inputs no slew limit (`runs/hand_off_views.rst`). On the fourth pass's engine, 349 tile pins were over the slew limit of the cell behind them at SS, up to 578.5 ps against 320, which neither the engine's repair nor its sign-off could see, and the engine's boundary paths read up to 52.2 ps optimistic. The tile's views are now rewritten from the routed tile's own timing, as tables over the input's slew, with a slew limit on each pin, and checked within 0.5 ps; the engine's hand-off views are rewritten the same way. The clean run at `89b587c` was the first built on them: the global route read -1.7 ps (the fourth pass's clean run: -31.7 ps), and it missed sign-off by 0.06 ps on one endpoint, which the swap stage's new 3 ps margin answers (`0bab580`). The one-piece run at `0bab580` then met setup by 3.6 ps and missed the clock-pin slew limit at TT on one register by 1.6 ps (`runs/engine_routing.rst`).
 
-The sixth pass found that miss's cause: the register's clock gate drove a routed net that had detoured round its registers, a load that the tree stage's estimate did not count (65.0 ps after detailed routing, against under 48 ps on the tree stage's estimate). A stage after detailed routing now measures register clock-pin slew at TT on the extracted wires and has the ECO resize each driver over 54 ps. The one-piece run at `590c158` gave SIGNOFF PASS at both levels, with the worst register clock pin at 52.5 ps.
+The sixth pass found that miss's cause: the register's clock gate drove a routed net that had detoured round its registers, a load that the tree stage's estimate did not count (65.0 ps at TT after detailed routing in that run, where the tree stage's database read under 48 ps on placement estimates). A stage after detailed routing now measures register clock-pin slew at TT on the extracted wires and has the ECO resize each driver over 54 ps. The one-piece run at `590c158` gave SIGNOFF PASS at both levels, with the worst register clock pin at 52.5 ps.
 
 The project's own checks all pass with their failing cases in the clean run at `590c158`: SLVT share, tile outline, register slices, engine floorplan, channels and pin order, the tile views' comparison, scan shift through all ten engine chains and the tile's chain, flat timing and the four-state reset check (`runs/excerpts/own_checks.txt`). The comparison of the engine timed on the tile views with the flat run (`make handoff-timing`) fails on four groups of the release build and stands in `signoff/pending` after three attempts; the flat run, which meets every boundary group by 13.5 ps or more, is the check that counts across the tile boundaries. Release 1.0 and its notes: `doc/release.rst`.
 
 ![Routed engine: the SRAM spine between the two rows of tiles, from the final GDS](runs/img/bfn_engine_route.png)
 
-The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own; `signoff` judges clock-pin slew at the typical corner.
+The SDC sets no slew limit on clock paths, so there is no clock-slew check of the project's own: the flow's clock slew stage sizes the drivers against sign-off's 60 ps at the typical corner, and `signoff` judges it.
