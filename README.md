@@ -50,7 +50,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 | `make tile-place`, `make engine-place` | Each level through detailed placement |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | The tile to GDS, its hand-off views (Liberty rewritten with input constraints from the tile's own timing and a slew limit on each input; `make tile-view-margin-negative` shows the check of the rewrite failing on the unwritten view) and its whole sign-off run |
 | `make four-state` | Icarus reset check of the whole engine from unknown state |
-| `make engine-eco`, `make engine-swap` | The engine's ECO on its routed, extracted database (repair, then a whole reroute on the guides), and the threshold-voltage swaps that change no wire |
+| `make engine-eco`, `make engine-swap` | The engine's ECO on its routed, extracted database (the clock drivers that the clock slew stage lists at TT resized, repair, then a whole reroute on the guides), and the threshold-voltage swaps that change no wire |
 | `make engine-final`, `make engine-views`, `make engine-signoff` | The engine to GDS, its hand-off views and its whole sign-off run |
 | `make signoff` | Both levels from their sources to GDS, both whole sign-off runs, and the project's own checks with their failing cases: SLVT share, tile outline, register slices after routing, engine floorplan and channels, scan shift through every chain, flat timing across both levels in both modes at SS and FF, and the four-state reset check. It takes hours and runs outside CI |
 | `scripts/engine_excerpts.sh`, `scripts/signoff_excerpts.sh` | Write the short excerpts in `runs/excerpts/` from the engine's last build and the last `make signoff` |
