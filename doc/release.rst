@@ -46,6 +46,7 @@ Known weaknesses
 * Sign-off reads the swap stage's last endpoint up to 0.26 ps worse than the stage's own session, which loads both corners; the 3 ps margin was set from two runs.
 * The Liberty views give each output one clock-to-output delay, from the late path, and take an ideal clock edge at the tile's pin, so the paths out of a tile read up to 14.1 ps optimistic on hold at SS against the flat run (release build). The flat timing is the check that counts across the tile boundaries.
 * The engine's views carry no slew limit on their inputs; the engine is signed off with a ``BUFx2`` driving each input (integration notes).
+* The feeder-link port registers arrive up to 32.4 ps from the mean at SS in the release build (``feed_port[6]``'s ``out_q[20]``, early), beyond the 30 ps on which the plan bases those ports' budget; sign-off's limit is 50 ps, and the port paths meet their budgets with the arrival as built (setup +3.3 ps at worst).
 * The port budgets' input delays count from a reference pin, which earns no common-path credit, so the ``feed_tready`` paths carry about 46 ps of on-chip variation at SS.
 * The SRAMs are the kit's fakeram abstracts with one typical timing view and no transistor layout, so every figure through them is an estimate, and LVS sees them as black boxes. The engine counts each SRAM at its Liberty power plus the specification's figure for the macro, which may count the macros twice; the static drop is then on the safe side.
 * The row weight buses, the tile's hold buffers and the saturation of ``FRAMING_ERRORS`` are not simulated on their own.
