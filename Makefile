@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 # The stages read FLOW_HOME from the environment, so it is exported with its default.
 export FLOW_HOME ?= /opt/orfs/flow
+# Written views carry the commit's time, not the time of writing, so that two builds of one commit
+# give the same files.
+ifndef SOURCE_DATE_EPOCH
+export SOURCE_DATE_EPOCH := $(shell git log -1 --format=%ct 2>/dev/null || echo 0)
+endif
 THREADS := 4
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 STAMP := tclsh flow/common/stamp.tcl
@@ -245,12 +250,12 @@ $(TILE)/klayout.lyt: $(TILE_KIT_DIR)/KLayout/asap7.lyt
 		--lef-files $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,$(TILE_VTS),$(TILE_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-$(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt
+$(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt flow/common/stream.py
 	$(call logged,bfn_tile,gds,klayout -zz -rd design_name=bfn_tile -rd in_def=$(TILE)/final.def \
 		-rd in_files="$(foreach vt,$(TILE_VTS),$(TILE_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-		-rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt \
-		-r $(FLOW_HOME)/util/def2stream.py)
-	@grep "ERROR\|All LEF cells\|No orphan" $(TILE)/logs/gds.log
+		-rd block_files= -rd empty_cells= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt \
+		-r flow/common/stream.py)
+	@grep "^stream:" $(TILE)/logs/gds.log
 
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, from the final extraction.

@@ -34,3 +34,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
+
+# Pass-through buffers
+# Yosys's insbuf numbered its buffers in an order that followed the process's memory layout, so
+# clones at other paths got other netlists. The make rule buffers the assign statements instead.
+export SYNTH_INSBUF = 0

@@ -34,14 +34,15 @@ ENGINE_ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(ENGINE_DONT_USE)"
 ENGINE_ORFS_RESULTS := $(CURDIR)/$(ENGINE)/orfs/results/asap7/bfn_engine/base
 
-$(ENGINE)/1_synth.stamp: $(ENGINE_RTL) flow/bfn_engine/config.mk $(ENGINE_SDC) FORCE
+$(ENGINE)/1_synth.stamp: $(ENGINE_RTL) flow/bfn_engine/config.mk $(ENGINE_SDC) flow/common/assign_buffers.py FORCE
 	$(stamp) "ENGINE_DONT_USE=$(ENGINE_DONT_USE)"
 
+# The assign statements get their buffers from flow/common/assign_buffers.py, in a fixed order.
 $(ENGINE)/1_synth.v: $(ENGINE)/1_synth.stamp
 	rm -rf $(ENGINE)/orfs
 	$(call logged,bfn_engine,1_synth,$(ENGINE_ORFS) $(ENGINE_ORFS_RESULTS)/1_2_yosys.v)
 	cp $(ENGINE)/orfs/reports/asap7/bfn_engine/base/synth_stat.txt $(ENGINE)/1_synth_stat.txt
-	cp $(ENGINE_ORFS_RESULTS)/1_2_yosys.v $@
+	python3 flow/common/assign_buffers.py $(ENGINE_ORFS_RESULTS)/1_2_yosys.v $@ BUFx2_ASAP7_75t_L A Y
 	@grep -E "cells$$|Chip area" $(ENGINE)/1_synth_stat.txt
 
 # Floorplan: outline, tiles and SRAMs
@@ -258,11 +259,11 @@ $(ENGINE)/klayout.lyt: $(ENGINE_KIT_DIR)/KLayout/asap7.lyt $(ENGINE_TILE_LEF)
 		$(foreach vt,$(ENGINE_VTS),$(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(ENGINE_SRAM_LEFS) $(ENGINE_TILE_LEF)
 
-$(ENGINE)/final.gds: $(ENGINE)/final.def $(ENGINE)/klayout.lyt $(TILE)/final.gds flow/bfn_engine/stream.py
+$(ENGINE)/final.gds: $(ENGINE)/final.def $(ENGINE)/klayout.lyt $(TILE)/final.gds flow/common/stream.py
 	$(call logged,bfn_engine,gds,klayout -zz -rd design_name=bfn_engine -rd in_def=$(ENGINE)/final.def \
 		-rd in_files="$(foreach vt,$(ENGINE_VTS),$(ENGINE_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd block_files=$(TILE)/final.gds -rd empty_cells="fakeram.*" \
-		-rd out_file=$@ -rd tech_file=$(ENGINE)/klayout.lyt -r flow/bfn_engine/stream.py)
+		-rd out_file=$@ -rd tech_file=$(ENGINE)/klayout.lyt -r flow/common/stream.py)
 	@grep "^stream:" $(ENGINE)/logs/gds.log
 
 # Hand-off views

@@ -1,4 +1,4 @@
-# Engine GDS from the DEF, the kit's cells and the tile's own GDS
+# GDS from the DEF, the kit's cells and the hardened blocks' own GDS
 
 import re
 import sys
@@ -8,7 +8,7 @@ import pya
 design = design_name  # noqa: F821, given with klayout -rd
 cell_files = in_files.split()  # noqa: F821
 block_files = block_files.split()  # noqa: F821
-empty = re.compile(empty_cells)  # noqa: F821
+empty = re.compile(empty_cells) if empty_cells else None  # noqa: F821
 
 # Read the DEF with the LEFs that the technology file lists
 technology = pya.Technology()
@@ -41,11 +41,17 @@ streamed.create_cell(design).copy_tree(layout.cell(design))
 errors = 0
 for cell in streamed.each_cell():
     if cell.is_empty():
-        if empty.match(cell.name):
+        if empty and empty.match(cell.name):
             print(f"stream: {cell.name} has no layout and stays a black box")
         else:
             print(f"stream: ERROR {cell.name} has no layout")
             errors += 1
-streamed.write(out_file)  # noqa: F821
+# Write without time stamps
+# KLayout stamps the time of writing into the library and cell headers by default, so two
+# streams of one DEF would differ.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+streamed.write(out_file, options)  # noqa: F821
 print(f"stream: wrote {out_file} with {streamed.cells()} cells, {errors} errors")  # noqa: F821
 sys.exit(1 if errors else 0)
