@@ -286,14 +286,15 @@ $(TILE_VIEWS)/model/bfn_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/b
 VIEW_MARGIN_STA := sta -no_init -no_splash -threads 1 -exit
 
 # Write a level's view with its input constraints moved and its slew limits:
-# $(call view_margin,LEVEL,CORNER,MODEL_LIB,DB,SPEF,OUT_DIR,LIMITS,TARGET)
-# LIMITS is the folder's limits.csv, or - to write none. The written view is timed again and
-# must match the routed level within 0.5 ps at every input and transition.
+# $(call view_margin,LEVEL,CORNER,MODEL_LIB,DB,SPEF,OUT_DIR,LIMITS,TARGET[,SLEW_RULE])
+# LIMITS is the folder's limits.csv, or - to write none. SLEW_RULE is view_margin.tcl's rule for
+# the limits, additive unless given. The written view is timed again and must match the routed
+# level within 0.5 ps at every input and transition.
 define view_margin
 	@rm -rf $(6)
 	$(call logged,$(1),view_margin_design_$(2),MARGIN_LEVEL=$(1) MARGIN_SESSION=design \
 		MARGIN_CORNER=$(shell echo $(2) | tr a-z A-Z) MARGIN_LIB=$(3) \
-		MARGIN_OUT=$(6) MARGIN_DB=$(4) MARGIN_SPEF=$(5) $(OPENROAD) scripts/view_margin.tcl)
+		MARGIN_OUT=$(6) MARGIN_DB=$(4) MARGIN_SPEF=$(5) $(if $(9),MARGIN_SLEW_RULE=$(9) )$(OPENROAD) scripts/view_margin.tcl)
 	$(call logged,$(1),view_margin_model_$(2),MARGIN_LEVEL=$(1) MARGIN_SESSION=model \
 		MARGIN_CORNER=$(shell echo $(2) | tr a-z A-Z) MARGIN_LIB=$(3) \
 		MARGIN_OUT=$(6) MARGIN_WRAPPER=$(6)/wrapper.v $(VIEW_MARGIN_STA) scripts/view_margin.tcl)

@@ -44,8 +44,32 @@ Each Liberty view is written in an OpenROAD session with its corner alone, from 
 * Each setup and hold constraint becomes a table over the input's transition (``constrained_pin_transition``) that gives the level's own figure at each transition.
 * The rewritten view is timed again and must match the level within 0.5 ps at every input and transition, or the build stops. ``make tile-view-margin-negative`` shows this comparison failing on ``write_timing_model``'s own view.
 * The tile's inputs also carry a slew limit (``max_transition``): the kit's 320 ps less what the tile's wire adds between the pin and the first cell, found by driving each input with 320 ps. The engine's repair and its sign-off hold these limits at the tile pins.
-* The engine's inputs carry no slew limit. With an ideal 320 ps ramp at the pin, the wire from some AHB pins to their first cell adds up to 270 ps, so a limit found that way would lie far below what the SDC's ``BUFx2`` driver gives, with which the engine is signed off (Port budgets). Drive each input with a ``BUFx2`` or stronger beside the pin.
+* The engine's inputs carry a slew limit as well, found from a curve. At each transition above, the worst slew at the cells on each input's net is read, and the limit is the transition at which that slew reaches the kit's 320 ps, interpolated between the two transitions either side. An input that no cell reads keeps 320 ps. The engine's views measure slew from 20% to 80% of the swing (the thresholds of the SRAM views, which the session reads first), while the kit's cells measure from 10% to 90%, so an input whose first cell stands at the pin has a limit of 240 ps. The limits are given below.
 * The arcs from the clocks to the outputs are left as ``write_timing_model`` wrote them (see Timing on the tile's views).
+
+.. list-table:: Slew limits of the engine's inputs (ps, 20% to 80%)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+   * - ``beam_*``
+     - 239.6 to 239.8
+     - 239.5 to 239.8
+   * - ``feed_tready[*]``
+     - 239.7 to 239.8
+     - 239.7 to 239.8
+   * - ``ahb_*``, read by the engine
+     - 98.6 to 239.8
+     - 97.0 to 239.8
+   * - ``ahb_htrans[0]``, ``ahb_hwdata[31:16]`` (not read)
+     - 320
+     - 320
+   * - Clocks, resets, ``test_mode``, ``scan_en``, ``scan_in[*]``
+     - 157.7 to 239.9
+     - 153.4 to 239.8
+
+The lowest limits are on AHB write-data pins with long wires to their first cell, and a ``BUFx2`` beside the pin, with which the engine is signed off (Port budgets), does not meet all of them at SS. Timed on these views with a ``BUFx2`` at every input, ``ahb_hwdata[2]`` receives 124.7 ps against its limit of 98.6 ps at SS, and every other input meets its limit. At FF the smallest margin is 43.8 ps. In the routed engine the wire loads the driver more, and the ``BUFx2`` exceeds the limits at SS on ``ahb_hwdata[2]``, ``[11]``, ``[12]``, ``[13]`` and ``[15]``, by up to 46 ps. Drive these five pins with a ``BUFx4`` or stronger beside the pin, which meets every limit at both corners (31.3 ps of margin at SS on the views, 21 ps in the routed engine). Note that the limits are pessimistic at long wires, because the timer adds the wire's own slew to an ideal ramp in full. With the ``BUFx2`` the cells behind these pins see at most 258 ps at SS.
 
 The views hold the functional mode only. Time the scan shift on the netlists and parasitics.
 

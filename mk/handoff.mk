@@ -23,14 +23,13 @@ $(HANDOFF_ENGINE_COPIES): $(HANDOFF)/%: $(ENGINE_VIEWS)/%
 	cp $< $@
 
 # The engine's Liberty views with each input's setup and hold constraints moved to the routed
-# engine's derated timing, as the tile's are (Makefile, hand-off views). They carry no slew
-# limit: with an ideal ramp at the pin, the wire from some AHB pins to their first cell adds up
-# to 270 ps, so a ramp-based limit would be far below what the SDC's BUFx2 driver gives and
-# sign-off passes with (integration notes, Port budgets).
+# engine's derated timing, as the tile's are (Makefile, hand-off views), and each input's slew
+# limit by the curve rule of scripts/view_margin.tcl. The engine's views measure slew from 20%
+# to 80% and its cells from 10% to 90%, which the tile's additive rule would count as wire.
 $(HANDOFF)/bfn_engine_%.lib: $(ENGINE_VIEWS)/bfn_engine_%.lib $(ENGINE)/final.odb $(ENGINE)/final.spef \
 		scripts/view_margin.tcl scripts/view_margin.py $(ENGINE_LAYOUT) $(ENGINE_TILE_LIBS)
 	@mkdir -p $(@D)
-	$(call view_margin,bfn_engine,$*,$<,$(ENGINE)/final.odb,$(ENGINE)/final.spef,$(ENGINE_VIEWS)/margin_$*,-,$@)
+	$(call view_margin,bfn_engine,$*,$<,$(ENGINE)/final.odb,$(ENGINE)/final.spef,$(ENGINE_VIEWS)/margin_$*,$(ENGINE_VIEWS)/margin_$*/limits.csv,$@,curve)
 
 # Check a hand-off SDC: $(call handoff_check_sdc,FILE)
 # The chip team has neither the sign-off script that the project's SDC sources nor this

@@ -12,9 +12,9 @@ slack larger than the tile by D ps at a transition (the view is optimistic), the
 that transition is the view's figure plus D; where it reads smaller, the figure less the
 difference. The arcs from the clock to the outputs are left as they are.
 
-LIMITS.csv gives each input's slew limit (the kit's 320 ps less what the wire inside the block
-adds), which the script writes as the pin's max_transition; with "-" in its place, no limit is
-written.
+LIMITS.csv gives each input's slew limit (written by view_margin.tcl by the rule that its
+MARGIN_SLEW_RULE names), which the script writes as the pin's max_transition; every timed input
+must have one. With "-" in its place, no limit is written.
 
 Every input of the view with a constraint must have a figure in both tables, every figure must
 parse, and every constraint found must be moved: anything else stops the script with an error.
@@ -103,6 +103,9 @@ def main():
     if len(transitions) < 2:
         fail("a table needs two transitions or more")
     pins = sorted({key[0] for key in design})
+    unlimited = [pin for pin in pins if limits and pin not in limits]
+    if unlimited:
+        fail(f"{len(unlimited)} timed inputs have no slew limit in {limits_csv}, first {unlimited[0]}")
 
     # The shift of each input's constraints at each transition, in ps
     shifts = {}
@@ -198,10 +201,12 @@ def main():
     if missing:
         fail(f"{len(missing)} timed inputs have no constraint in the view, first {missing[0]}")
 
-    # The template of the new tables, ahead of the view's first
+    # Match the slew limits to the view's inputs
     if limited != set(limits):
         fail(f"{len(set(limits) - limited)} inputs with a slew limit have no pin in the view, "
              f"first {sorted(set(limits) - limited)[0]}")
+
+    # The template of the new tables, ahead of the view's first
     if template_at is None:
         fail("the view has no lu_table_template(template_1) to place the new template beside")
     result.insert(template_at, "  lu_table_template(view_margin_transition) {\n"

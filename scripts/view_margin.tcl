@@ -11,9 +11,20 @@
 #
 # write_timing_model also gives the inputs no slew limit, so that the level above neither
 # repairs nor checks the slew at the block's pins, while the cells behind them have the kit's
-# limit of 320 ps. The design session therefore also drives every input, the clocks included,
-# with 320 ps and writes the worst slew at the cells on its net (limits.csv): the view's limit
-# at that input is 320 ps less what the wire inside the block adds.
+# limit of 320 ps. The design session therefore also writes each input's limit (limits.csv),
+# the clocks included, by one of two rules (MARGIN_SLEW_RULE):
+# - additive (the default): every input is driven with 320 ps and the limit is 320 ps less
+#   what the wire inside the block adds at the worst cell on its net. This holds where the
+#   ramp and the cells share their slew thresholds, as in the tile.
+# - curve: at each transition of MARGIN_TRANSITIONS the worst slew at the cells on each
+#   input's net is read (load_slews.csv), and the limit is the transition at which it reaches
+#   320 ps, interpolated linearly between the two transitions either side.
+#
+# The ramp at a port is taken in the slew thresholds of the first library that the session
+# reads, which are also the view's, and the slew at a cell in its own library's. The engine
+# reads its SRAM views first (20% to 80%) while the kit's cells measure 10% to 90%, so at the
+# engine a ramp arrives 4/3 as long before any wire, and the additive rule would count that
+# third of the ramp as wire. The curve rule holds in either case, so the engine uses it.
 #
 # Boundary conditions of both sessions: the level's clocks ideal at their ports with the SDC's
 # periods and no path between them, each constrained input with an input delay of 0 on the
@@ -22,8 +33,8 @@
 # the SDC's 5% early and late derates and propagated clocks (the view's clock tree path).
 #
 # Settings: MARGIN_LEVEL, MARGIN_SESSION, MARGIN_CORNER (SS, TT or FF), MARGIN_OUT (a folder),
-# MARGIN_LIB (write_timing_model's view); for design, MARGIN_DB and MARGIN_SPEF; for model,
-# MARGIN_WRAPPER (written by design).
+# MARGIN_LIB (write_timing_model's view); for design, MARGIN_DB, MARGIN_SPEF and optionally
+# MARGIN_SLEW_RULE; for model, MARGIN_WRAPPER (written by design).
 
 proc say {message} {
     puts "view_margin: $message"
@@ -50,6 +61,13 @@ if {$corner ni {SS TT FF}} {
     fail "MARGIN_CORNER must be SS, TT or FF, not $corner"
 }
 set slew_limit 320
+set slew_rule additive
+if {[info exists ::env(MARGIN_SLEW_RULE)] && $::env(MARGIN_SLEW_RULE) ne ""} {
+    set slew_rule $::env(MARGIN_SLEW_RULE)
+}
+if {$slew_rule ni {additive curve}} {
+    fail "MARGIN_SLEW_RULE must be additive or curve, not $slew_rule"
+}
 file mkdir $out
 
 # The level's clocks, with their periods, and the ports held by case analysis
@@ -222,6 +240,36 @@ set transitions {5 10 20 40 80 160 320}
 if {[info exists ::env(MARGIN_TRANSITIONS)] && $::env(MARGIN_TRANSITIONS) ne ""} {
     set transitions $::env(MARGIN_TRANSITIONS)
 }
+
+# Worst slew at the cells on an input's net, or none where the design leaves it unread
+proc worst_load_slew {port} {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction == input"]
+    if {![llength $loads]} {
+        return none
+    }
+    set slew 0
+    foreach load $loads {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    return $slew
+}
+
+# Inputs that the timing loop leaves without a ramp, the clocks among them
+set curve_rule [expr {$session eq "design" && $slew_rule eq "curve"}]
+if {$curve_rule} {
+    set constrained {}
+    foreach input $inputs {
+        dict set constrained [get_full_name $input] 1
+    }
+    set others {}
+    foreach port [all_inputs] {
+        if {![dict exists $constrained [get_full_name $port]]} {
+            lappend others $port
+        }
+    }
+    set load_slews {}
+}
+
 set table $out/$session.csv
 set channel [open $table w]
 puts $channel "pin,transition_ps,setup_slack_ps,hold_slack_ps"
@@ -241,12 +289,27 @@ foreach transition $transitions {
         fail "no input has a timed path at $transition ps"
     }
     say "$session $corner $transition ps: $timed of [llength $inputs] inputs timed"
+
+    # Read every input's worst load slew at this ramp
+    # The other inputs take the ramp for the reading alone and go back to an ideal edge, so
+    # that the clocks stay ideal for the timing at the next transition.
+    if {$curve_rule} {
+        if {[llength $others]} {
+            set_input_transition $transition $others
+        }
+        foreach port [all_inputs] {
+            dict set load_slews [get_full_name $port] $transition [worst_load_slew $port]
+        }
+        if {[llength $others]} {
+            set_input_transition 0 $others
+        }
+    }
 }
 close $channel
 say "$session $corner: written to $table"
 
 # Slew limit of each input: the kit's limit less what the block's own wire adds behind the pin
-if {$session eq "design"} {
+if {$session eq "design" && $slew_rule eq "additive"} {
     set all [all_inputs]
     set_input_transition $slew_limit $all
     set table $out/limits.csv
@@ -256,16 +319,12 @@ if {$session eq "design"} {
     set unread 0
     foreach port $all {
         set name [get_full_name $port]
-        set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
-        if {![llength $loads]} {
+        set slew [worst_load_slew $port]
+        if {$slew eq "none"} {
             # An input that the design leaves unread takes the kit's limit.
             puts $channel "$name,none,[format %.1f $slew_limit]"
             incr unread
             continue
-        }
-        set slew 0
-        foreach load $loads {
-            set slew [expr {max($slew, [get_property $load slew_max])}]
         }
         if {$slew < $slew_limit} {
             set slew $slew_limit
@@ -276,6 +335,89 @@ if {$session eq "design"} {
     }
     close $channel
     set message "design $corner: slew limits of [llength $all] inputs, the wire inside adds up to [format %.1f $worst] ps"
+    if {$unread} {
+        append message ", $unread inputs unread"
+    }
+    say "$message, written to $table"
+}
+
+# Slew limit of each input: the ramp at which its worst load slew reaches the kit's limit
+if {$curve_rule} {
+    set order [lsort -real -unique $transitions]
+    set smallest [lindex $order 0]
+    set largest [lindex $order end]
+    set rows {}
+    set over {}
+    set unbounded {}
+    set unread 0
+    set limits {}
+    dict for {name curve} $load_slews {
+        if {[dict get $curve $largest] eq "none"} {
+            # An input that the design leaves unread takes the kit's limit.
+            lappend rows "$name,none,[format %.1f $slew_limit]"
+            incr unread
+            continue
+        }
+
+        # Find the first transition whose load slew is over the limit
+        set below ""
+        set above ""
+        foreach transition $order {
+            if {[dict get $curve $transition] > $slew_limit} {
+                set above $transition
+                break
+            }
+            set below $transition
+        }
+
+        if {$above eq ""} {
+            if {$largest < $slew_limit} {
+                lappend unbounded $name
+            }
+            set limit $slew_limit
+        } elseif {$below eq ""} {
+            lappend over "$name ([format %.1f [dict get $curve $above]] ps)"
+            continue
+        } else {
+            set low [dict get $curve $below]
+            set high [dict get $curve $above]
+            set limit [expr {$below + ($slew_limit - $low) * ($above - $below) / ($high - $low)}]
+            set limit [expr {min(floor(10.0 * $limit) / 10.0, $slew_limit)}]
+        }
+        lappend rows "$name,[format %.2f [dict get $curve $largest]],[format %.1f $limit]"
+        lappend limits $limit
+    }
+    if {[llength $over]} {
+        fail "a $smallest ps ramp already gives more than $slew_limit ps at the loads of [llength $over] inputs: [join [lrange $over 0 4] {, }]"
+    }
+    if {![llength $limits]} {
+        fail "no input is read by the design"
+    }
+    if {[llength $unbounded]} {
+        fail "the transitions stop at $largest ps, below $slew_limit ps, with [llength $unbounded] inputs still within the limit, first [lindex $unbounded 0]"
+    }
+
+    # Write the curves and the limits
+    set table $out/load_slews.csv
+    set channel [open $table w]
+    puts $channel "pin,transition_ps,load_slew_ps"
+    dict for {name curve} $load_slews {
+        foreach transition $order {
+            set slew [dict get $curve $transition]
+            if {$slew ne "none"} {
+                set slew [format %.2f $slew]
+            }
+            puts $channel "$name,$transition,$slew"
+        }
+    }
+    close $channel
+    set table $out/limits.csv
+    set channel [open $table w]
+    puts $channel "pin,load_slew_ps,max_transition_ps"
+    puts $channel [join $rows "\n"]
+    close $channel
+    set message "design $corner: slew limits of [dict size $load_slews] inputs from their load slew curves,\
+        [format %.1f [tcl::mathfunc::min {*}$limits]] to [format %.1f [tcl::mathfunc::max {*}$limits]] ps"
     if {$unread} {
         append message ", $unread inputs unread"
     }
