@@ -145,7 +145,7 @@ Register map
    * - ``0x0000``
      - ID
      - RO
-     - ``0x42464E01``
+     - ``0x42464E02``
      - Engine identifier and version
    * - ``0x0004``
      - CONFIG
@@ -167,6 +167,11 @@ Register map
      - RW
      - 0
      - ``[15:0]`` dropped blocks, saturating at 65535; any write clears it
+   * - ``0x001C``
+     - CLIP
+     - RC
+     - 0
+     - ``[7:0]`` bit k is 1 when a sample of port k was saturated since the last read; a read clears the bits it returns
    * - ``0x0400 + 4f``
      - SHIFT[f]
      - RW
@@ -194,6 +199,17 @@ Writing SWAP inverts ACTIVE_PAGE at once. The write completes without waiting, w
 
 A software sequence for a new weight set is therefore: write the shadow page and bank, write SWAP, and then write the next set when you like; the first write of the next set waits until the old page is free.
 
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+CLIP tells the gain control whether samples were clipped, which PEAK cannot, because the peak is taken before the shift and the shift changes at a SWAP. A feed sample is saturated when ``sat12`` changes its rounded value ``rhe(x_f / 2^s_f)`` in I or in Q. Rounding alone is not saturation: with ``s_f`` = 1, x = -4097 rounds to -2048 and is not saturated, while x = 4095 rounds to 2048 and x = -6145 rounds to -3072, and both are.
+
+Bit k of CLIP covers the sixteen feeds of port k (feeds k, k + 8, up to k + 120). The bit is set when a saturated sample of one of them is scaled, not when the port sends it. A sample is scaled up to about 920 cycles before its port sends the beat that carries it, and while the framer holds the port back the lead grows without bound, so a read can report a sample whose beat has not left yet. Once RUNNING has fallen after a block, every sample of that block has been scaled.
+
+A block is scaled slot by slot, eight cycles a slot. In slot s (0 to 63) the samples of feeds f = 16 (s div 8) + (s mod 8) and f + 8, which both belong to port s mod 8, are scaled within nine consecutive cycles. The slots of one port therefore come 64 cycles apart within a block, and two saturated samples of one port in different slots are at least 56 cycles apart.
+
+A read returns the eight bits and clears the ones it returns. A sample saturated in the cycle of a read sets its bit after the read. Every saturated sample is therefore reported by exactly one read, unless a reset ends the read (see Resets).
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -209,6 +225,10 @@ Where requests meet
      - Each inverts ACTIVE_PAGE; SHADOW_BUSY follows the page that is then the shadow
    * - PEAK read while samples of that feed are being scaled
      - The eight samples of a feed in one slot are merged into PEAK[f] at once, two cycles (row 0) or three cycles (row 1) after the slot's last sample leaves the array, and a read never coincides with a merge. A read returns every sample merged before it and clears them; the samples of a slot not yet merged are reported by the next read. Every sample's peak is reported by exactly one read
+   * - CLIP read in the cycle in which a sample of port k is saturated
+     - The read returns bit k without that sample, and the next read reports it
+   * - PEAK or CLIP read ended by a reset after the core domain carried it out
+     - The bits that the read cleared are lost, and the next read does not report them (see Resets)
    * - SHIFT write to the shadow bank
      - Takes effect for blocks that start after the next SWAP; a running block never sees it
    * - Beam beat with a misplaced or missing ``beam_tlast``
@@ -224,7 +244,7 @@ Resets
 A core reset alone:
 
 * sets ``beam_tready`` and every ``feed_tvalid`` to 0 at the next ``core_clk`` edge, and drops every block held in the engine, complete or not;
-* clears ACTIVE_PAGE, the shift banks, the peaks and FRAMING_ERRORS; the weights are kept;
+* clears ACTIVE_PAGE, the shift banks, the peaks, CLIP and FRAMING_ERRORS; the weights are kept;
 * ends any access to a core-domain register that is still waiting with ERROR, and answers every such access that starts while the core domain is in reset with ERROR. An access that is in flight when ``core_rst_n`` falls completes with OKAY only if the core domain carried it out before the reset reached it; which of the two happens is free. ID and CONFIG are served throughout.
 
 The core domain leaves reset on the second ``core_clk`` edge after ``core_rst_n`` rises (the third if the rise falls in the setup window of an edge). ``beam_tready`` rises one edge later, and the first beat offered then is taken. The register interface sees the release within 4 ``fabric_clk`` cycles: an access that starts more than 4 fabric cycles after ``core_rst_n`` rises completes normally, one that starts earlier may get ERROR.
@@ -232,8 +252,8 @@ The core domain leaves reset on the second ``core_clk`` edge after ``core_rst_n`
 A fabric reset alone:
 
 * returns the AHB slave to idle, with ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at OKAY from the first ``fabric_clk`` edge with ``fabric_rst_n`` low;
-* abandons a core-domain access that is in flight: it has taken effect in full or not at all, and no other access is carried out in its place;
-* leaves the beam input, the array and the feeder-link ports running undisturbed.
+* abandons a core-domain access that is in flight: it has taken effect in full or not at all, and no other access is carried out in its place. For a PEAK or CLIP read, taking effect means that the register was cleared, so its bits are lost; otherwise they stay for the next read;
+* leaves the beam input, the array and the feeder-link ports running undisturbed, and keeps every core-domain register, so PEAK and CLIP go on collecting.
 
 A transfer in the first fabric cycle after ``fabric_rst_n`` rises is taken and completes normally, with wait states while the core side of the crossing finishes its own reset.
 

@@ -271,3 +271,38 @@ Sign-off against the budgets
 ----------------------------
 
 The one-piece ``make signoff`` at commit ``590c158`` (08:59 to 12:17 UTC on 2026-12-26) gave SIGNOFF PASS at both levels, and its figures stand against the budgets above (``runs/runs.rst``, ``runs/excerpts/``): the tile met setup at SS by 19.4 ps and hold at FF by 9.8 ps; the engine met setup by 3.3 ps and hold by 5.1 ps, and the flat run of both levels met every group across the tile boundaries and channels by 13.5 ps or more. The feeder-link port registers arrived within 32.4 ps of the mean at SS, the worst register clock pin had 52.5 ps of slew at TT, SLVT was 1.7% of the tile's cells and 0.3% of the engine's, and the static drop was 0.30% in the tile and 1.72% (VDD) and 1.44% (VSS) in the engine, at 161.5 mW with the SRAMs counted at their 44 mW.
+
+Release 1.1: clip register
+--------------------------
+
+Release 1.1 adds one core-domain register, CLIP at ``0x001C``, and ID reads ``0x42464E02``. Bit k of CLIP is set when a sample of port k (slot mod 8 = k) is saturated by its scaling unit, and a read returns the bits and clears them. The interface specification gives the register's full behaviour. The gain control needs it because the peak is taken before the shift, and the shift in use changes at a page swap, so the peak alone cannot tell whether samples were clipped. The change is made as a functional ECO on the signed-off layout, so it adds a few cells at the top, leaves every existing register and its name as it was, and does not touch the tile.
+
+A sample is saturated when ``sat12`` changes its rounded value in I or in Q. That is the case when the quotient x / 2\ :sup:`s` rounded down is above 2047, is 2047 and rounds up, or is below -2048 unless it is -2049 and rounds up to -2048. The flag is therefore computed in the round stage of ``bfn_scale``, where the whole quotient is known, and registered beside the rounded value. The saturate stage cannot compute it, because the fields registered for it (below, round-up and the low 12 bits) are the same for a quotient of -2049 and one of -6145 when both round up. At shift 1, x = -4097 gives -2048.5, which rounds to the even -2048 and is in range, while x = -12289 gives -6144.5 and saturates, and both reach the saturate stage with the same fields. x = 4095 at shift 1 gives 2047.5, which rounds to 2048 and saturates to 2047, so it sets the flag. x = -6145 at shift 1 (quotient -3073) saturates and sets it too.
+
+The flag is qualified by the round stage's valid and goes with the sample's port index, which is the same for both rows of a slot, to ``bfn_core_regs``. There, both are registered on arrival and set one of the eight CLIP bits. A read takes the bits in its execute cycle and clears only those, so a flag that arrives in the same cycle stays set and is returned by the next read. A bit is set when the sample is scaled, which is ahead of the beat on the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock and reset
+     - Content
+   * - ``u_scale_r0.clip_3_q``, ``u_scale_r1.clip_3_q``
+     - 1 each
+     - round-stage clock gate, no reset
+     - the row's sample in the round stage saturates, in I or Q
+   * - ``u_core_regs.clip_flag_q``
+     - 1
+     - ``core_clk``, core reset
+     - either row's flag, registered on arrival
+   * - ``u_core_regs.clip_port_q``
+     - 3
+     - ``core_clk``, no reset
+     - port index of that sample (slot bits 2:0)
+   * - ``u_core_regs.clip_q``
+     - 8
+     - ``core_clk``, core reset
+     - CLIP
+
+Synthesis merges ``clip_port_q`` with the identical tag register of the output corner turn (``u_corner_out.tag_4_q[2:0]``), so the synthesized engine gains 11 flip-flops (5,495 to 5,506) and grows from 21,484 to 21,644 cells.

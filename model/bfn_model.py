@@ -8,7 +8,7 @@ FEEDS = 128
 PORTS = 8
 SAMPLES = 8
 FRAME_BEATS = 8
-ID_VALUE = 0x42464E01
+ID_VALUE = 0x42464E02
 
 # Register addresses
 ADDR_ID = 0x0000
@@ -16,6 +16,7 @@ ADDR_CONFIG = 0x0004
 ADDR_CONTROL = 0x0010
 ADDR_STATUS = 0x0014
 ADDR_FRAMING_ERRORS = 0x0018
+ADDR_CLIP = 0x001C
 ADDR_SHIFT = 0x0400
 ADDR_PEAK = 0x0800
 ADDR_WEIGHT = 0x8000
@@ -62,6 +63,16 @@ def scale(value, shift):
     return saturate12(round_half_even(value, shift))
 
 
+# Saturation is judged on the rounded value, so -2048.5 rounding to -2048 is not clipped
+def clipped(value, shift):
+    rounded = round_half_even(value, shift)
+    return saturate12(rounded) != rounded
+
+
+def port_of(feed):
+    return feed % PORTS
+
+
 def peak_bits(value):
     if value < 0:
         value = -value - 1
@@ -96,6 +107,7 @@ class Engine:
         self.shifts = [[0] * FEEDS for _ in range(2)]
         self.active_page = 0
         self.peaks = [0] * FEEDS
+        self.clip = 0
         self.framing_errors = 0
         self.beat_count = 0
         self.discarding = False
@@ -123,10 +135,11 @@ class Engine:
         return total_i, total_q
 
     def compute_block(self, samples, page=None):
-        """Return the port beats and the per-feed peaks of one block.
+        """Return the port beats, the per-feed peaks and the per-feed
+        saturated sample counts of one block.
 
-        samples is a list of eight lists of B packed beam words. The result
-        holds, for each port, 64 pairs (48-bit data, last) in output order.
+        samples is a list of eight lists of B packed beam words. The beats
+        hold, for each port, 64 pairs (48-bit data, last) in output order.
         """
         if page is None:
             page = self.active_page
@@ -134,6 +147,7 @@ class Engine:
             raise ValueError("a block has eight samples")
         scaled = [[0] * FEEDS for _ in range(SAMPLES)]
         block_peaks = [0] * FEEDS
+        saturations = [0] * FEEDS
         for time, sample in enumerate(samples):
             for feed in range(FEEDS):
                 total_i, total_q = self.feed_sum(page, feed, sample)
@@ -141,6 +155,8 @@ class Engine:
                 scaled[time][feed] = pack24(scale(total_i, shift), scale(total_q, shift))
                 peak = max(peak_bits(total_i), peak_bits(total_q))
                 block_peaks[feed] = max(block_peaks[feed], peak)
+                if clipped(total_i, shift) or clipped(total_q, shift):
+                    saturations[feed] += 1
         ports = []
         for port in range(PORTS):
             beats = []
@@ -152,7 +168,9 @@ class Engine:
             ports.append(beats)
         for feed in range(FEEDS):
             self.peaks[feed] = max(self.peaks[feed], block_peaks[feed])
-        return ports, block_peaks
+            if saturations[feed]:
+                self.clip |= 1 << port_of(feed)
+        return ports, block_peaks, saturations
 
     # Beam stream
 
@@ -225,6 +243,8 @@ class Engine:
             return "status", 0
         if address == ADDR_FRAMING_ERRORS:
             return "framing_errors", 0
+        if address == ADDR_CLIP:
+            return "clip", 0
         if ADDR_SHIFT <= address < ADDR_SHIFT + 4 * FEEDS:
             return "shift", (address - ADDR_SHIFT) // 4
         if ADDR_PEAK <= address < ADDR_PEAK + 4 * FEEDS:
@@ -247,7 +267,7 @@ class Engine:
         if decoded is None:
             return ERROR, 0
         name, index = decoded
-        read_only = name in ("id", "config", "status", "peak")
+        read_only = name in ("id", "config", "status", "peak", "clip")
         if write and read_only:
             return ERROR, 0
         if not write and name == "control":
@@ -284,6 +304,10 @@ class Engine:
         if name == "peak":
             value = self.peaks[index]
             self.peaks[index] = 0
+            return value
+        if name == "clip":
+            value = self.clip
+            self.clip = 0
             return value
         if name == "weight":
             feed, beam = index
@@ -329,6 +353,14 @@ def self_test(beams):
     expect("sat high", scale(2048, 0), 2047)
     expect("sat low", scale(-2049, 0), -2048)
     expect("round into sat", scale(4095, 1), 2047)
+    expect("-4097 at shift 1", (scale(-4097, 1), clipped(-4097, 1)), (-2048, False))
+    expect("-6145 at shift 1", (scale(-6145, 1), clipped(-6145, 1)), (-2048, True))
+    expect("4095 at shift 1", (scale(4095, 1), clipped(4095, 1)), (2047, True))
+    expect("4093 at shift 1", (scale(4093, 1), clipped(4093, 1)), (2046, False))
+    expect("-4099 at shift 1", (scale(-4099, 1), clipped(-4099, 1)), (-2048, True))
+    expect("2047 at shift 0", clipped(2047, 0), False)
+    expect("-2049 at shift 0", clipped(-2049, 0), True)
+    expect("-(2^21) at shift 15", (scale(-(1 << 21), 15), clipped(-(1 << 21), 15)), (-64, False))
     expect("peak 0", peak_bits(-1), 0)
     expect("peak of -1024", peak_bits(-1024), 10)
     expect("peak of 1024", peak_bits(1024), 11)
@@ -340,9 +372,10 @@ def self_test(beams):
     engine.load_shadow(ones, [0] * FEEDS)
     engine.swap()
     samples = [[pack16(1, 0)] * beams for _ in range(SAMPLES)]
-    ports, block_peaks = engine.compute_block(samples)
+    ports, block_peaks, saturations = engine.compute_block(samples)
     expect("ones", {data for beats in ports for data, _ in beats}, {(pack24(beams, 0) << 24) | pack24(beams, 0)})
     expect("ones peak", set(block_peaks), {peak_bits(beams)})
+    expect("ones saturate nothing", (sum(saturations), engine.clip), (0, 0))
 
     beats = engine.block_beats_of(samples)
     expect("block length", len(beats), 2 * beams)
@@ -365,6 +398,26 @@ def self_test(beams):
     if beams < 32:
         expect("weight beyond B", engine.access(False, ADDR_WEIGHT + 4 * beams)[0], ERROR)
     expect("peak read clears", [engine.access(False, ADDR_PEAK)[1] for _ in range(2)], [peak_bits(beams), 0])
+
+    # Port 5 saturates through feed 13 (row 1) and port 2 through feed 114 on Q alone, while
+    # feed 6 stays in range at shift 2
+    shifts = [0] * FEEDS
+    shifts[13] = 1
+    shifts[6] = 2
+    clip_weights = [[pack16(0, 0)] * beams for _ in range(FEEDS)]
+    clip_weights[13] = [pack16(2, 0)] * beams
+    clip_weights[114] = [pack16(0, 1)] * beams
+    clip_weights[6] = [pack16(1, 0)] * beams
+    engine.load_shadow(clip_weights, shifts)
+    engine.swap()
+    large = [[pack16(127, 0)] * beams for _ in range(SAMPLES)]
+    engine.compute_block(large)
+    expect("id", engine.access(False, ADDR_ID), (OKAY, ID_VALUE))
+    expect("clip write", engine.access(True, ADDR_CLIP, 0xFF)[0], ERROR)
+    expect("clip read clears", [engine.access(False, ADDR_CLIP)[1] for _ in range(2)], [0x24, 0])
+    engine.compute_block(large)
+    engine.core_reset()
+    expect("core reset clears clip", engine.access(False, ADDR_CLIP), (OKAY, 0))
     return failures
 
 

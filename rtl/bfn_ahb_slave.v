@@ -33,7 +33,7 @@ module bfn_ahb_slave (
     localparam [5:0]  BEAMS        = 4 * TILE_BEAMS;
     localparam [3:0]  TILE_FIELD   = TILE_BEAMS;
     localparam [7:0]  FEEDS        = 8'd128;
-    localparam [31:0] ID_VALUE     = 32'h42464E01;
+    localparam [31:0] ID_VALUE     = 32'h42464E02;
     localparam [31:0] CONFIG_VALUE = {8'd0, FEEDS, 4'd0, TILE_FIELD, 2'd0, BEAMS};
 
     localparam [1:0] HTRANS_NONSEQ = 2'b10;
@@ -52,6 +52,7 @@ module bfn_ahb_slave (
     wire        is_control;
     wire        is_status;
     wire        is_framing;
+    wire        is_clip;
     wire        is_shift;
     wire        is_peak;
     wire        is_weight;
@@ -80,12 +81,13 @@ module bfn_ahb_slave (
     assign is_control = word_index == 14'h0004;
     assign is_status  = word_index == 14'h0005;
     assign is_framing = word_index == 14'h0006;
+    assign is_clip    = word_index == 14'h0007;
     assign is_shift   = ahb_haddr[15:9] == 7'b0000010;
     assign is_peak    = ahb_haddr[15:9] == 7'b0000100;
     assign is_weight  = (ahb_haddr[15:14] == 2'b10) && ({1'b0, ahb_haddr[6:2]} < BEAMS);
 
     assign local_read  = word_access && !ahb_hwrite && (is_id || is_config);
-    assign core_read   = word_access && !ahb_hwrite && (is_status || is_framing || is_shift || is_peak || is_weight);
+    assign core_read   = word_access && !ahb_hwrite && (is_status || is_framing || is_clip || is_shift || is_peak || is_weight);
     assign core_write  = word_access && ahb_hwrite && (is_control || is_framing || is_shift || is_weight);
     assign core_access = core_read || core_write;
 

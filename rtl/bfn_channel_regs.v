@@ -17,6 +17,9 @@ module bfn_channel_regs (
     input  wire [4:0] peak_row0,
     input  wire [4:0] peak_row1,
 
+    // Port of the samples in the round stage
+    output wire [2:0] clip_port,
+
     // Register side, from bfn_core_regs
     input  wire       shift_write,
     input  wire       shift_read,
@@ -259,6 +262,7 @@ module bfn_channel_regs (
 
     assign shift_row0    = shift_row0_q;
     assign shift_row1    = shift_row1_q;
+    assign clip_port     = slot_3_q[2:0];
     assign channel_done  = done_q;
     assign channel_rdata = rdata_q;
 

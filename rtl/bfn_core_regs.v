@@ -39,6 +39,11 @@ module bfn_core_regs (
     input  wire        channel_done,
     input  wire [4:0]  channel_rdata,
 
+    // Clip flags of the scaling units
+    input  wire        clip_row0,
+    input  wire        clip_row1,
+    input  wire [2:0]  clip_port,
+
     // Weight store
     output wire        weight_start,
     output wire        weight_write,
@@ -74,18 +79,24 @@ module bfn_core_regs (
     reg  [7:0]  address_q;
     reg  [2:0]  lane_q;
     reg  [15:0] rdata_q;
+    reg         clip_flag_q;
+    reg  [2:0]  clip_port_q;
+    reg  [7:0]  clip_q;
 
     wire        is_control;
     wire        is_status;
     wire        is_framing;
     wire        is_shift;
     wire        is_peak;
+    wire        is_clip;
     wire        is_weight;
     wire        needs_shadow;
     wire        execute;
     wire        request_clk;
     wire        rdata_clk;
     wire        rdata_load;
+    wire        clip_read;
+    wire [7:0]  clip_set;
     wire [6:0]  weight_feed;
     wire [4:0]  weight_beam;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -100,6 +111,7 @@ module bfn_core_regs (
     assign is_framing = creg_addr == 14'h0006;
     assign is_shift   = creg_addr[15:9] == 7'b0000010;
     assign is_peak    = creg_addr[15:9] == 7'b0000100;
+    assign is_clip    = creg_addr == 14'h0007;
     assign is_weight  = creg_addr[15];
 
     // Hold weight accesses and shift writes while the shadow page is in use
@@ -224,6 +236,8 @@ module bfn_core_regs (
                 rdata_next = {13'd0, running, shadow_busy, active_page};
             end else if (is_framing) begin
                 rdata_next = framing_errors;
+            end else if (is_clip) begin
+                rdata_next = {8'd0, clip_q};
             end
         end else if (state_q == STATE_CHANNEL) begin
             rdata_next = {11'd0, channel_rdata};
@@ -246,5 +260,32 @@ module bfn_core_regs (
     end
 
     assign creg_rdata = {16'd0, rdata_q};
+
+    // Register the clip flags on arrival
+    always @(posedge clk) begin
+        if (reset) begin
+            clip_flag_q <= 1'b0;
+        end else begin
+            clip_flag_q <= clip_row0 | clip_row1;
+        end
+    end
+
+    always @(posedge clk) begin
+        clip_port_q <= clip_port;
+    end
+
+    // Collect the flags by port, read and clear CLIP
+    // The read takes the value in the execute cycle and clears only that value, so a flag that
+    // arrives in the same cycle stays set for the next read.
+    assign clip_set  = {8{clip_flag_q}} & (8'd1 << clip_port_q);
+    assign clip_read = execute && is_clip && !creg_write;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            clip_q <= 8'd0;
+        end else begin
+            clip_q <= (clip_q & ~{8{clip_read}}) | clip_set;
+        end
+    end
 
 endmodule

@@ -144,6 +144,9 @@ module bfn_engine (
     wire [3:0]              shift_row1;
     wire [4:0]              peak_row0;
     wire [4:0]              peak_row1;
+    wire                    clip_row0;
+    wire                    clip_row1;
+    wire [2:0]              clip_port;
     wire [23:0]             scaled_row0;
     wire [23:0]             scaled_row1;
     wire                    shift_write;
@@ -254,6 +257,9 @@ module bfn_engine (
         .channel_wdata     (channel_wdata),
         .channel_done      (channel_done),
         .channel_rdata     (channel_rdata),
+        .clip_row0         (clip_row0),
+        .clip_row1         (clip_row1),
+        .clip_port         (clip_port),
         .weight_start      (weight_start),
         .weight_write      (weight_write),
         .weight_page       (weight_page),
@@ -500,6 +506,7 @@ module bfn_engine (
         .result_psum  (result_row0),
         .shift        (shift_row0),
         .peak         (peak_row0),
+        .clip         (clip_row0),
         .scaled_data  (scaled_row0)
     );
 
@@ -511,6 +518,7 @@ module bfn_engine (
         .result_psum  (result_row1),
         .shift        (shift_row1),
         .peak         (peak_row1),
+        .clip         (clip_row1),
         .scaled_data  (scaled_row1)
     );
 
@@ -526,6 +534,7 @@ module bfn_engine (
         .shift_row1    (shift_row1),
         .peak_row0     (peak_row0),
         .peak_row1     (peak_row1),
+        .clip_port     (clip_port),
         .shift_write   (shift_write),
         .shift_read    (shift_read),
         .peak_read     (peak_read),

@@ -8,6 +8,7 @@ module bfn_scale (
     input  wire [43:0] result_psum,
     input  wire [3:0]  shift,
     output wire [4:0]  peak,
+    output wire        clip,
     output wire [23:0] scaled_data
 );
 
@@ -16,6 +17,7 @@ module bfn_scale (
     reg  [43:0] psum_2_q;
     reg  [4:0]  peak_2_q;
     reg  [29:0] rounded_3_q;
+    reg         clip_3_q;
     reg  [23:0] scaled_4_q;
 
     wire        capture_clk;
@@ -32,6 +34,7 @@ module bfn_scale (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [4:0]  bit_length;
     wire [29:0] rounded_next;
+    wire [1:0]  part_clipped;
     wire [23:0] scaled_next;
 
     // Valid pipeline
@@ -109,6 +112,8 @@ module bfn_scale (
             wire        round_up;
             wire        above;
             wire        below;
+            wire        carry;
+            wire        just_below;
 
             assign value = psum_2_q[22*part +: 22];
 
@@ -124,11 +129,22 @@ module bfn_scale (
             assign below = quotient[21] & !(&quotient[20:11]);
 
             assign rounded_next[15*part +: 15] = {below, above, round_up, quotient[11:0]};
+
+            // Flag a sample that saturation changes
+            // A round-up carries into bit 11 when the low eleven bits are all ones. That takes
+            // 2047 out of range and brings -2049 into it (below, with bits 20:11 at 0x3FE), so the
+            // flag is taken from the whole quotient here. The saturate stage's fields are the same
+            // for -2049 and -6145 rounded up.
+            assign carry      = round_up & (&quotient[10:0]);
+            assign just_below = (&quotient[20:12]) & !quotient[11];
+
+            assign part_clipped[part] = above | (carry & !quotient[21]) | (below & !(carry & just_below));
         end
     endgenerate
 
     always @(posedge round_clk) begin
         rounded_3_q <= rounded_next;
+        clip_3_q    <= |part_clipped;
     end
 
     // Increment and saturate
@@ -160,6 +176,7 @@ module bfn_scale (
     end
 
     assign peak        = peak_2_q;
+    assign clip        = valid_q[3] & clip_3_q;
     assign scaled_data = scaled_4_q;
 
 endmodule

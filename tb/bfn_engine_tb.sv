@@ -17,6 +17,15 @@ module bfn_engine_tb;
     localparam int CASE_SWAP = 2;
     localparam int CASE_HOLD = 3;
     localparam int CASE_SMALL = 4;
+    localparam int CASE_CLIP = 5;
+    // Blocks of the clip case: all ports twice, four ports, ports 3 and 6,
+    // none, and the design review's R19 values on the second set
+    localparam int CLIP_ALL_BLOCK = 0;
+    localparam int CLIP_SOME_BLOCK = 2;
+    localparam int CLIP_HELD_BLOCK = 3;
+    localparam int CLIP_QUIET_BLOCK = 4;
+    localparam int CLIP_R19_BLOCK = 5;
+    localparam int CLIP_HELD_PORT = 3;
     // Blocks of the small case on its first set; the last four use the second
     localparam int SMALL_FIRST_SET_BLOCKS = 12;
 
@@ -25,10 +34,11 @@ module bfn_engine_tb;
     localparam logic [15:0] ADDR_CONTROL = 16'h0010;
     localparam logic [15:0] ADDR_STATUS = 16'h0014;
     localparam logic [15:0] ADDR_FRAMING = 16'h0018;
+    localparam logic [15:0] ADDR_CLIP = 16'h001C;
     localparam logic [15:0] ADDR_SHIFT = 16'h0400;
     localparam logic [15:0] ADDR_PEAK = 16'h0800;
     localparam logic [15:0] ADDR_WEIGHT = 16'h8000;
-    localparam logic [31:0] ID_VALUE = 32'h42464E01;
+    localparam logic [31:0] ID_VALUE = 32'h42464E02;
 
     localparam logic [1:0] TRANS_IDLE = 2'd0;
     localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -132,6 +142,7 @@ module bfn_engine_tb;
     logic [63:0] beam_mem [0:MAX_BLOCKS*BLOCK_IN_WORDS-1];
     logic [47:0] expect_mem [0:MAX_BLOCKS*BLOCK_OUT_WORDS-1];
     logic [7:0]  peak_mem [0:MAX_BLOCKS*128-1];
+    logic [63:0] clip_mem [0:MAX_BLOCKS-1];
     int case_first_set = 0;
     int case_first_block = 0;
     int case_block_count = 0;
@@ -668,6 +679,7 @@ module bfn_engine_tb;
         for (int feed = 0; feed < 128; feed++) begin
             if (peak_mem[block * 128 + feed] > peak_expected[feed]) peak_expected[feed] = peak_mem[block * 128 + feed];
         end
+        clip_block_accepted(block);
     endfunction
 
     // A beat is offered at a falling edge and taken at the rising edge after
@@ -815,6 +827,7 @@ module bfn_engine_tb;
         if (last !== (beat == 7)) begin
             fail($sformatf("port %0d block %0d frame %0d beat %0d: tlast %0b", port, block, frame, beat, last));
         end
+        if (index % 64 == 63) clip_port_sent(port);
         if (deadline >= 0 && core_cycle + 1 > deadline) begin
             fail($sformatf("port %0d: first beat of block %0d came %0d cycles after its last input beat",
                            port, block, core_cycle + 1 - deadline + FIRST_BEAT_LATENCY));
@@ -835,6 +848,7 @@ module bfn_engine_tb;
                     held_valid[port] = 1'b0;
                     port_started[port] = 1'b0;
                 end
+                clip_reset();
             end
         end else if (core_low_edges > 0) begin
             release_edges++;
@@ -928,6 +942,146 @@ module bfn_engine_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Saturation flags
+
+    // The saturations of a block on port k are scaled after its last input
+    // beat is taken and before port k sends the block's last beat. A read
+    // carries CLIP out somewhere between the start of its data phase and its
+    // end, so the bench judges each bit from those two bounds.
+    typedef struct {
+        longint accepted;
+        longint sent;
+    } clip_span_t;
+
+    bit         clip_flight_saturates [8][$];
+    longint     clip_flight_accepted [8][$];
+    clip_span_t clip_spans [8][$];
+    // Latest cycle at which a read or a reset may have cleared CLIP
+    longint     clip_cleared_by = 0;
+    // Start of the last read that surely carried CLIP out
+    longint     clip_read_from = 0;
+
+    function automatic logic [3:0] clip_slots(input int block, input int port);
+        return clip_mem[block][8 * port +: 4];
+    endfunction
+
+    function automatic logic [3:0] clip_multiple(input int block, input int port);
+        return clip_mem[block][8 * port + 4 +: 4];
+    endfunction
+
+    function automatic logic [7:0] clip_ports(input int block);
+        logic [7:0] ports;
+        for (int port = 0; port < 8; port++) ports[port] = clip_slots(block, port) != 0;
+        return ports;
+    endfunction
+
+    function automatic void clip_block_accepted(input int block);
+        for (int port = 0; port < 8; port++) begin
+            clip_flight_saturates[port].push_back(clip_slots(block, port) != 0);
+            clip_flight_accepted[port].push_back(core_cycle + 1);
+        end
+    endfunction
+
+    function automatic void clip_port_sent(input int port);
+        clip_span_t span;
+        if (clip_flight_saturates[port].size() == 0) begin
+            fail($sformatf("bench: port %0d ended a block that the saturation scoreboard does not hold", port));
+            return;
+        end
+        span.accepted = clip_flight_accepted[port].pop_front();
+        span.sent = core_cycle + 1;
+        if (clip_flight_saturates[port].pop_front()) clip_spans[port].push_back(span);
+    endfunction
+
+    function automatic void clip_reset();
+        for (int port = 0; port < 8; port++) begin
+            clip_flight_saturates[port].delete();
+            clip_flight_accepted[port].delete();
+            clip_spans[port].delete();
+        end
+        clip_cleared_by = core_cycle;
+        clip_read_from = core_cycle;
+    endfunction
+
+    // Bits that a read starting now must return
+    function automatic logic [7:0] clip_required(input longint start);
+        logic [7:0] bits;
+        bits = '0;
+        for (int port = 0; port < 8; port++) begin
+            foreach (clip_spans[port][index]) begin
+                if (clip_spans[port][index].accepted >= clip_cleared_by && clip_spans[port][index].sent <= start) bits[port] = 1'b1;
+            end
+        end
+        return bits;
+    endfunction
+
+    // Bits that a read may return: a saturation may still be unreported
+    function automatic logic [7:0] clip_allowed();
+        logic [7:0] bits;
+        bits = '0;
+        for (int port = 0; port < 8; port++) begin
+            foreach (clip_flight_saturates[port][index]) if (clip_flight_saturates[port][index]) bits[port] = 1'b1;
+            foreach (clip_spans[port][index]) if (clip_spans[port][index].sent > clip_read_from) bits[port] = 1'b1;
+        end
+        return bits;
+    endfunction
+
+    function automatic void clip_check(input longint start, input longint finish, input logic [31:0] data, input string what);
+        logic [7:0] required;
+        logic [7:0] allowed;
+        required = clip_required(start);
+        allowed = clip_allowed();
+        if (data[31:8] !== 0 || $isunknown(data)) fail($sformatf("%s: CLIP read %08h", what, data));
+        if ((required & ~data[7:0]) != 0) begin
+            fail($sformatf("%s: CLIP read %02h, but ports %02h saturated since the last read", what, data[7:0], required & ~data[7:0]));
+        end
+        if ((data[7:0] & ~allowed) != 0) begin
+            fail($sformatf("%s: CLIP read %02h, but ports %02h had no unreported saturation", what, data[7:0], data[7:0] & ~allowed));
+        end
+
+        // Saturations that ended before the read started are reported now or were before
+        for (int port = 0; port < 8; port++) begin
+            while (clip_spans[port].size() > 0 && clip_spans[port][0].sent <= start) void'(clip_spans[port].pop_front());
+        end
+        clip_read_from = start;
+        clip_cleared_by = finish;
+    endfunction
+
+    // A read that a reset ended may or may not have cleared CLIP
+    function automatic void clip_abandoned(input longint finish);
+        if (finish > clip_cleared_by) clip_cleared_by = finish;
+    endfunction
+
+    task automatic clip_read(output logic [7:0] bits, input string what);
+        ahb_response_t response;
+        ahb_single(make_request(1'b0, ADDR_CLIP, '0), response);
+        if (ahb_aborted || response.error) fail($sformatf("%s: CLIP read got ERROR", what));
+        clip_check(response.start_cycle, response.end_cycle, response.data, what);
+        bits = response.data[7:0];
+    endtask
+
+    task automatic clip_expect(input logic [7:0] expected, input string what);
+        logic [7:0] bits;
+        clip_read(bits, what);
+        if (bits !== expected) fail($sformatf("%s: CLIP read %02h, expected %02h", what, bits, expected));
+    endtask
+
+    // Wait until RUNNING has risen and fallen again, so that every block taken in is scaled
+    task automatic wait_scaled(input string what);
+        logic [31:0] data;
+        longint start;
+        start = core_cycle;
+        do begin
+            read_status(data);
+            if (core_cycle - start > 300) fail($sformatf("%s: block not running 300 cycles after its last beat", what));
+        end while (!data[2]);
+        do begin
+            read_status(data);
+            if (core_cycle - start > 2000) fail($sformatf("%s: RUNNING stayed 1", what));
+        end while (data[2]);
+    endtask
+
+    // ------------------------------------------------------------------
     // Resets
 
     // Hold core_rst_n low for the given number of core edges (and at least
@@ -1016,9 +1170,13 @@ module bfn_engine_tb;
     endtask
 
     task automatic finish_run();
+        logic [7:0] bits;
         wait_drained(4000, "end of run");
         wait_core(300);
         if (pending_beats() != 0) fail("beats expected at the end of the run");
+        clip_read(bits, "CLIP at the end of the run");
+        note($sformatf("CLIP at the end reads %02h", bits));
+        clip_expect(8'h00, "CLIP read again at the end of the run");
         note($sformatf("%0d beats checked", port_taken[0] + port_taken[1] + port_taken[2] + port_taken[3] +
                                              port_taken[4] + port_taken[5] + port_taken[6] + port_taken[7]));
         finished = 1'b1;
@@ -1413,6 +1571,79 @@ module bfn_engine_tb;
         wait_core(1500);
         check_catch_up(6, "stall");
         wait_drained(8000, "stall");
+        run_clip_lead();
+        run_clip_count();
+    endtask
+
+    // CLIP is set at scaling, so it leads a held port by any time (design review R18)
+    task automatic run_clip_lead();
+        logic [7:0] bits;
+        int         taken;
+        use_case(CASE_CLIP);
+        clip_read(bits, "CLIP after the stalled streams");
+        make_active(case_set(0));
+        set_all_ready(READY_ALWAYS);
+        if (clip_ports(case_block(CLIP_HELD_BLOCK)) !== 8'h48) fail("cases: held-port block does not saturate ports 3 and 6");
+
+        note($sformatf("CLIP read while port %0d holds back the saturated beats, and after they leave", CLIP_HELD_PORT));
+        set_ready(CLIP_HELD_PORT, READY_STALL, 0, 0);
+        taken = port_taken[CLIP_HELD_PORT];
+        enqueue_block(case_block(CLIP_HELD_BLOCK), 0, 0);
+        wait_source_empty(500, "clip lead");
+        wait_scaled("clip lead");
+        clip_expect(8'h48, "CLIP with the held port's beats not sent");
+        if (port_taken[CLIP_HELD_PORT] != taken) fail("held port sent beats");
+        clip_expect(8'h00, "CLIP read again before the held port sends");
+        check_catch_up(CLIP_HELD_PORT, "clip lead");
+        wait_drained(3000, "clip lead");
+        clip_expect(8'h00, "CLIP after the held port sent the saturated beats");
+    endtask
+
+    // Back-to-back reads while ports saturate once a slot. Saturations of one
+    // port in two slots are at least 56 cycles apart, more than a read takes,
+    // so each slot's saturation shows in exactly one read.
+    task automatic run_clip_count();
+        logic [7:0] bits;
+        int         blocks [4];
+        int         reads [8];
+        int         least [8];
+        int         most [8];
+        int         total;
+        longint     start;
+        use_case(CASE_CLIP);
+        make_active(case_set(0));
+        set_all_ready(READY_ALWAYS);
+        blocks = '{CLIP_ALL_BLOCK, CLIP_QUIET_BLOCK, CLIP_ALL_BLOCK + 1, CLIP_SOME_BLOCK};
+        for (int port = 0; port < 8; port++) begin
+            reads[port] = 0;
+            least[port] = 0;
+            most[port] = 0;
+        end
+        foreach (blocks[index]) begin
+            for (int port = 0; port < 8; port++) begin
+                least[port] += clip_slots(case_block(blocks[index]), port);
+                most[port] += clip_slots(case_block(blocks[index]), port) + clip_multiple(case_block(blocks[index]), port);
+            end
+        end
+
+        note("CLIP read back to back while four blocks saturate each port once a slot");
+        foreach (blocks[index]) enqueue_block(case_block(blocks[index]), 0, 0);
+        total = 0;
+        start = core_cycle;
+        while (pending_beats() > 0 || beam_queue.size() > 0 || source_busy) begin
+            clip_read(bits, "CLIP back to back");
+            for (int port = 0; port < 8; port++) reads[port] += bits[port];
+            total++;
+            if (core_cycle - start > 8000) fail("clip count: blocks never drained");
+        end
+        clip_read(bits, "CLIP after the last beat");
+        for (int port = 0; port < 8; port++) begin
+            reads[port] += bits[port];
+            if (reads[port] < least[port] || reads[port] > most[port]) begin
+                fail($sformatf("port %0d: %0d CLIP reads reported a saturation, expected %0d to %0d", port, reads[port], least[port], most[port]));
+            end
+        end
+        note($sformatf("%0d reads, port 0 reported by %0d of them", total + 1, reads[0]));
     endtask
 
     // ------------------------------------------------------------------
@@ -1518,6 +1749,7 @@ module bfn_engine_tb;
         if (response.error || response.waits != 0) fail("CONFIG read");
         check_status(1'b0, 1'b0, "STATUS after reset");
         reg_expect(ADDR_FRAMING, 32'd0, "FRAMING_ERRORS after reset");
+        clip_expect(8'h00, "CLIP after reset");
         for (int index = 0; index < 6; index++) begin
             feed = $urandom_range(127);
             reg_expect(ADDR_SHIFT + 16'(4 * feed), 32'd0, "SHIFT after reset");
@@ -1543,8 +1775,8 @@ module bfn_engine_tb;
         end
 
         note("wait states of core-domain accesses");
-        for (int index = 0; index < 40; index++) begin
-            case (index % 8)
+        for (int index = 0; index < 45; index++) begin
+            case (index % 9)
                 0: request = make_request(1'b0, ADDR_STATUS, '0);
                 1: request = make_request(1'b0, ADDR_FRAMING, '0);
                 2: request = make_request(1'b0, ADDR_SHIFT + 16'(4 * $urandom_range(127)), '0);
@@ -1552,10 +1784,12 @@ module bfn_engine_tb;
                 4: request = make_request(1'b1, weight_address($urandom_range(127), $urandom_range(beams - 1)), $urandom());
                 5: request = make_request(1'b0, weight_address(request.address[13:7], request.address[6:2]), '0);
                 6: request = make_request(1'b1, ADDR_FRAMING, 32'd0);
+                7: request = make_request(1'b0, ADDR_CLIP, '0);
                 default: request = make_request(1'b1, ADDR_CONTROL, 32'd0);
             endcase
             ahb_single(request, response);
             if (response.error) fail($sformatf("access to %04h got ERROR", request.address));
+            if (request.address == ADDR_CLIP) clip_check(response.start_cycle, response.end_cycle, response.data, "CLIP wait states");
             if (response.waits < CORE_ACCESS_MIN_WAITS || response.waits > CORE_ACCESS_MAX_WAITS) begin
                 fail($sformatf("access to %04h took %0d wait states", request.address, response.waits));
             end
@@ -1583,6 +1817,7 @@ module bfn_engine_tb;
             expect_error(1'b0, ADDR_ID, '0, 3'(size), "size");
             expect_error(1'b1, ADDR_CONTROL, 32'd1, 3'(size), "size");
             expect_error(1'b1, ADDR_FRAMING, 32'd1, 3'(size), "size");
+            expect_error(1'b0, ADDR_CLIP, '0, 3'(size), "size");
             expect_error(1'b1, ADDR_SHIFT + 16'd20, 32'd7, 3'(size), "size");
             expect_error(1'b0, ADDR_SHIFT + 16'd20, '0, 3'(size), "size");
             expect_error(1'b1, weight_address(3, 1), 32'h0000_1234, 3'(size), "size");
@@ -1593,10 +1828,11 @@ module bfn_engine_tb;
             expect_error(1'b1, ADDR_CONTROL + 16'(offset), 32'd1, 3'd2, "alignment");
             expect_error(1'b1, ADDR_SHIFT + 16'd20 + 16'(offset), 32'd9, 3'd2, "alignment");
             expect_error(1'b1, ADDR_FRAMING + 16'(offset), 32'd1, 3'd2, "alignment");
+            expect_error(1'b0, ADDR_CLIP + 16'(offset), '0, 3'd2, "alignment");
             expect_error(1'b0, weight_address(7, 2) + 16'(offset), '0, 3'd2, "alignment");
             expect_error(1'b1, weight_address(7, 2) + 16'(offset), 32'h0000_4321, 3'd2, "alignment");
         end
-        unmapped = '{16'h0008, 16'h000C, 16'h001C, 16'h0020, 16'h0030, 16'h0100, 16'h0200, 16'h03FC,
+        unmapped = '{16'h0008, 16'h000C, 16'h0024, 16'h0020, 16'h0030, 16'h0100, 16'h0200, 16'h03FC,
                      16'h0600, 16'h07FC, 16'h0A00, 16'h0C00, 16'h0FFC, 16'h1010, 16'h2014, 16'h4018,
                      16'h4400, 16'h7FFC, 16'hC000, 16'hC400, 16'hE010, 16'hFFFC, 16'h0C10, 16'h0610};
         foreach (unmapped[index]) begin
@@ -1617,6 +1853,7 @@ module bfn_engine_tb;
         expect_error(1'b1, ADDR_CONFIG, 32'hFFFF_FFFF, 3'd2, "read-only");
         expect_error(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, 3'd2, "read-only");
         expect_error(1'b1, ADDR_PEAK + 16'd8, 32'hFFFF_FFFF, 3'd2, "read-only");
+        expect_error(1'b1, ADDR_CLIP, 32'hFFFF_FFFF, 3'd2, "read-only");
         expect_error(1'b0, ADDR_CONTROL, '0, 3'd2, "write-only");
         check_status(1'b0, 1'b0, "STATUS after the ERROR cases");
         reg_expect(ADDR_SHIFT + 16'd20, {28'd0, bank_shift[shadow][5]}, "SHIFT[5] after the ERROR cases");
@@ -1721,6 +1958,35 @@ module bfn_engine_tb;
         reg_expect(ADDR_FRAMING, 32'd2, "FRAMING_ERRORS after IDLE and unselected writes");
         reg_write(ADDR_FRAMING, 32'd0);
         reg_expect(ADDR_FRAMING, 32'd0, "FRAMING_ERRORS after a write");
+        run_r19();
+    endtask
+
+    // Values of design review R19 at shift 1, on one feed of each port: -4097
+    // rounds to -2048 and is not saturated, -6145 and 4095 are saturated
+    task automatic run_r19();
+        logic [47:0] word;
+        logic [7:0]  bits;
+        logic [11:0] values [8][2];
+        int          row;
+        use_case(CASE_CLIP);
+        values = '{'{12'h800, 12'd1000}, '{12'h800, -12'sd1000}, '{12'h7FF, 12'd1000}, '{12'd1000, 12'h800},
+                   '{-12'sd1000, 12'h800}, '{12'd1000, 12'h7FF}, '{12'h7FF, 12'h800}, '{12'd2046, 12'h800}};
+        for (int port = 0; port < 8; port++) begin
+            row = port % 2;
+            word = expect_mem[case_block(CLIP_R19_BLOCK) * BLOCK_OUT_WORDS + port * 64];
+            if (word[24 * row +: 24] !== {values[port][1], values[port][0]}) fail($sformatf("cases: R19 value of port %0d", port));
+        end
+        if (clip_ports(case_block(CLIP_R19_BLOCK)) !== 8'hB6) fail("cases: R19 block does not saturate ports 1, 2, 4, 5 and 7");
+
+        note("CLIP after -4097, -6145 and 4095 at shift 1, in I and in Q");
+        clip_read(bits, "CLIP before the R19 block");
+        make_active(case_set(1));
+        set_all_ready(READY_ALWAYS);
+        enqueue_block(case_block(CLIP_R19_BLOCK), 0, 0);
+        wait_drained(3000, "regs R19");
+        expect_error(1'b1, ADDR_CLIP, 32'd0, 3'd2, "read-only with bits set");
+        clip_expect(8'hB6, "CLIP after the R19 block");
+        clip_expect(8'h00, "CLIP read again after the R19 block");
     endtask
 
     // ------------------------------------------------------------------
@@ -1750,6 +2016,7 @@ module bfn_engine_tb;
         for (int feed = 0; feed < 128; feed++) begin
             reg_expect(ADDR_PEAK + 16'(4 * feed), 32'd0, {what, ": PEAK"});
         end
+        clip_expect(8'h00, {what, ": CLIP"});
     endtask
 
     task automatic run_core_reset();
@@ -1800,6 +2067,9 @@ module bfn_engine_tb;
         for (int block = 0; block < 2; block++) enqueue_block(case_block(block), 0, 0);
         wait_drained(4000, "core_reset after reset");
 
+        // The blocks above saturate and CLIP is not read, so the first reset below must clear it
+        wait_core(2);
+        if (clip_required(core_cycle) == 0) fail("bench: the blocks before the reset left no saturation");
         note("core reset after 1 to 16 executed writes");
         for (int count = 1; count <= 16; count++) begin
             ahb_requests.delete();
@@ -1816,6 +2086,7 @@ module bfn_engine_tb;
             for (int index = 0; index < count - 1; index++) begin
                 reg_expect(ADDR_SHIFT + 16'(4 * shifted[index]), 32'd0, "SHIFT after core reset");
             end
+            if (count == 1) clip_expect(8'h00, "CLIP after a core reset that followed saturated blocks");
         end
 
         note("core reset in each cycle of a WEIGHT write and of a SWAP");
@@ -1847,6 +2118,35 @@ module bfn_engine_tb;
         make_active(case_set(0));
         for (int block = 3; block < 6; block++) enqueue_block(case_block(block), 0, 0);
         wait_drained(5000, "core_reset end");
+
+        // The read either completes first, with every bit, or ends with ERROR; CLIP is 0 after the reset either way
+        note("core reset in a CLIP read with bits set");
+        for (int offset = 0; offset < 24; offset += 4) begin
+            logic [7:0] saturated;
+            if (offset > 0) begin
+                make_active(case_set(0));
+                enqueue_block(case_block(6 + offset / 4), 0, 0);
+                wait_drained(3000, "core_reset CLIP");
+            end
+            wait_core(2);
+            saturated = clip_required(core_cycle);
+            if (saturated == 0) fail("bench: no saturation before the CLIP read");
+            fork
+                ahb_single(make_request(1'b0, ADDR_CLIP, '0), response);
+                begin
+                    @(posedge fabric_clk);
+                    wait_core(offset);
+                    core_reset(CORE_RESET_CYCLES, 1'b0);
+                end
+            join
+            if (!response.error && response.data !== {24'd0, saturated}) begin
+                fail($sformatf("CLIP read met a core reset at cycle %0d: OKAY with %08h, expected %02h", offset, response.data, saturated));
+            end
+            wait_core_release_seen();
+            clip_expect(8'h00, $sformatf("CLIP after a core reset at cycle %0d of its read", offset));
+            if (response.error) note($sformatf("core reset at cycle %0d of a CLIP read: ERROR", offset));
+            else note($sformatf("core reset at cycle %0d of a CLIP read: OKAY", offset));
+        end
 
         // Last, because from here beam_tready must rise on the second edge after the release
         note("minimum reset with a beat waiting, accesses in the fabric cycles after release");
@@ -2074,6 +2374,54 @@ module bfn_engine_tb;
         reg_expect(weight_address(feed, beam), {16'd0, page_weight[1 - active_page][feed * 32 + beam]}, "WEIGHT read again");
         wait_drained(3000, "fabric_reset held write");
 
+        // A fabric reset keeps CLIP. One that ends a CLIP read loses the bits if the
+        // core domain carried the read out, and leaves them all for the next read if not.
+        note("fabric reset alone and in each cycle of a CLIP read, with bits set");
+        make_active(case_set(0));
+        for (int offset = -1; offset < 12; offset += 2) begin
+            logic [7:0]  saturated;
+            logic [7:0]  bits;
+            bit          completed;
+            string       outcome;
+            enqueue_block(case_block(1 + (offset + 1) / 2), 0, 0);
+            wait_drained(3000, "fabric_reset CLIP");
+            wait_core(2);
+            saturated = clip_required(core_cycle);
+            if (saturated == 0) fail("bench: no saturation before the CLIP read");
+            completed = 1'b0;
+            if (offset < 0) begin
+                fabric_reset(FABRIC_RESET_CYCLES);
+            end else begin
+                fork
+                    begin
+                        ahb_single(make_request(1'b0, ADDR_CLIP, '0), response);
+                        completed = !ahb_aborted;
+                    end
+                    begin
+                        repeat (offset + 1) @(negedge fabric_clk);
+                        #0.1;
+                        fabric_rst_n = 1'b0;
+                        repeat (FABRIC_RESET_CYCLES) @(posedge fabric_clk);
+                        @(negedge fabric_clk);
+                        #0.1;
+                        fabric_rst_n = 1'b1;
+                    end
+                join
+                if (completed) clip_check(response.start_cycle, response.end_cycle, response.data, "CLIP read before a fabric reset");
+                else clip_abandoned(core_cycle);
+            end
+            clip_read(bits, "CLIP after a fabric reset");
+            if (completed && bits !== 8'h00) fail($sformatf("CLIP reads %02h after a read that completed", bits));
+            if (!completed && bits !== saturated && (offset < 0 || bits !== 8'h00)) begin
+                fail($sformatf("CLIP reads %02h after a fabric reset at cycle %0d of a read, expected %02h or 00", bits, offset, saturated));
+            end
+            if (offset < 0) outcome = "no read";
+            else if (completed) outcome = "read completed";
+            else if (bits == 8'h00) outcome = "bits lost";
+            else outcome = "bits kept";
+            note($sformatf("fabric reset at cycle %0d of a CLIP read: %s", offset, outcome));
+        end
+
         note("both resets together");
         make_active(case_set(0));
         for (int block = 6; block < 8; block++) enqueue_block(case_block(block), 0, 0);
@@ -2131,7 +2479,7 @@ module bfn_engine_tb;
         end
         for (int feed_index = 0; feed_index < 128; feed_index++) seen[feed_index] = 0;
 
-        note("random framers and input gaps, PEAK and shadow traffic meanwhile");
+        note("random framers and input gaps, PEAK, CLIP and shadow traffic meanwhile");
         for (int block = 0; block < SMALL_FIRST_SET_BLOCKS; block++) enqueue_block(case_block(block), 20, $urandom_range(3));
         for (int feed_index = 0; feed_index < 128; feed_index++) all_peaks[feed_index] = 0;
         for (int block = 0; block < SMALL_FIRST_SET_BLOCKS; block++) begin
@@ -2144,7 +2492,7 @@ module bfn_engine_tb;
         start = core_cycle;
         while (pending_beats() > 0 || beam_queue.size() > 0) begin
             if (core_cycle - start > 30000) fail("mixed: traffic never drained");
-            case ($urandom_range(3))
+            case ($urandom_range(4))
                 0: begin
                     feed = $urandom_range(127);
                     reg_read(ADDR_PEAK + 16'(4 * feed), data);
@@ -2160,6 +2508,10 @@ module bfn_engine_tb;
                 end
                 2: begin
                     read_status(data);
+                end
+                3: begin
+                    logic [7:0] bits;
+                    clip_read(bits, "CLIP in traffic");
                 end
                 default: begin
                     feed = $urandom_range(127);
@@ -2197,6 +2549,7 @@ module bfn_engine_tb;
         $readmemh({folder, "beams.hex"}, beam_mem);
         $readmemh({folder, "expect.hex"}, expect_mem);
         $readmemh({folder, "peaks.hex"}, peak_mem);
+        $readmemh({folder, "clips.hex"}, clip_mem);
         if (info_mem[1] > MAX_SETS || info_mem[2] > MAX_BLOCKS || info_mem[3] > MAX_CASES) fail("cases too large for the bench");
     endtask
 
