@@ -788,7 +788,13 @@ foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only
         [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
     lappend port_insts [sta::sta_to_db_inst $cell]
 }
-set port_insts [lsort -unique $port_insts]
+# Order them by name: sorted as handles, they followed their addresses in memory, so a clone at
+# another path numbered the port clock buffers in another order.
+set by_name {}
+foreach inst $port_insts {
+    dict set by_name [$inst getName] $inst
+}
+set port_insts [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 set arrivals [register_scene_arrivals]
 set means {}
 set targets {}
