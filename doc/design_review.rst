@@ -97,3 +97,43 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - high
      - Writes to the shadow page or bank wait while any block tied to it is in flight, whether or not a swap is pending.
      - ``hold`` (write arriving between the swap and the old block's last sample)
+
+Release 1.1
+-----------
+
+The plan for the clip register and its ECO was read the same way against the released RTL and flow, and fixed before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - CLIP was defined on samples sent but set at scaling, so a read between the scaling and the port's beat (feed 0, sample 7 saturated near cycle 8 of a block, sent near cycle 928) disagreed with the definition.
+     - high
+     - CLIP is defined at scaling; the interface specification gives the lead over the port, which has no bound while the port is held back.
+     - ``stall`` (CLIP read before a held-back port sends the saturated beat, and after)
+   * - R19
+     - At shift 1, x = -4097 rounds to -2048, in range, but the saturate stage's fields are those of a saturating quotient rounded up, so a flag built there reports a clip that did not happen.
+     - high
+     - The flag is computed in the round stage from the whole quotient and registered beside the rounded value.
+     - ``regs`` (x = -4097, 4095 and -6145 at shift 1 on chosen ports) and the model's own test of the same values
+   * - R20
+     - Routing only the changed nets stopped on a pin without access point, and routing the whole design again moved the ``feed_tready`` paths by 10 to 20 ps against 3.3 ps of margin.
+     - high
+     - New cells only where the neighbours keep pin access, checked before routing; every other wire kept; a bounded rip-up of the stopped net and its neighbours, then the stage fails.
+     - ECO stage log (pin access check, rerouted-net count against its bound, feed-port slack at SS and FF against the base)
+   * - R21
+     - The nearest clock leaf of a new flop can be a port register's group buffer, where eight more loads move the port registers and their slew.
+     - high
+     - Each new flop's leaf is chosen by query, never one that clocks a port register or whose pins already exceed 60 ps of slew at SS.
+     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``
+   * - R22
+     - Two clean builds could never match byte for byte, since the GDS writer stamps the time into its headers, and a fix that changed no layout left the base at the unfixed release commit.
+     - high
+     - Both levels stream their GDS without time stamps, the SPEF carries the commit's time, and the synthesized netlist no longer depends on the build path; the commit with these fixes is release 1.0.1 and the base.
+     - Two clean builds of the 1.0.1 commit compared byte for byte (run record of the two builds)

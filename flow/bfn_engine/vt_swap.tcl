@@ -11,12 +11,21 @@
 source flow/bfn_engine/layout.tcl
 source flow/common/report.tcl
 set ::clock_tree_built 1
-engine_open_corners build/bfn_engine/12_eco.odb
+# The ECO of a functional change gives its own database and parasitics.
+set input_db build/bfn_engine/12_eco.odb
+set input_spef build/bfn_engine/12_eco.spef
+set output_db build/bfn_engine/13_swap.odb
+if {[info exists ::env(SWAP_INPUT)]} {
+    set input_db $::env(SWAP_INPUT).odb
+    set input_spef $::env(SWAP_INPUT).spef
+    set output_db $::env(SWAP_OUTPUT)
+}
+engine_open_corners $input_db
 set block [ord::get_db_block]
 
 # The kit has one set of extraction rules, so both corners take the same file.
-read_spef -corner ss build/bfn_engine/12_eco.spef
-read_spef -corner ff build/bfn_engine/12_eco.spef
+read_spef -corner ss $input_spef
+read_spef -corner ff $input_spef
 read_sdc constraints/bfn_engine.func.sdc
 set_propagated_clock [all_clocks]
 # scan_en is left free, as in the ECO, so that the shift paths keep their hold.
@@ -236,4 +245,4 @@ foreach {delay scene} {max ss min ff min ss} {
     }
 }
 puts "vt_swap: after [scene_slacks]"
-close_stage build/bfn_engine/13_swap.odb
+close_stage $output_db

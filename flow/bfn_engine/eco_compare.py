@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""ECO against its base: port-register arrivals, feed-port slack and clock-leaf slew
+
+usage: eco_compare.py BASE_SS ECO_SS BASE_FF ECO_FF ECO_TT
+
+Each file is a table from flow/bfn_engine/eco_measure.tcl. The ECO fails when a port register's
+clock arrival moves by more than 1 ps from the base at SS or FF, when a feed-port slack is worse
+than the base's, or when a clock net that the ECO touched has a clock pin over 54 ps at TT.
+"""
+
+import sys
+
+ARRIVAL_PS = 1.0
+SLEW_PS = 54.0
+
+
+def fail(message):
+    print(f"eco_compare: FAIL {message}")
+    sys.exit(1)
+
+
+def read(path):
+    rows = {}
+    try:
+        with open(path) as channel:
+            for number, line in enumerate(channel, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    fail(f"{path}:{number}: unparsed line")
+                kind, name, value = fields
+                rows.setdefault(kind, {})[name] = value
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    return rows
+
+
+def main():
+    if len(sys.argv) != 6:
+        print(__doc__.strip().splitlines()[2])
+        sys.exit(2)
+    base_ss, eco_ss, base_ff, eco_ff, eco_tt = (read(path) for path in sys.argv[1:])
+    misses = 0
+
+    # Port-register arrivals
+    for corner, base, eco in (("SS", base_ss, eco_ss), ("FF", base_ff, eco_ff)):
+        base_arrivals = base.get("arrival", {})
+        eco_arrivals = eco.get("arrival", {})
+        if not base_arrivals:
+            fail(f"no port-register arrivals in the base's {corner} table")
+        if set(base_arrivals) != set(eco_arrivals):
+            fail(f"{corner}: the ECO's port registers differ from the base's")
+        worst_name, worst = max(((name, abs(float(eco_arrivals[name]) - float(value)))
+                                 for name, value in base_arrivals.items()), key=lambda item: item[1])
+        print(f"eco_compare: {corner} port-register arrivals of {len(base_arrivals)} registers move by "
+              f"{worst:.2f} ps at most ({worst_name}), bound {ARRIVAL_PS} ps")
+        if worst > ARRIVAL_PS:
+            misses += 1
+
+        # Feed-port slack
+        for name, value in sorted(base.get("feed_slack", {}).items()):
+            if name not in eco.get("feed_slack", {}):
+                fail(f"{corner}: no feed-port slack {name} for the ECO")
+            changed = eco["feed_slack"][name]
+            if value == "none" or changed == "none":
+                if value != changed:
+                    fail(f"{corner}: feed-port slack {name} is {value} in the base and {changed} after the ECO")
+                continue
+            print(f"eco_compare: {corner} feed-port {name} slack {float(value):+.2f} ps in the base, "
+                  f"{float(changed):+.2f} ps after the ECO")
+            if float(changed) < float(value) - 0.005:
+                misses += 1
+        if not base.get("feed_slack"):
+            fail(f"no feed-port slack in the base's {corner} table")
+
+    # Clock pins of the touched leaves at TT
+    slews = eco_tt.get("clock_slew", {})
+    if not slews:
+        fail("no clock slew in the ECO's TT table")
+    worst_name, worst = max(((name, float(value)) for name, value in slews.items()), key=lambda item: item[1])
+    print(f"eco_compare: TT clock-pin slew on {len(slews)} touched clock nets {worst:.2f} ps at worst "
+          f"({worst_name}), bound {SLEW_PS} ps")
+    if worst > SLEW_PS:
+        misses += 1
+
+    if misses:
+        fail(f"{misses} checks missed")
+    print("eco_compare: PASS")
+
+
+main()

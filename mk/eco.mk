@@ -1,0 +1,115 @@
+# ============================================================================
+# Release 1.1: the clip register as a functional ECO on the release 1.0.1 layout
+# ============================================================================
+
+# The base is release 1.0.1, built by that commit's own rules in a worktree of its own, so that
+# this tree's sources never rebuild the released layout.
+BASE_COMMIT := aa86e48
+BASE := build/base
+BASE_TREE := $(BASE)/tree
+BASE_BUILD := $(BASE_TREE)/build
+BASE_ENGINE := $(BASE_BUILD)/bfn_engine
+BASE_TILE := $(BASE_BUILD)/bfn_tile
+
+.PHONY: base eco-patch eco-change
+base: $(BASE_ENGINE)/final.odb
+
+# Check out the base
+$(BASE)/tree.stamp:
+	rm -rf $(BASE_TREE)
+	git worktree prune
+	git worktree add --detach $(BASE_TREE) $(BASE_COMMIT)
+	touch $@
+
+# Build the base to its final database
+# The base's files carry its own commit's time, so this tree's SOURCE_DATE_EPOCH is not passed.
+$(BASE_ENGINE)/final.odb $(BASE_ENGINE)/final.spef $(BASE_ENGINE)/1_synth.v $(BASE_ENGINE)/scan_chains.tsv &: $(BASE)/tree.stamp
+	env -u SOURCE_DATE_EPOCH $(MAKE) -C $(BASE_TREE) --no-print-directory tile-final tile-views engine-final \
+		build/bfn_engine/final.spef
+
+# Functional patch between the base's synthesis and this tree's
+# The patch script lists the register inputs that it cannot match by structure; Yosys proves
+# them in eight chunks side by side, and the script then writes the patch with the proven
+# inputs left as they are.
+ECO := $(ENGINE)/eco
+ECO_CHUNKS := 0 1 2 3 4 5 6 7
+ECO_LEFS := $(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ENGINE_SRAM_LEFS) $(BASE_TILE)/views/bfn_tile.lef
+ECO_LIBERTY := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+	SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(ENGINE_KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+ECO_PATCH_INPUTS := $(BASE_ENGINE)/1_synth.v $(ENGINE)/1_synth.v flow/bfn_engine/eco_patch.py flow/bfn_engine/eco_prove.tcl
+
+eco-patch: $(ECO)/patch.tsv
+
+$(ECO)/patch.tsv: $(ECO_PATCH_INPUTS)
+	@mkdir -p $(ECO)
+	echo $(ECO_LIBERTY) > $(ECO)/liberty.txt
+	$(call logged,bfn_engine,eco_patch,python3 flow/bfn_engine/eco_patch.py $(BASE_ENGINE)/1_synth.v $(ENGINE)/1_synth.v \
+		$(ECO)/candidates.tsv $(ECO)/liberty.txt $(ECO_LEFS))
+	@grep "^eco_patch:" $(ENGINE)/logs/eco_patch.log
+	@pids=""; for chunk in $(ECO_CHUNKS); do \
+		PROVE_LIBERTY="$(ECO_LIBERTY)" PROVE_BASE=$(ECO)/candidates.tsv.$$chunk.base.v \
+		PROVE_CHANGED=$(ECO)/candidates.tsv.$$chunk.changed.v PROVE_STATUS=$(ECO)/status.txt.$$chunk \
+		yosys -q -l $(ENGINE)/logs/eco_prove_$$chunk.log -c flow/bfn_engine/eco_prove.tcl > /dev/null 2>&1 & \
+		pids="$$pids $$!"; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "eco_prove: FAIL, see $(ENGINE)/logs/eco_prove_*.log"; exit 1; fi
+	cp $(ECO)/candidates.tsv.candidates $@.candidates
+	$(call logged,bfn_engine,eco_patch_proven,python3 flow/bfn_engine/eco_patch.py --proven $(ECO)/status.txt \
+		$(BASE_ENGINE)/1_synth.v $(ENGINE)/1_synth.v $@ $(ECO)/liberty.txt $(ECO_LEFS))
+	@grep "^eco_patch:" $(ENGINE)/logs/eco_patch_proven.log
+
+# The change on the base's final database: new cells placed and routed, the rest kept
+eco-change: $(ECO)/14_change.odb
+
+$(ECO)/14_change.odb $(ECO)/scan_chains.tsv &: $(ECO)/patch.tsv $(BASE_ENGINE)/final.odb $(BASE_ENGINE)/final.spef \
+		$(BASE_ENGINE)/scan_chains.tsv flow/bfn_engine/eco_change.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
+	$(call logged,bfn_engine,eco_change,ECO_BASE_DB=$(BASE_ENGINE)/final.odb ECO_BASE_SPEF=$(BASE_ENGINE)/final.spef \
+		ECO_PATCH=$(ECO)/patch.tsv ECO_BASE_CHAINS=$(BASE_ENGINE)/scan_chains.tsv ECO_OUTPUT_DB=$(ECO)/14_change.odb \
+		ECO_OUTPUT_DIR=$(ECO) $(ENGINE_ROUTER) flow/bfn_engine/eco_change.tcl)
+	@grep "^eco_change: \(patch\|new cells\|pin access\|nets routed\|.* base cells removed\|before\|after\)" $(ENGINE)/logs/eco_change.log
+
+# Parasitics of the changed database, in a session of their own
+$(ECO)/14_change.spef: $(ECO)/14_change.odb flow/bfn_engine/extract.tcl
+	$(call logged,bfn_engine,eco_extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/bfn_engine/extract.tcl)
+
+# Threshold-voltage swaps on the changed database's extracted wires
+$(ECO)/15_swap.odb: $(ECO)/14_change.odb $(ECO)/14_change.spef flow/bfn_engine/vt_swap.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
+	$(call logged,bfn_engine,eco_swap,SWAP_INPUT=$(ECO)/14_change SWAP_OUTPUT=$@ $(OPENROAD) flow/bfn_engine/vt_swap.tcl)
+	@grep "^vt_swap: \(before\|after\|[0-9]* swaps\)" $(ENGINE)/logs/eco_swap.log
+
+# The ECO's own checks against its base
+# Port-register arrivals and feed-port slack at SS and FF, each corner in a session of its own,
+# for the base and the change, and the clock-pin slew at TT of every clock net that the change
+# touched. flow/bfn_engine/eco_compare.py then holds the change to its bounds.
+.PHONY: eco-check eco-check-negative
+eco-check: $(ECO)/compare.txt
+
+$(ECO)/measure_base_%.tsv: $(BASE_ENGINE)/final.odb $(BASE_ENGINE)/final.spef flow/bfn_engine/eco_measure.tcl $(ENGINE_TIMING)
+	$(call logged,bfn_engine,eco_measure_base_$*,MEASURE_DB=$(BASE_ENGINE)/final.odb MEASURE_SPEF=$(BASE_ENGINE)/final.spef \
+		MEASURE_CORNER=$(shell echo $* | tr a-z A-Z) MEASURE_OUT=$@ $(OPENROAD) flow/bfn_engine/eco_measure.tcl)
+
+$(ECO)/measure_change_%.tsv: $(ECO)/15_swap.odb $(ECO)/15_swap.spef flow/bfn_engine/eco_measure.tcl $(ENGINE_TIMING) $(ECO)/14_change.odb
+	$(call logged,bfn_engine,eco_measure_change_$*,MEASURE_DB=$(ECO)/15_swap.odb MEASURE_SPEF=$(ECO)/15_swap.spef \
+		MEASURE_CORNER=$(shell echo $* | tr a-z A-Z) MEASURE_CLOCK_NETS=$(if $(filter tt,$*),$(ECO)/eco_clock_nets.txt) \
+		MEASURE_OUT=$@ $(OPENROAD) flow/bfn_engine/eco_measure.tcl)
+
+$(ECO)/15_swap.spef: $(ECO)/15_swap.odb flow/bfn_engine/extract.tcl
+	$(call logged,bfn_engine,eco_extract_swap,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/bfn_engine/extract.tcl)
+
+$(ECO)/compare.txt: $(ECO)/measure_base_ss.tsv $(ECO)/measure_change_ss.tsv $(ECO)/measure_base_ff.tsv \
+		$(ECO)/measure_change_ff.tsv $(ECO)/measure_change_tt.tsv flow/bfn_engine/eco_compare.py
+	python3 flow/bfn_engine/eco_compare.py $(filter %.tsv,$^) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# The comparison must fail on a change whose port registers moved by 2 ps
+eco-check-negative: $(ECO)/compare.txt
+	@echo "[bfn_engine] ECO comparison with one port register moved 2 ps, which must fail"
+	awk -F'\t' 'BEGIN{OFS="\t"} $$1=="arrival" && !done {$$3=sprintf("%.2f",$$3+2.0); done=1} {print}' \
+		$(ECO)/measure_change_ss.tsv > $(ECO)/measure_change_ss_moved.tsv
+	@if python3 flow/bfn_engine/eco_compare.py $(ECO)/measure_base_ss.tsv $(ECO)/measure_change_ss_moved.tsv \
+			$(ECO)/measure_base_ff.tsv $(ECO)/measure_change_ff.tsv $(ECO)/measure_change_tt.tsv > $(ECO)/compare_negative.txt; then \
+		echo "FAIL: the comparison passed a moved port register"; exit 1; \
+	elif grep -q "FAIL" $(ECO)/compare_negative.txt; then echo "PASS: the comparison failed as it must"; \
+	else cat $(ECO)/compare_negative.txt; exit 1; fi
