@@ -335,7 +335,6 @@ def prover_netlists(base, changed, candidates, base_path, changed_path):
     structure in both was tried: it lost the relations between those nets and the leaves, and
     left most candidates unproven.
     """
-    shared = set()
     leaves = {}
     outputs = [f"candidate_{index}" for index in range(len(candidates))]
 
@@ -357,14 +356,14 @@ def prover_netlists(base, changed, candidates, base_path, changed_path):
                 continue
             seen.add(net)
             key = netlist.key(net)
-            if key.startswith("gate:") and key not in shared:
+            if key.startswith("gate:"):
                 name, pin = netlist.driver[net]
                 cell_type, pins = netlist.cells[name]
                 stack.extend(input_net for input_pin, input_net in pins.items()
                              if input_pin not in netlist.outputs_of[cell_type])
         for net in sorted(seen):
             key = netlist.key(net)
-            if key.startswith("gate:") and key not in shared:
+            if key.startswith("gate:"):
                 names[net] = f"{prefix}_net_{len(names)}"
             elif key.startswith("const:"):
                 names[net] = "1'b1" if key == "const:1" else "1'b0"
@@ -373,7 +372,7 @@ def prover_netlists(base, changed, candidates, base_path, changed_path):
                 names[net] = leaves[key]
         done = set()
         for net in sorted(seen):
-            if not netlist.key(net).startswith("gate:") or netlist.key(net) in shared:
+            if not netlist.key(net).startswith("gate:"):
                 continue
             name, _ = netlist.driver[net]
             if name in done:
