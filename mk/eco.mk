@@ -28,11 +28,10 @@ $(BASE_ENGINE)/final.odb $(BASE_ENGINE)/final.spef $(BASE_ENGINE)/1_synth.v $(BA
 		build/bfn_engine/final.spef
 
 # Functional patch between the base's synthesis and this tree's
-# The patch script lists the register inputs that it cannot match by structure; Yosys proves
-# them in eight chunks side by side, and the script then writes the patch with the proven
-# inputs left as they are.
+# The patch script lists the register inputs that it cannot match by structure and the matches
+# by function that it would use; Yosys proves them in sixteen chunks, eight side by side, and the
+# script then writes the patch with only proven matches taken.
 ECO := $(ENGINE)/eco
-ECO_CHUNKS := 0 1 2 3 4 5 6 7
 ECO_LEFS := $(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ENGINE_SRAM_LEFS) $(BASE_TILE)/views/bfn_tile.lef
 ECO_LIBERTY := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
@@ -47,12 +46,13 @@ $(ECO)/patch.tsv: $(ECO_PATCH_INPUTS)
 	$(call logged,bfn_engine,eco_patch,python3 flow/bfn_engine/eco_patch.py $(BASE_ENGINE)/1_synth.v $(ENGINE)/1_synth.v \
 		$(ECO)/candidates.tsv $(ECO)/liberty.txt $(ECO_LEFS))
 	@grep "^eco_patch:" $(ENGINE)/logs/eco_patch.log
-	@pids=""; for chunk in $(ECO_CHUNKS); do \
-		PROVE_LIBERTY="$(ECO_LIBERTY)" PROVE_BASE=$(ECO)/candidates.tsv.$$chunk.base.v \
-		PROVE_CHANGED=$(ECO)/candidates.tsv.$$chunk.changed.v PROVE_STATUS=$(ECO)/status.txt.$$chunk \
-		yosys -q -l $(ENGINE)/logs/eco_prove_$$chunk.log -c flow/bfn_engine/eco_prove.tcl > /dev/null 2>&1 & \
-		pids="$$pids $$!"; done; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	@failed=0; for wave in "0 1 2 3 4 5 6 7" "8 9 10 11 12 13 14 15"; do \
+		pids=""; for chunk in $$wave; do \
+			PROVE_LIBERTY="$(ECO_LIBERTY)" PROVE_BASE=$(ECO)/candidates.tsv.$$chunk.base.v \
+			PROVE_CHANGED=$(ECO)/candidates.tsv.$$chunk.changed.v PROVE_STATUS=$(ECO)/status.txt.$$chunk \
+			yosys -q -l $(ENGINE)/logs/eco_prove_$$chunk.log -c flow/bfn_engine/eco_prove.tcl > /dev/null 2>&1 & \
+			pids="$$pids $$!"; done; \
+		for pid in $$pids; do wait $$pid || failed=1; done; done; \
 	if [ $$failed -ne 0 ]; then echo "eco_prove: FAIL, see $(ENGINE)/logs/eco_prove_*.log"; exit 1; fi
 	cp $(ECO)/candidates.tsv.candidates $@.candidates
 	$(call logged,bfn_engine,eco_patch_proven,python3 flow/bfn_engine/eco_patch.py --proven $(ECO)/status.txt \

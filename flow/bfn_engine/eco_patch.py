@@ -405,6 +405,13 @@ def prover_netlists(base, changed, candidates, base_path, changed_path):
             channel.write("endmodule\n")
 
 
+def proof_chunks(candidates):
+    """The candidates in CHUNKS chunks of register inputs, then CHUNKS chunks of matches"""
+    registers = [entry for entry in candidates if not entry[0].startswith("match:")]
+    matches = [entry for entry in candidates if entry[0].startswith("match:")]
+    return [registers[chunk::CHUNKS] for chunk in range(CHUNKS)] + [matches[chunk::CHUNKS] for chunk in range(CHUNKS)]
+
+
 def rare(value):
     """A value that is 1 or 0 in all but a sixty-fourth of the random patterns"""
     ones = bin(value & ((1 << PATTERNS) - 1)).count("1")
@@ -573,8 +580,7 @@ def main():
     if proven_path:
         with open(patch_path + ".candidates") as channel:
             listed = [tuple(line.rstrip("\n").split("\t")) for line in channel if line.strip()]
-        for chunk in range(CHUNKS):
-            part = listed[chunk::CHUNKS]
+        for chunk, part in enumerate(proof_chunks(listed)):
             path = f"{proven_path}.{chunk}"
             if not os.path.isfile(path):
                 fail(f"no proof status {path}")
@@ -678,9 +684,10 @@ def main():
             for name, pin in candidates:
                 channel.write(f"{name}\t{pin}\n")
     # Write the cones of the candidates for their proof, in chunks that are proven side by side
+    # Register inputs and matches by function go to chunks of their own: mixed in one module,
+    # Yosys left about 40 % of a chunk's register inputs unproven that it proved alone.
     if not proven_path:
-        for chunk in range(CHUNKS):
-            part = candidates[chunk::CHUNKS]
+        for chunk, part in enumerate(proof_chunks(candidates)):
             prover_netlists(base, changed, part, f"{patch_path}.{chunk}.base.v", f"{patch_path}.{chunk}.changed.v")
     registers = [name for name in order if BOUNDARY.match(changed.cells[name][0])]
     print(f"eco_patch: {len(order)} cells to add ({len(registers)} registers), "
