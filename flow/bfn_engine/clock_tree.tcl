@@ -789,10 +789,13 @@ foreach cell [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only
     lappend port_insts [sta::sta_to_db_inst $cell]
 }
 # Order them by name: sorted as handles, they followed their addresses in memory, so a clone at
-# another path numbered the port clock buffers in another order.
+# another path numbered the port clock buffers in another order. Cells without a database
+# instance (the tiles' own registers) are left out, as the groups below leave them out.
 set by_name {}
 foreach inst $port_insts {
-    dict set by_name [$inst getName] $inst
+    if {$inst ne "NULL"} {
+        dict set by_name [$inst getName] $inst
+    }
 }
 set port_insts [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 set arrivals [register_scene_arrivals]
