@@ -47,7 +47,7 @@ Each Liberty view is written in an OpenROAD session with its corner alone, from 
 * The engine's inputs carry a slew limit as well, found from a curve. At each transition above, the worst slew at the cells on each input's net is read, and the limit is the transition at which that slew reaches the kit's 320 ps, interpolated between the two transitions either side. An input that no cell reads keeps 320 ps. The engine's views measure slew from 20% to 80% of the swing (the thresholds of the SRAM views, which the session reads first), while the kit's cells measure from 10% to 90%, so an input whose first cell stands at the pin has a limit of 240 ps. The limits are given below.
 * The arcs from the clocks to the outputs are left as ``write_timing_model`` wrote them (see Timing on the tile's views).
 
-.. list-table:: Slew limits of the engine's inputs (ps, 20% to 80%)
+.. list-table:: Slew limits of the engine's inputs (ps, 20% to 80%), written on the databases of the release 1.0 build
    :header-rows: 1
 
    * - Ports

@@ -1,3 +1,30 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is release 1.0's design and RTL built so that two clean builds of one commit give the same databases, DEF, GDS and SPEF byte for byte, with a slew limit on every input of the engine's Liberty views. It is the base on which release 1.1 adds the clip register by ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Release commit
+     - ``f1a37a3`` on the branch ``release-1.0.1`` (from ``e56ac77`` and ``aa86e48``), merged into the main line without change
+   * - RTL
+     - that of release 1.0 (frozen at ``9ee04ea``)
+   * - Changes from 1.0
+     - the engine's synthesis buffers its assign statements in a fixed order; both levels stream their GDS without time stamps; the SPEF carries the commit's time; the clock tree stage orders the port registers by name; the engine's Liberty views carry a slew limit on each input (``runs/determinism.rst``, ``doc/integration.rst``)
+   * - Builds compared
+     - two clones of the branch at paths of different length, from empty build folders (``runs/determinism.rst``)
+   * - Sign-off
+     - ``make signoff`` in the first of those clones (``runs/runs.rst``)
+
+Known weaknesses of 1.0.1
+-------------------------
+
+* Both builds were started at ``aa86e48``, whose tree stage stopped on a tile register's NULL handle; both clones were brought to ``f1a37a3`` and resumed, and their content stamps redid the engine from the tree stage on. Stages 1 to 8 of both are those of ``aa86e48``, whose inputs ``f1a37a3`` does not change.
+* The five AHB write-data pins with the longest wires inside need a ``BUFx4`` to meet the engine's new input slew limits at SS, while the engine is signed off with a ``BUFx2`` on every input (``doc/integration.rst``).
+
 Release 1.0
 ===========
 
@@ -41,11 +68,11 @@ Known weaknesses
 
 * The engine's setup margin on the ``feed_tready`` decode into the feeder-link ports is a few picoseconds at most, and the decode meets only with SLVT cells from the swap stage and the delay cells that hold repair leaves there.
 * The clock slew stage's bound, 54 ps at TT against the limit of 60, was set from one observation of what the ECO's reroute moves (3.4 ps). It resizes drivers and moves none: the release build's worst register clock pin, 52.5 ps at TT, is on a leaf ``BUFx16f`` some 25 um from its nine registers, where the wire sets the slew and a larger size would not lower it.
-* The engine's databases from two clean clones of the same commit differ byte for byte from detailed placement on (the cause was not analysed). The clean runs at ``0bab580`` and ``590c158``, whose engine flows are the same up to detailed routing, both read -1.7 ps at global route, and -20.8 and -10.7 ps after detailed routing; a rebuild gives a database of its own, to be signed off as such. The tile's final database is the same in every clean run.
+* The engine's databases from two clean clones of the same commit differ byte for byte. The causes were found after the release: the order of the synthesised pass-through buffers and of the clock tree's port-register buffers followed the memory layout of the process, which the clone's path moves, and the GDS and SPEF carry the time of writing (``runs/determinism.rst``; fixed in release 1.0.1). The tile's final database is the same in every clean run.
 * The ECO session times the cells that it adds with no wire on their nets. It lifts the hold cells that it added where setup has less than 80 ps, a margin set from one observed cell.
 * Sign-off reads the swap stage's last endpoint up to 0.26 ps worse than the stage's own session, which loads both corners; the 3 ps margin was set from two runs.
 * The Liberty views give each output one clock-to-output delay, from the late path, and take an ideal clock edge at the tile's pin, so the paths out of a tile read up to 14.1 ps optimistic on hold at SS against the flat run (release build). The flat timing is the check that counts across the tile boundaries.
-* The engine's views carry no slew limit on their inputs; the engine is signed off with a ``BUFx2`` driving each input (integration notes).
+* The engine's views carry no slew limit on their inputs; the engine is signed off with a ``BUFx2`` driving each input (integration notes). Release 1.0.1 adds the limits.
 * The feeder-link port registers arrive up to 32.4 ps from the mean at SS in the release build (``feed_port[6]``'s ``out_q[20]``, early), beyond the 30 ps on which the plan bases those ports' budget; sign-off's limit is 50 ps, and the port paths meet their budgets with the arrival as built (setup +3.3 ps at worst).
 * The port budgets' input delays count from a reference pin, which earns no common-path credit, so the ``feed_tready`` paths carry about 46 ps of on-chip variation at SS.
 * The SRAMs are the kit's fakeram abstracts with one typical timing view and no transistor layout, so every figure through them is an estimate, and LVS sees them as black boxes. The engine counts each SRAM at its Liberty power plus the specification's figure for the macro, which may count the macros twice; the static drop is then on the safe side.

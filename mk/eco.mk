@@ -4,7 +4,7 @@
 
 # The base is release 1.0.1, built by that commit's own rules in a worktree of its own, so that
 # this tree's sources never rebuild the released layout.
-BASE_COMMIT := aa86e48
+BASE_COMMIT := f1a37a3
 BASE := build/base
 BASE_TREE := $(BASE)/tree
 BASE_BUILD := $(BASE_TREE)/build

@@ -556,6 +556,51 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      -
      - 3,938
+   * - bfn_engine
+     - synthesis of the 1.0 RTL in four clones (three at paths of one length, one a character longer), with and without ``insbuf``: the netlist followed the path's length, and with the assign statements buffered by ``flow/common/assign_buffers.py`` it was the same in all (``determinism.rst``)
+     -
+     -
+     -
+     -
+     -
+     - 21,484
+     -
+   * - bfn_engine
+     - stages 2 to 10 twice side by side from one netlist (16:08 to 16:28 UTC): every database byte for byte the same (``determinism.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bfn_tile, bfn_engine
+     - two clean builds at e56ac77, in clones at paths of different length (17:14 UTC): the same files up to ``8_chains.odb``, then two port clock buffers numbered the other way round in ``9_cts.odb``; stopped in detailed routing (10,226 and 10,096 violations at 10% of the first iteration) (``determinism.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bfn_tile, bfn_engine
+     - two clean builds at aa86e48 (18:43 UTC): the tile and engine stages 1 to 8 the same; the tree stage stopped in both on a tile register's NULL handle (``determinism.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bfn_engine
+     - ECO trial of release 1.1 on the release 1.0 database (590c158), 956-cell patch (matches by structure alone): placed (largest move 19.9 um), pin access clean, 1,313 nets with changed pins, 186 base cells removed; stopped at 90% of the router's first pass at 8,243 violations (``eco_clip.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -566,4 +611,6 @@ Records
 * ``engine_clock_tree.rst``: the top's clock tree rebuilt, with the trials of the tree builder's settings.
 * ``hand_off_views.rst``: what the Liberty views of both levels left out (on-chip variation and slew on their input constraints, the tile pins' slew limits), their rewrite and its effect on one engine.
 * ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.
+* ``determinism.rst``: why clean builds of one commit differed, the fixes, and the two clean builds of release 1.0.1 compared file by file.
+* ``eco_clip.rst``: release 1.1's ECO: the patch, its proof and the change stage's trials.
 * ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree, routes, ECO, swaps and final timing.

@@ -1,0 +1,82 @@
+ECO of the clip register (release 1.1)
+======================================
+
+Release 1.1 adds CLIP as a functional ECO on the release 1.0.1 layout (``doc/plan.rst``, Release 1.1). This record covers the flow of ``mk/eco.mk`` as far as it was run: the patch between the two synthesized netlists, its proof, and a trial of the change stage on the routed engine of release 1.0 (the clean build at ``590c158``), whose layout was at hand while release 1.0.1 was being built. The chain was not run from a clean checkout, and nothing here is signed off.
+
+The patch
+---------
+
+Yosys maps the flattened engine with ABC in one piece, so the 1.1 netlist is not the 1.0 netlist with a few cells added: the register inputs near the change come out in other structures, and with them thousands of cones that share a node with them. Of the 5,505 register and macro inputs and outputs of the 1.1 netlist (11 registers new), 3,301 register inputs and 2 outputs had a cone of another structure than the base's. ``eco_patch.py`` therefore matches nets in three steps:
+
+* By structure: a gate of the same type over nets of the same structure, down to the registers, ports and macros, which keep their names.
+* By function: the same values over 4,096 random patterns of the leaves and 1,024 directed ones. A net that the random patterns leave at one value in all but a sixty-fourth of them, and that has no structural match, gets a pattern of its own found back through the gates (1,375 such nets; 1,024 patterns found).
+* By proof: every register input that the random and directed patterns cannot tell from the base's, and every match by function that the patch would use, goes to Yosys (``eco_prove.tcl``) as a pair of combinational cones cut at the leaves; only proven ones stand.
+
+Random and directed patterns alone were not enough: they took ``u_core_regs.rdata_q[3]`` as unchanged, and the AHB slave's state as well, since a read of ``0x001C`` needs 20 port bits at once. In the last pass (19:07 to 19:12 UTC on 2026-12-26, beside two clean builds) the proof took about four minutes in sixteen chunks, eight side by side: 3,290 of the 3,294 register inputs were proven the same as the base's, and 1,693 of the 1,713 matches by function that the patch would use. Register inputs and matches are proven in chunks of their own: in one chunk that mixed them, Yosys left 254 of 626 unproven, most of them register inputs that it proved in a chunk without matches, and it did so again when run a second time.
+
+.. list-table:: Register inputs and outputs that the change drives anew
+   :header-rows: 1
+
+   * - Endpoint
+     - Why
+   * - ``u_core_regs.rdata_q[7:0]``
+     - CLIP in the read-data multiplexer
+   * - ``u_ahb_slave.state_q[2]``, ``state_q[3]``, ``hresp_q``
+     - ``0x001C`` is a core-domain read, no longer an ERROR
+   * - ``ahb_hrdata[0]``, ``ahb_hrdata[1]``
+     - ID ``0x42464E02``
+   * - 11 new registers
+     - ``clip_3_q`` in each scaling unit, ``clip_flag_q`` and ``clip_q[7:0]`` in ``u_core_regs`` (``clip_port_q`` is merged with ``u_corner_out.tag_4_q[2:0]``)
+
+.. list-table:: Size of the patch
+   :header-rows: 1
+
+   * - Matches taken
+     - Cells added
+   * - by structure alone
+     - 956
+   * - by structure, and by function where proven
+     - 367 (11 of them registers)
+   * - by structure, and by function unproven
+     - 100 (and ``rdata_q[3]`` left on its 1.0 input, which is wrong)
+
+The 367 cells are over the plan's estimate of 60 to 150: ABC mapped the read-data multiplexer of ``u_core_regs`` and the AHB slave's decode into other structures, which the patch copies where no base net is proven to carry the same function.
+
+The change stage on the release 1.0 database
+--------------------------------------------
+
+``eco_change.tcl`` ran on the 1.0 engine's final database with the 956-cell patch (structural matches only), on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Base timing in the stage's session (SS and FF, base SPEF)
+     - setup +3.3 ps, hold +5.1 ps, as sign-off read them
+   * - Port registers
+     - 601, on 73 clock nets, which no new flop may take
+   * - Placement of 956 cells, base cells locked
+     - largest move 19.9 um from where their pins pull them (bound 20 um)
+   * - Clock leaves of the 11 new flops
+     - leaves of their own clock 4 to 6 um away, none on a port register
+   * - Pin access before routing
+     - no pin without access point at or beside the new cells
+   * - Nets with changed pins
+     - 1,313, of which 357 had wires that were taken off
+   * - Base cells removed
+     - 186 (the old cones of the reconnected endpoints and their hold buffers)
+
+The router on the 956-cell patch
+--------------------------------
+
+The first pass of detailed routing on that patch (the 0th iteration, four threads) rose to 8,243 violations at 90% of the die, against about 10,000 in the first iteration of routing the whole engine. New cells stand in free sites under the base's wires, and the router has to take up the base nets whose wires now cross their pins. The run was stopped there to free the machine for the release 1.0.1 builds, and the stage was started again on the 367-cell patch (result below if it ended in time).
+
+Open
+----
+
+* Placing the new cells where no base wire crosses their pins, so that the router takes up fewer base nets; the bound of 400 nets taken up beyond the changed ones is untested.
+* The trial's detailed route, extraction, swap stage and checks; the chain from a clean checkout on the 1.0.1 base; ``[frozen]`` in the engine's configuration with the removed cells and fill as exceptions; sign-off, whose ``equiv`` check is the proof of the whole patch.
+* A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
+* The pin-access check is not yet shown failing on a bad placement.
+* The largest move of 19.9 um against a bound of 20 um shows the free sites near the AHB slave and the read-data registers running short with the 956-cell patch.

@@ -6,7 +6,11 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`; RTL frozen at `9ee04ea`). The design is **signed off** at both levels: one `make signoff` in one piece, from an empty build folder in a fresh clone at commit `590c158` (08:59 to 12:17 UTC on 2026-12-26, 3 h 18 min), gave SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check passed with its failing case (`runs/excerpts/own_checks.txt`, `bfn_tile_signoff.txt`, `bfn_engine_signoff.txt`, `flat_timing.txt`). Release 1.0 is cut from that run: `make handoff` wrote both levels' views from its databases, and `signoff run --release` gave SIGNOFF PASS on both levels on the same files (`doc/release.rst`). To rebuild it, run `make signoff` and then `make handoff` in a fresh clone; the engine's database then comes out as a build of its own (`doc/release.rst`, known weaknesses).
+Release 1.1 adds a read-clear clip register, CLIP at `0x001C`, and reads ID `0x42464E02` (`doc/interface.rst`, `doc/plan.rst`, Release 1.1). Its RTL, specification, model and bench are done (commit `aaad1a4`; the bench's 12 runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants). It is made as a functional ECO on the release 1.0.1 layout (`mk/eco.mk`, `runs/eco_clip.rst`): the patch and its proof run, and the change stage was tried on the release 1.0 database, but the chain has not run from a clean checkout and **release 1.1 is not signed off**. At this commit `make signoff` still builds the engine from its RTL through the whole flow, not by the ECO.
+
+Release 1.0.1 (`aa86e48` on the branch `release-1.0.1`, with the fix `f1a37a3`) is the 1.0 RTL with the fixes that make two clean builds of one commit give the same files (`runs/determinism.rst`) and with a slew limit on every input of the engine's Liberty views (`doc/integration.rst`). Its two builds and its `make signoff` are recorded in `runs/determinism.rst` and `runs/runs.rst`; the figures below are still those of release 1.0.
+
+Figures come from the runs named in the last column (records in `runs/`; RTL frozen at `9ee04ea`). Release 1.0 is **signed off** at both levels: one `make signoff` in one piece, from an empty build folder in a fresh clone at commit `590c158` (08:59 to 12:17 UTC on 2026-12-26, 3 h 18 min), gave SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check passed with its failing case (`runs/excerpts/own_checks.txt`, `bfn_tile_signoff.txt`, `bfn_engine_signoff.txt`, `flat_timing.txt`). Release 1.0 is cut from that run: `make handoff` wrote both levels' views from its databases, and `signoff run --release` gave SIGNOFF PASS on both levels on the same files (`doc/release.rst`).
 
 * The one-piece run before it, at `0bab580`, missed the engine's clock-pin slew limit at TT on one register by 1.6 ps (61.6 ps against 60), behind a clock gate whose routed net had detoured. A stage after detailed routing now measures register clock-pin slew on the extracted wires at TT and has the ECO resize the drivers over 54 ps (`590c158`); in this run it made that gate an `ICGx3` (64.2 to 49.9 ps), and the worst clock pin was 52.5 ps (`runs/engine_routing.rst`, clock-pin slew after routing).
 * The run at `89b587c` missed setup by 0.06 ps on one endpoint, which the swap stage had left at +0.2 ps in its own timing; the stage now mends setup to 3 ps (`0bab580`).
@@ -56,6 +60,8 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 | `scripts/engine_excerpts.sh`, `scripts/signoff_excerpts.sh` | Write the short excerpts in `runs/excerpts/` from the engine's last build and the last `make signoff` |
 | `make handoff` | GDS, LEF, Liberty (SS and FF, each written with its corner alone, its input constraints rewritten from the level's own timing and checked within 0.5 ps), netlists, SPEF and stand-alone SDC (func and shift, written from the final databases) of both levels in `build/handoff/`, and the generated pin-order and clock-latency tables of `doc/integration.rst`; `make handoff-sdc-negative` shows the SDC check failing on an SDC that sources a file |
 | `make handoff-timing` | The engine timed by OpenSTA on the tile's Liberty views at SS and FF in both modes, against the flat timing record |
+| `make base`, `make eco-patch`, `make eco-change`, `make eco-check` | Release 1.1's ECO: release 1.0.1 built by its own rules in a worktree under `build/base`, the patch of the 1.1 netlist against it with its proof, the change on the base's final database, and the checks against the base (`make eco-check-negative` shows the comparison failing on a moved port register) |
+| `scripts/compare_builds.sh A B` | The SHA-256 of each stage's output of two build folders, which fails on any difference or missing file |
 | `scripts/ir_layers.tcl` | The engine's static drop by layer over a window, with the sign-off run's feed points and power (`runs/engine_routing.rst`) |
 | `scripts/tile_power.tcl` | The tile's pin toggle rates and power by group from a sign-off run's power check (`runs/power.rst`) |
 
@@ -66,7 +72,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 * `doc/plan.rst`: the design specification with floorplan, clocking and budgets.
 * `doc/interface.rst`: ports, formats, registers, resets and the cases where requests meet.
 * `doc/integration.rst`: notes for the chip team, with the pin order of both levels.
-* `doc/release.rst`: the release notes of release 1.0.
+* `doc/release.rst`: the release notes of releases 1.0 and 1.0.1.
 * `doc/design_review.rst`: the review findings with the test or run that covers each.
 
 ## Status
