@@ -70,12 +70,33 @@ The change stage on the release 1.0 database
 The router on the 956-cell patch
 --------------------------------
 
-The first pass of detailed routing on that patch (the 0th iteration, four threads) rose to 8,243 violations at 90% of the die, against about 10,000 in the first iteration of routing the whole engine. New cells stand in free sites under the base's wires, and the router has to take up the base nets whose wires now cross their pins. The run was stopped there to free the machine for the release 1.0.1 builds, and the stage was started again on the 367-cell patch (result below if it ended in time).
+The first pass of detailed routing on that patch (the 0th iteration, four threads) rose to 8,243 violations at 90% of the die, against about 10,000 in the first iteration of routing the whole engine. New cells stand in free sites under the base's wires, and the router has to take up the base nets whose wires now cross their pins. The run was stopped there to free the machine for the release 1.0.1 builds, and the stage was started again on the 367-cell patch:
+
+.. list-table:: Change stage on the 367-cell patch (release 1.0 database, four threads, 19:17 UTC)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Placement
+     - largest move 18.9 um
+   * - Pin access before routing
+     - no pin without access point at or beside the new cells
+   * - Nets with changed pins
+     - 611, of which 244 had wires that were taken off
+   * - Base cells removed
+     - 75
+   * - Clock leaves
+     - the nine new flops of ``u_core_regs`` on two ungated leaves 2.0 to 27.5 um away; ``clip_3_q`` of each scaling unit on a leaf of its round-stage clock gate 124.4 and 157.2 um away
+   * - Router's first pass
+     - 6,673 violations at 70% of the die after 45 minutes beside the two release builds; stopped to give them the machine
+
+The two ``clip_3_q`` flops show a fault of the placement: a new flop is pulled to the cells that it drives, which lie by the core registers, while its clock can only come from its own unit's gated tree, which has no leaf there. A flop must be placed by its clock leaf, or the leaf chosen first and the flop placed beside it.
 
 Open
 ----
 
 * Placing the new cells where no base wire crosses their pins, so that the router takes up fewer base nets; the bound of 400 nets taken up beyond the changed ones is untested.
+* The placement of new flops by their clock leaf (above).
 * The trial's detailed route, extraction, swap stage and checks; the chain from a clean checkout on the 1.0.1 base; ``[frozen]`` in the engine's configuration with the removed cells and fill as exceptions; sign-off, whose ``equiv`` check is the proof of the whole patch.
 * A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
 * The pin-access check is not yet shown failing on a bad placement.

@@ -601,6 +601,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      -
      -
+   * - bfn_engine
+     - ECO trial of release 1.1 on the release 1.0 database, 367-cell patch (proven matches by function): placed (largest move 18.9 um), pin access clean, 611 nets with changed pins, 75 base cells removed; the two scaling units' new flops 124.4 and 157.2 um from their gated clock leaves; stopped at 70% of the router's first pass at 6,673 violations (``eco_clip.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
