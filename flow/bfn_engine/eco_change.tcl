@@ -322,49 +322,13 @@ if {[llength $unplaced]} {
     error "eco_change: [llength $unplaced] new cells have no placed neighbour"
 }
 
-# Legalise the new cells alone
-# Every base cell is locked, so the detailed placer only finds the new cells free sites.
-set pulled {}
-foreach inst [dict values $new_cells] {
-    dict set pulled [$inst getName] [$inst getLocation]
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_places $name]} {
-        $inst setPlacementStatus [lindex [dict get $base_places $name] 1]
-    }
-}
-set worst_move 0.0
-foreach inst [dict values $new_cells] {
-    lassign [dict get $pulled [$inst getName]] x0 y0
-    lassign [$inst getLocation] x y
-    set move [expr {(abs($x - $x0) + abs($y - $y0)) / double($units)}]
-    set worst_move [expr {max($worst_move, $move)}]
-}
-puts "eco_change: new cells placed, largest move [format %.1f $worst_move] um"
-if {$worst_move > $max_displacement_um} {
-    error "eco_change: a new cell moved [format %.1f $worst_move] um from its pins, over $max_displacement_um"
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_places $name] && [lindex [dict get $base_places $name] 0] ne [$inst getLocation]} {
-        error "eco_change: base cell $name moved"
-    }
-}
-check_placement -verbose
-
 # Choose a clock leaf for each new flop
 # A flop takes a leaf net of its own clock's tree: the net of a buffer or gate that drives
 # register clock pins at the end of the tree under the flop's clock source. Leaves that clock a
 # register on a port path are never taken, since their arrivals set the port budgets, nor
 # leaves whose worst clock pin already has over 60 ps of slew at SS (about 41 ps at the typical
-# corner, where sign-off's bound is 60 and the flow's 54). The nearest of the rest is taken.
+# corner, where sign-off's bound is 60 and the flow's 54). The one nearest to where the flop's
+# data pulls it is taken, and the flop is then placed among that leaf's registers.
 proc tree_leaves {net} {
     set leaves {}
     set nets [list $net]
@@ -443,12 +407,55 @@ foreach {iterm source} $clock_pins {
     $iterm connect $best
     touch $best
     dict set leaf_nets [$best getName] 1
-    puts "eco_change: [$inst getName] clocked from leaf [$best getName], [format %.1f [expr {$best_distance / $units}]] um away"
+    puts "eco_change: [$inst getName] clocked from leaf [$best getName], [format %.1f [expr {$best_distance / $units}]] um from where its data pulls it"
+
+    # Place the flop among the leaf's registers
+    # A flop pulled only by its data can land far from the one tree that may clock it (the
+    # scaling units' flags drive logic by the core registers but take their unit's gated clock).
+    lassign [net_centre $best] cx cy
+    $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
 }
 
 set channel [open [file join $output_dir eco_clock_nets.txt] w]
 puts $channel [join [dict keys $leaf_nets] \n]
 close $channel
+
+# Legalise the new cells alone
+# Every base cell is locked, so the detailed placer only finds the new cells free sites.
+set pulled {}
+foreach inst [dict values $new_cells] {
+    dict set pulled [$inst getName] [$inst getLocation]
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name]} {
+        $inst setPlacementStatus [lindex [dict get $base_places $name] 1]
+    }
+}
+set worst_move 0.0
+foreach inst [dict values $new_cells] {
+    lassign [dict get $pulled [$inst getName]] x0 y0
+    lassign [$inst getLocation] x y
+    set move [expr {(abs($x - $x0) + abs($y - $y0)) / double($units)}]
+    set worst_move [expr {max($worst_move, $move)}]
+}
+puts "eco_change: new cells placed, largest move [format %.1f $worst_move] um"
+if {$worst_move > $max_displacement_um} {
+    error "eco_change: a new cell moved [format %.1f $worst_move] um from its pins, over $max_displacement_um"
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name] && [lindex [dict get $base_places $name] 0] ne [$inst getLocation]} {
+        error "eco_change: base cell $name moved"
+    }
+}
+check_placement -verbose
 
 # Stitch the new flops into the core chains
 # Each new flop goes in front of the nearest core-clock flop of chains 0 to 8, taking over the
