@@ -40,3 +40,12 @@ Stages run twice
 ----------------
 
 Engine stages 2 to 10 (floorplan to global route) were run twice side by side from one synthesized netlist, with the tile of the 1.0 release build, each on four threads: every database was byte for byte the same (``det/a`` and ``det/b``, 16:08 to 16:28 UTC on 2026-12-26). Detailed routing, the ECO, the swap stage, the final writers and the GDS were compared in the two clean builds below, which is where routing on twelve threads in two processes at once could show a difference. The flow's Tcl keeps its lists in dictionaries, whose order is that of insertion, and its Python scripts use sets only to compare; no script reads the time or a random seed.
+
+The two clean builds of release 1.0.1
+-------------------------------------
+
+Two fresh clones of the branch ``release-1.0.1``, at paths of different length, built from empty build folders from 18:43 UTC: one by ``make signoff``, the other by ``make tile-final tile-views engine-final``. Both were started at ``aa86e48``; when its tree stage stopped, both were brought to ``f1a37a3`` at 19:33 UTC and resumed, and their content stamps redid the engine from the tree stage on.
+
+``scripts/compare_builds.sh`` on the two build folders at 21:21 UTC (``runs/excerpts/builds_1.0.1.txt``): all 37 files that both builds had written by then are the same byte for byte. They are every stage's output of the tile, its final database, DEF, netlist, SPEF and GDS, and its Liberty views and LEF. They are also the engine's netlist and every database up to detailed routing on twelve threads in each build at once, with that route's SPEF and the clock slew stage's list. The router's logs agree line for line, with 10,304 violations at 10% of its first iteration in both and 0 markers at the end. The engine's ECO, swap stage, final database, DEF, netlist, SPEF and GDS were still being built when this record was written, so their comparison is not in the file, which therefore ends with the check's failure for the 8 missing files.
+
+The layout is not release 1.0's: the engine's global route read -21.8 ps at SS (release 1.0's build: -1.7 ps), and its ECO began from -23.2 ps of setup and -9.2 ps of hold at FF. Whether it signs off is for the ``make signoff`` of the first clone to show.
