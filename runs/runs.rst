@@ -610,6 +610,15 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      -
      -
+   * - bfn_tile, bfn_engine
+     - two clean builds of release 1.0.1 (started at aa86e48 at 18:43 UTC, resumed at f1a37a3 at 19:33 UTC from the tree stage), clones at paths of different length: tile and engine up to detailed routing byte for byte the same (37 files); engine global route -21.8 / -115.8 at SS, detailed route 0 markers, clock slew stage 50.8 ps worst at TT and nothing to resize, ECO from -23.2 setup and -9.2 hold at FF; the ECO and the first clone's ``make signoff`` were still running at 21:21 UTC (``determinism.rst``)
+     - -21.8
+     - -115.8
+     - +2.8
+     - 0
+     - 0
+     -
+     -
 
 Records
 -------
