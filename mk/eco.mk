@@ -70,6 +70,12 @@ $(ECO)/patch.tsv: $(ECO_PATCH_INPUTS)
 		$(BASE_ENGINE)/1_synth.v $(ENGINE)/1_synth.v $@ $(ECO)/liberty.txt $(ECO_LEFS))
 	@grep "^eco_patch:" $(ENGINE)/logs/eco_patch_proven.log
 
+# The base nets beside the clock nets, whose new loads take a copy of their driver
+# (flow/bfn_engine/eco_clock_coupled.py): 1 fF of coupling to clock nets or more
+$(ECO)/clock_coupled.tsv: $(BASE_ENGINE)/final.def $(BASE_ENGINE)/final.spef flow/bfn_engine/eco_clock_coupled.py
+	@mkdir -p $(ECO)
+	python3 flow/bfn_engine/eco_clock_coupled.py $(BASE_ENGINE)/final.def $(BASE_ENGINE)/final.spef 1.0 $@
+
 # The change on the base's final database: new cells placed, the rest kept
 # The edits and placement write a patched DEF with the changed nets unrouted; a session of its
 # own reads it and routes those nets with every other net's wires held, then fills.
@@ -77,45 +83,81 @@ eco-change: $(ECO)/14_change.odb
 
 $(ECO)/14_patched.def $(ECO)/eco_touched.txt $(ECO)/scan_chains.tsv $(ECO)/eco_added.tsv $(ECO)/eco_removed.tsv \
 		$(ECO)/eco_removed_nets.txt $(ECO)/eco_clock_nets.txt &: $(ECO)/patch.tsv $(BASE_ENGINE)/final.odb $(BASE_ENGINE)/final.spef \
-		$(BASE_ENGINE)/scan_chains.tsv flow/bfn_engine/eco_change.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
+		$(BASE_ENGINE)/scan_chains.tsv $(ECO)/clock_coupled.tsv flow/bfn_engine/eco_change.tcl flow/bfn_engine/eco_def.tcl \
+		$(ENGINE_LAYOUT) $(ENGINE_TIMING)
 	$(call logged,bfn_engine,eco_change,ECO_BASE_DB=$(BASE_ENGINE)/final.odb ECO_BASE_SPEF=$(BASE_ENGINE)/final.spef \
+		ECO_CLOCK_COUPLED=$(ECO)/clock_coupled.tsv \
 		ECO_PATCH=$(ECO)/patch.tsv ECO_BASE_CHAINS=$(BASE_ENGINE)/scan_chains.tsv ECO_OUTPUT_DB=$(ECO)/14_patched.odb \
 		ECO_OUTPUT_DIR=$(ECO) $(OPENROAD) flow/bfn_engine/eco_change.tcl)
-	@grep "^eco_change: \(patch\|new cells\|pin access\|.* nets to route\|.* cells added\)" $(ENGINE)/logs/eco_change.log
+	@grep "^eco_change: \(patch\|new cells\|pin access\|.* nets to route\|.* cells added\|.* couples to a clock\)" $(ENGINE)/logs/eco_change.log
 
 ECO_ROUTE_LEFS := $(ENGINE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
-$(ECO)/14_change.odb $(ECO)/eco_rerouted.txt $(ECO)/eco_route_clock_nets.txt &: $(ECO)/14_patched.def $(ECO)/eco_touched.txt flow/bfn_engine/eco_route.tcl
+
+# A route of listed nets with every other net's wires held: three routes at most, each given back
+# the held nets that stood in the way of the last (flow/bfn_engine/eco_route.tcl)
+# $(1): name of the route, $(2): DEF, $(3): nets to route, $(4): output database
+define eco_route_recipe
 	@mkdir -p $(ENGINE)/logs
-	: > $(ECO)/eco_route_release.txt
+	: > $(ECO)/$(1)_release.txt
 	@for attempt in 1 2 3; do \
-		echo "[bfn_engine] eco_route, route $$attempt"; \
-		ECO_ROUTE_DEF=$(ECO)/14_patched.def ECO_ROUTE_NETS=$(ECO)/eco_touched.txt ECO_ROUTE_ATTEMPT=$$attempt \
-			ECO_ROUTE_RELEASE=$(ECO)/eco_route_release.txt ECO_ROUTE_LEFS="$(ECO_ROUTE_LEFS)" \
-			ECO_ROUTE_OUTPUT_DB=$(ECO)/14_change.odb ECO_ROUTE_OUTPUT_DIR=$(ECO) \
-			$(ENGINE_ROUTER) flow/bfn_engine/eco_route.tcl > $(ENGINE)/logs/eco_route_$$attempt.log 2>&1; \
+		echo "[bfn_engine] $(1), route $$attempt"; \
+		ECO_ROUTE_NAME=$(1) ECO_ROUTE_DEF=$(2) ECO_ROUTE_NETS=$(3) ECO_ROUTE_ATTEMPT=$$attempt \
+			ECO_ROUTE_RELEASE=$(ECO)/$(1)_release.txt ECO_ROUTE_LEFS="$(ECO_ROUTE_LEFS)" \
+			ECO_ROUTE_OUTPUT_DB=$(4) ECO_ROUTE_OUTPUT_DIR=$(ECO) \
+			$(ENGINE_ROUTER) flow/bfn_engine/eco_route.tcl > $(ENGINE)/logs/$(1)_$$attempt.log 2>&1; \
 		status=$$?; \
-		grep "^eco_route: \(.* nets held\|the route\|.* given back\|route again\|nets routed\|wrote\)" \
-			$(ENGINE)/logs/eco_route_$$attempt.log; \
+		grep "^eco_route: \(.* nets held\|.* obstructions\|the route\|.* given back\|route again\|nets routed\|wrote\)" \
+			$(ENGINE)/logs/$(1)_$$attempt.log; \
 		if [ $$status -eq 0 ]; then exit 0; fi; \
-		if [ $$status -ne 3 ]; then tail -n 30 $(ENGINE)/logs/eco_route_$$attempt.log; exit 1; fi; \
-	done; echo "FAIL: eco_route: three routes and held nets still in the way"; exit 1
+		if [ $$status -ne 3 ]; then tail -n 30 $(ENGINE)/logs/$(1)_$$attempt.log; exit 1; fi; \
+	done; echo "FAIL: $(1): three routes and held nets still in the way"; exit 1
+endef
+
+# The route of the change
+$(ECO)/14_change.odb $(ECO)/eco_route_nets.txt $(ECO)/eco_route_clock_nets.txt &: $(ECO)/14_patched.def $(ECO)/eco_touched.txt \
+		flow/bfn_engine/eco_route.tcl
+	$(call eco_route_recipe,eco_route,$(ECO)/14_patched.def,$(ECO)/eco_touched.txt,$(ECO)/14_change.odb)
 
 # Parasitics of the changed database, in a session of their own
 $(ECO)/14_change.spef: $(ECO)/14_change.odb flow/bfn_engine/extract.tcl
 	$(call logged,bfn_engine,eco_extract,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/bfn_engine/extract.tcl)
 
-# Threshold-voltage swaps on the changed database's extracted wires
-$(ECO)/15_swap.odb: $(ECO)/14_change.odb $(ECO)/14_change.spef flow/bfn_engine/vt_swap.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
-	$(call logged,bfn_engine,eco_swap,SWAP_INPUT=$(ECO)/14_change SWAP_OUTPUT=$@ $(OPENROAD) flow/bfn_engine/vt_swap.tcl)
+# Repair of the change on its extracted wires: the patched layout for a second route
+$(ECO)/15_repaired.def $(ECO)/eco_repair_touched.txt $(ECO)/eco_repair_added.tsv $(ECO)/eco_repair_resized.tsv &: \
+		$(ECO)/14_change.odb $(ECO)/14_change.spef $(ECO)/eco_added.tsv $(ECO)/eco_route_nets.txt $(ECO)/clock_coupled.tsv \
+		flow/bfn_engine/eco_repair.tcl flow/bfn_engine/eco_def.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
+	$(call logged,bfn_engine,eco_repair,ECO_REPAIR_DB=$(ECO)/14_change.odb ECO_REPAIR_SPEF=$(ECO)/14_change.spef \
+		ECO_REPAIR_ADDED=$(ECO)/eco_added.tsv ECO_REPAIR_ROUTED=$(ECO)/eco_route_nets.txt \
+		ECO_REPAIR_CLOCK_COUPLED=$(ECO)/clock_coupled.tsv ECO_REPAIR_OUTPUT_DIR=$(ECO) \
+		$(OPENROAD) flow/bfn_engine/eco_repair.tcl)
+	@grep "^eco_repair: \(before\|after\|.* free\|.* base cells swapped\|.* cells added\|.* nets to route\)" $(ENGINE)/logs/eco_repair.log
+
+# The route of the nets that repair changed
+$(ECO)/15_repair.odb $(ECO)/eco_repair_route_nets.txt $(ECO)/eco_repair_route_clock_nets.txt &: $(ECO)/15_repaired.def \
+		$(ECO)/eco_repair_touched.txt flow/bfn_engine/eco_route.tcl
+	$(call eco_route_recipe,eco_repair_route,$(ECO)/15_repaired.def,$(ECO)/eco_repair_touched.txt,$(ECO)/15_repair.odb)
+
+$(ECO)/15_repair.spef: $(ECO)/15_repair.odb flow/bfn_engine/extract.tcl
+	$(call logged,bfn_engine,eco_extract_repair,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/bfn_engine/extract.tcl)
+
+# Every net that the ECO routed, and its cells added
+$(ECO)/eco_rerouted.txt: $(ECO)/eco_route_nets.txt $(ECO)/eco_repair_route_nets.txt
+	sort -u $^ > $@
+$(ECO)/eco_all_added.tsv: $(ECO)/eco_added.tsv $(ECO)/eco_repair_added.tsv
+	{ head -n 1 $<; tail -q -n +2 $^ | sort; } > $@
+
+# Threshold-voltage swaps on the repaired database's extracted wires
+$(ECO)/16_swap.odb: $(ECO)/15_repair.odb $(ECO)/15_repair.spef flow/bfn_engine/vt_swap.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
+	$(call logged,bfn_engine,eco_swap,SWAP_INPUT=$(ECO)/15_repair SWAP_OUTPUT=$@ $(OPENROAD) flow/bfn_engine/vt_swap.tcl)
 	@grep "^vt_swap: \(before\|after\|[0-9]* swaps\)" $(ENGINE)/logs/eco_swap.log
 
 # Picture of the ECO region, with the new cells marked
 .PHONY: eco-image
 eco-image: runs/img/bfn_engine_eco.png
 
-runs/img/bfn_engine_eco.png: $(ECO)/15_swap.odb $(ECO)/eco_added.tsv flow/bfn_engine/eco_image.tcl flow/common/layout_image.py
+runs/img/bfn_engine_eco.png: $(ECO)/16_swap.odb $(ECO)/eco_all_added.tsv flow/bfn_engine/eco_image.tcl flow/common/layout_image.py
 	mkdir -p runs/img
-	$(call logged,bfn_engine,eco_image_shapes,ECO_IMAGE_DB=$(ECO)/15_swap.odb ECO_IMAGE_ADDED=$(ECO)/eco_added.tsv \
+	$(call logged,bfn_engine,eco_image_shapes,ECO_IMAGE_DB=$(ECO)/16_swap.odb ECO_IMAGE_ADDED=$(ECO)/eco_all_added.tsv \
 		ECO_IMAGE_SHAPES=$(ECO)/eco_shapes.txt $(OPENROAD) flow/bfn_engine/eco_image.tcl)
 	@grep "^eco_image: window" $(ENGINE)/logs/eco_image_shapes.log
 	$(call logged,bfn_engine,eco_image,klayout -zz -rd source_file=$(ECO)/eco_shapes.txt -rd target_file=$@ \
@@ -141,16 +183,22 @@ $(ECO)/measure_base_%.tsv: $(BASE_ENGINE)/final.odb $(BASE_ENGINE)/final.spef fl
 
 # The clock nets that the change touched: the new flops' leaves and any clock net given back to
 # the router
-$(ECO)/eco_measured_clock_nets.txt: $(ECO)/eco_clock_nets.txt $(ECO)/eco_route_clock_nets.txt
+$(ECO)/eco_measured_clock_nets.txt: $(ECO)/eco_clock_nets.txt $(ECO)/eco_route_clock_nets.txt $(ECO)/eco_repair_route_clock_nets.txt
 	cat $^ | sort -u > $@
 
-$(ECO)/measure_change_%.tsv: $(ECO)/15_swap.odb $(ECO)/15_swap.spef flow/bfn_engine/eco_measure.tcl $(ENGINE_TIMING) \
-		$(ECO)/14_change.odb $(ECO)/eco_measured_clock_nets.txt
-	$(call logged,bfn_engine,eco_measure_change_$*,MEASURE_DB=$(ECO)/15_swap.odb MEASURE_SPEF=$(ECO)/15_swap.spef \
+# The change is measured against the base's port budgets (flow/bfn_engine/eco_measure.tcl).
+$(ECO)/measure_change_tt.tsv: MEASURE_REFERENCE :=
+$(ECO)/measure_change_ss.tsv: MEASURE_REFERENCE := $(ECO)/measure_base_ss.tsv
+$(ECO)/measure_change_ff.tsv: MEASURE_REFERENCE := $(ECO)/measure_base_ff.tsv
+$(ECO)/measure_change_ss.tsv: $(ECO)/measure_base_ss.tsv
+$(ECO)/measure_change_ff.tsv: $(ECO)/measure_base_ff.tsv
+$(ECO)/measure_change_%.tsv: $(ECO)/16_swap.odb $(ECO)/16_swap.spef flow/bfn_engine/eco_measure.tcl $(ENGINE_TIMING) \
+		$(ECO)/eco_measured_clock_nets.txt
+	$(call logged,bfn_engine,eco_measure_change_$*,MEASURE_DB=$(ECO)/16_swap.odb MEASURE_SPEF=$(ECO)/16_swap.spef MEASURE_REFERENCE=$(MEASURE_REFERENCE) \
 		MEASURE_CORNER=$(shell echo $* | tr a-z A-Z) MEASURE_CLOCK_NETS=$(if $(filter tt,$*),$(ECO)/eco_measured_clock_nets.txt) \
 		MEASURE_OUT=$@ $(OPENROAD) flow/bfn_engine/eco_measure.tcl)
 
-$(ECO)/15_swap.spef: $(ECO)/15_swap.odb flow/bfn_engine/extract.tcl
+$(ECO)/16_swap.spef: $(ECO)/16_swap.odb flow/bfn_engine/extract.tcl
 	$(call logged,bfn_engine,eco_extract_swap,EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/bfn_engine/extract.tcl)
 
 # Every base net that the change neither routed again nor removed keeps its pins and wires, as
@@ -182,6 +230,14 @@ eco-check-negative: $(ECO)/compare.txt $(ECO)/wires.txt $(ECO)/lef.txt
 		echo "FAIL: the wire check passed a DEF whose changed nets were not listed"; exit 1; \
 	elif grep -q "differ from the base\|eco_wires: FAIL" $(ECO)/wires_negative.txt; then echo "PASS: the wire check failed as it must"; \
 	else cat $(ECO)/wires_negative.txt; exit 1; fi
+	@echo "[bfn_engine] ECO comparison of a change measured against another reference register, which must fail"
+	awk -F'\t' 'BEGIN{OFS="\t"} $$1=="reference" {$$3="u_other_register/CLK"} {print}' \
+		$(ECO)/measure_change_ss.tsv > $(ECO)/measure_change_ss_other_reference.tsv
+	@if python3 flow/bfn_engine/eco_compare.py $(ECO)/measure_base_ss.tsv $(ECO)/measure_change_ss_other_reference.tsv \
+			$(ECO)/measure_base_ff.tsv $(ECO)/measure_change_ff.tsv $(ECO)/measure_change_tt.tsv > $(ECO)/compare_negative_reference.txt; then \
+		echo "FAIL: the comparison passed a change measured against other port budgets"; exit 1; \
+	elif grep -q "not the base's" $(ECO)/compare_negative_reference.txt; then echo "PASS: the comparison failed as it must"; \
+	else cat $(ECO)/compare_negative_reference.txt; exit 1; fi
 	@echo "[bfn_engine] ECO comparison with one port register moved 2 ps, which must fail"
 	awk -F'\t' 'BEGIN{OFS="\t"} $$1=="arrival" && !done {$$3=sprintf("%.2f",$$3+2.0); done=1} {print}' \
 		$(ECO)/measure_change_ss.tsv > $(ECO)/measure_change_ss_moved.tsv

@@ -9,8 +9,10 @@ eco=build/bfn_engine/eco
 logs=build/bfn_engine/logs
 out=runs/excerpts
 commit=$(git rev-parse --short HEAD)
-for file in "$logs/eco_patch_proven.log" "$logs/eco_change.log" "$logs/eco_route_1.log" "$logs/eco_swap.log" \
-        "$eco/eco_added.tsv" "$eco/eco_removed.tsv" "$eco/eco_rerouted.txt" "$eco/eco_touched.txt"; do
+for file in "$logs/eco_patch_proven.log" "$logs/eco_change.log" "$logs/eco_route_1.log" "$logs/eco_repair.log" \
+        "$logs/eco_repair_route_1.log" "$logs/eco_swap.log" "$eco/eco_added.tsv" "$eco/eco_removed.tsv" \
+        "$eco/eco_repair_added.tsv" "$eco/eco_repair_resized.tsv" "$eco/eco_rerouted.txt" "$eco/eco_touched.txt" \
+        "$eco/eco_repair_touched.txt"; do
     [ -s "$file" ] || { echo "eco_excerpts: no $file" >&2; exit 1; }
 done
 
@@ -29,6 +31,14 @@ done
         grep -h '^eco_route:' "$log"
     done
     echo
+    echo "== repair"
+    grep -h '^eco_repair:' "$logs/eco_repair.log"
+    for log in "$logs"/eco_repair_route_[123].log; do
+        echo
+        echo "== $(basename "$log" .log)"
+        grep -h '^eco_route:' "$log"
+    done
+    echo
     echo "== swap"
     grep -h '^vt_swap: \(before\|round\|after\|left\|[0-9]* swaps\)' "$logs/eco_swap.log"
     echo
@@ -40,14 +50,16 @@ done
         else echo "($check: failed or not run, no output)"; fi
     done
     echo
-    echo "== nets routed: $(wc -l < "$eco/eco_touched.txt") with changed pins, $(( $(wc -l < "$eco/eco_rerouted.txt") - $(wc -l < "$eco/eco_touched.txt") )) held nets given back"
-    echo "== cells: $(( $(wc -l < "$eco/eco_added.tsv") - 1 )) added, $(( $(wc -l < "$eco/eco_removed.tsv") - 1 )) removed (runs/excerpts/bfn_engine_eco_cells.tsv)"
+    echo "== nets routed: $(wc -l < "$eco/eco_rerouted.txt") in all; $(wc -l < "$eco/eco_touched.txt") with changed pins in the change, $(wc -l < "$eco/eco_repair_touched.txt") in its repair"
+    echo "== cells: $(( $(wc -l < "$eco/eco_added.tsv") - 1 )) added by the change and $(( $(wc -l < "$eco/eco_repair_added.tsv") - 1 )) by its repair, $(( $(wc -l < "$eco/eco_removed.tsv") - 1 )) removed, $(( $(wc -l < "$eco/eco_repair_resized.tsv") - 1 )) resized by repair (runs/excerpts/bfn_engine_eco_cells.tsv)"
 } > "$out/bfn_engine_eco.txt"
 
 {
     echo "# Release 1.1 ECO at commit $commit: cells added and removed (made by scripts/eco_excerpts.sh)"
     echo -e "change\tinstance\tcell\tx_um\ty_um"
     tail -n +2 "$eco/eco_added.tsv" | sed 's/^/added\t/'
+    tail -n +2 "$eco/eco_repair_added.tsv" | sed 's/^/added by repair\t/'
     tail -n +2 "$eco/eco_removed.tsv" | awk -F'\t' 'BEGIN{OFS="\t"} {print "removed", $1, $2, "", ""}'
+    tail -n +2 "$eco/eco_repair_resized.tsv" | awk -F'\t' 'BEGIN{OFS="\t"} {print "resized by repair", $1, $2 " to " $3, "", ""}'
 } > "$out/bfn_engine_eco_cells.tsv"
 echo "eco_excerpts: wrote $out/bfn_engine_eco.txt and $out/bfn_engine_eco_cells.tsv"

@@ -9,15 +9,17 @@
 
 source flow/bfn_engine/layout.tcl
 source flow/common/report.tcl
+source flow/bfn_engine/eco_def.tcl
 set ::clock_tree_built 1
 
 set base_db $::env(ECO_BASE_DB)
 set base_spef $::env(ECO_BASE_SPEF)
 set patch_file $::env(ECO_PATCH)
 set base_chains $::env(ECO_BASE_CHAINS)
+set clock_coupled_file $::env(ECO_CLOCK_COUPLED)
 set output_db $::env(ECO_OUTPUT_DB)
 set output_dir $::env(ECO_OUTPUT_DIR)
-foreach file [list $base_db $base_spef $patch_file $base_chains] {
+foreach file [list $base_db $base_spef $patch_file $base_chains $clock_coupled_file] {
     if {![file readable $file]} {
         error "eco_change: no file $file"
     }
@@ -199,6 +201,66 @@ proc source_net {source {hints -}} {
     }
 }
 
+# Keep the wires beside the clock nets
+# A base net that takes a new load is routed again, and leaves its old tracks: where those run
+# beside a clock net, the clock loses that coupling and its registers move (2.5 ps at SS on two
+# port registers in the first repaired run, from one weight-store write-data net). The base nets
+# listed by flow/bfn_engine/eco_clock_coupled.py couple to clock nets by 1 fF or more. Their new
+# loads take a copy of the net's driver instead, placed with the new cells, whose inputs join
+# the driver's input nets; those are copied in turn where they are listed too, three levels at
+# most. A net driven by a register, clock gate, macro, tile or port keeps its new loads.
+set clock_coupled {}
+set channel [open $clock_coupled_file r]
+gets $channel
+while {[gets $channel line] >= 0} {
+    dict set clock_coupled [lindex [split $line \t] 0] [lindex [split $line \t] 1]
+}
+close $channel
+set driver_copies {}
+proc quiet_source {net {depth 0}} {
+    set name [string map {\\ {}} [$net getName]]
+    if {![dict exists $::clock_coupled $name] || $depth >= 3} {
+        return $net
+    }
+    if {[dict exists $::driver_copies $name]} {
+        return [dict get $::driver_copies $name]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+        puts "eco_change: $name couples to a clock by [dict get $::clock_coupled $name] fF and keeps its new loads: no gate drives it"
+        return $net
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL|TIE)} [$master getName]]} {
+        puts "eco_change: $name couples to a clock by [dict get $::clock_coupled $name] fF and keeps its new loads: driven by [$master getName]"
+        return $net
+    }
+    set block [ord::get_db_block]
+    set copy_name eco_copy_[string trim [string map {\\ {} . _ \[ _ \] _ $ _} [$inst getName]] _]
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set output [odb::dbNet_create $block ${copy_name}_[[$driver getMTerm] getName]]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $output
+    touch $output
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set input [quiet_source [$iterm getNet] [expr {$depth + 1}]]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+        touch $input
+    }
+    dict set ::new_cells $copy_name $copy
+    dict set ::driver_copies $name $output
+    puts "eco_change: $name couples to a clock by [dict get $::clock_coupled $name] fF: its new loads take $copy_name, a copy of [$inst getName] ([$master getName])"
+    return $output
+}
+
 # Connect the new cells' inputs
 # Clock pins wait for the leaf choice below, scan inputs for the chains.
 set clock_pins {}
@@ -213,7 +275,7 @@ foreach entry $pins {
         lappend clock_pins $iterm [source_net $source $hints]
         continue
     }
-    set net [source_net $source $hints]
+    set net [quiet_source [source_net $source $hints]]
     $iterm connect $net
     touch $net
 }
@@ -231,7 +293,7 @@ foreach entry $endpoints {
     touch [$iterm getNet]
     lappend dead_candidates [[$iterm getNet] getName]
     $iterm disconnect
-    set net [source_net $source $hints]
+    set net [quiet_source [source_net $source $hints]]
     $iterm connect $net
     touch $net
     puts "eco_change: $name/$pin now from $source"
@@ -252,7 +314,7 @@ foreach entry $outputs {
     touch [$iterm getNet]
     lappend dead_candidates [[$iterm getNet] getName]
     $iterm disconnect
-    set new_net [source_net $source $hints]
+    set new_net [quiet_source [source_net $source $hints]]
     $iterm connect $new_net
     touch $new_net
     puts "eco_change: output $port now from $source"
@@ -694,6 +756,9 @@ set channel [open [file join $output_dir eco_touched.txt] w]
 puts $channel [join [lsort [dict keys $touched_nets]] \n]
 close $channel
 write_def [file join $output_dir 14_patched.def]
+
+# The DEF writer lists the supply pins first; the base lists them last (flow/bfn_engine/eco_def.tcl).
+reorder_def_pins [file join $output_dir 14_patched.def] [lmap bterm [$block getBTerms] {$bterm getName}]
 puts "eco_change: [dict size $touched_nets] nets to route, listed in [file join $output_dir eco_touched.txt]"
 
 # List the cells added and removed

@@ -5,7 +5,9 @@ usage: eco_compare.py BASE_SS ECO_SS BASE_FF ECO_FF ECO_TT
 
 Each file is a table from flow/bfn_engine/eco_measure.tcl. The ECO fails when a port register's
 clock arrival moves by more than 1 ps from the base at SS or FF, when a feed-port slack is worse
-than the base's, or when a clock net that the ECO touched has a clock pin over 54 ps at TT.
+than the base's, or when a clock net that the ECO touched has a clock pin over 54 ps at TT. The
+ECO's SS and FF tables must be measured against the base's port budgets: the same reference
+register of each clock as the base's tables name.
 """
 
 import sys
@@ -40,6 +42,16 @@ def main():
         sys.exit(2)
     base_ss, eco_ss, base_ff, eco_ff, eco_tt = (read(path) for path in sys.argv[1:])
     misses = 0
+
+    # Port budgets: the ECO is measured against the base's reference registers
+    for corner, base, eco in (("SS", base_ss, eco_ss), ("FF", base_ff, eco_ff)):
+        if not base.get("reference"):
+            fail(f"no reference register in the base's {corner} table")
+        if base.get("reference") != eco.get("reference"):
+            fail(f"{corner}: the ECO's port budgets are not the base's: reference registers "
+                 f"{eco.get('reference')} against {base['reference']}")
+        print(f"eco_compare: {corner} port budgets at the base's reference registers "
+              + ", ".join(f"{clock} {pin}" for clock, pin in sorted(base["reference"].items())))
 
     # Port-register arrivals
     for corner, base, eco in (("SS", base_ss, eco_ss), ("FF", base_ff, eco_ff)):

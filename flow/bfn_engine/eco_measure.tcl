@@ -23,12 +23,59 @@ read_macro_liberty $corner
 set_cmd_units -time ps -capacitance fF -resistance kOhm -voltage V -current mA -power pW -distance um
 open_stage $::env(MEASURE_DB) "" $corner
 read_spef $::env(MEASURE_SPEF)
-# The SDC places the port budgets at the mean clock arrival once the tree is built.
+# The SDC places the port budgets at the mean clock arrival once the tree is built: at the
+# register nearest the mean (at_mean_arrival). An ECO that adds registers moves the mean, and
+# with it the reference register, with no data path changed: on the first repaired ECO of release
+# 1.1 the reference at SS went from u_cdc_regbus.core_rdata_q[9] to a register 0.8 ps later at
+# setup and 1.8 ps earlier at hold. The chip's budgets do not move with the block's tree, so the
+# change is measured against the base's budgets: with MEASURE_REFERENCE, a base table, the SDC
+# takes the base's reference register of each clock. Sign-off times the change against its own.
 set ::clock_tree_built 1
-read_sdc constraints/bfn_engine.func.sdc
+set sdc constraints/bfn_engine.func.sdc
+if {[info exists ::env(MEASURE_REFERENCE)] && $::env(MEASURE_REFERENCE) ne ""} {
+    set references {}
+    set channel [open $::env(MEASURE_REFERENCE) r]
+    foreach line [split [read $channel] \n] {
+        lassign [split $line \t] kind clock pin
+        if {$kind eq "reference"} {
+            dict set references $clock $pin
+        }
+    }
+    close $channel
+    if {![dict size $references]} {
+        error "eco_measure: $::env(MEASURE_REFERENCE) names no reference register"
+    }
+    set channel [open $sdc r]
+    set text [read $channel]
+    close $channel
+    set helper "source /opt/signoff/sdc.tcl\n"
+    if {[string first $helper $text] < 0} {
+        error "eco_measure: $sdc does not source the port-budget helper"
+    }
+    set override "proc at_mean_arrival {clock} {\n"
+    append override "    set references [list $references]\n"
+    append override "    if {!\[dict exists \$references \$clock\]} { error \"eco_measure: no base reference for \$clock\" }\n"
+    append override "    set pin \[get_pins \[dict get \$references \$clock\]\]\n"
+    append override "    set ::clock_arrival::chosen(\$clock,\[dict get \$references \$clock\]) \$pin\n"
+    append override "    return \[list -clock \$clock -reference_pin \$pin\]\n}\n"
+    set sdc [file rootname $out].sdc
+    set channel [open $sdc w]
+    puts -nonewline $channel [string map [list $helper "$helper$override"] $text]
+    close $channel
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source flow/common/report.tcl
 set channel [open $out w]
+
+# The reference register of each clock's port budgets
+if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
+    error "eco_measure: the SDC chose no reference register"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts $channel "reference\t$clock\t$pin"
+}
 
 # Slew at the clock pins of the listed nets
 if {[info exists ::env(MEASURE_CLOCK_NETS)] && $::env(MEASURE_CLOCK_NETS) ne ""} {

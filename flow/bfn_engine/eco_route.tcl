@@ -29,6 +29,12 @@ foreach name {ECO_ROUTE_DEF ECO_ROUTE_NETS ECO_ROUTE_RELEASE ECO_ROUTE_ATTEMPT E
     }
 }
 set output_dir $::env(ECO_ROUTE_OUTPUT_DIR)
+# The route of the change and the route of its repair write their lists and reports under names
+# of their own: ECO_ROUTE_NAME is eco_route or eco_repair_route.
+set name_of_route eco_route
+if {[info exists ::env(ECO_ROUTE_NAME)] && $::env(ECO_ROUTE_NAME) ne ""} {
+    set name_of_route $::env(ECO_ROUTE_NAME)
+}
 foreach file [concat [list $::env(ECO_ROUTE_DEF) $::env(ECO_ROUTE_NETS) $::env(ECO_ROUTE_RELEASE)] $::env(ECO_ROUTE_LEFS)] {
     if {![file readable $file]} {
         error "eco_route: no file $file"
@@ -157,6 +163,46 @@ foreach net [$block getNets] {
 }
 puts "eco_route: [dict size $to_route] nets to route, [dict size $released] given back by earlier routes, [dict size $held] nets held, [expr {[clock seconds] - $start}] s"
 
+# Keep the routed nets off the held clock wires
+# A new wire beside a clock wire adds its coupling to the clock net, and every register below
+# moves. In the first run on the release 1.0.1 base, one rerouted data net ran beside the core
+# clock's column trunk on M6 and added 2.7 fF to it, which moved every register under that
+# trunk by up to 2.9 ps at SS (the bound is 1 ps). Each held clock shape on the clock layers
+# (M4 to M7) therefore gets an obstruction for the route, keepout_tracks tracks wider on each
+# side across the layer's direction and one track longer at each end, so that no routed wire
+# runs on the tracks next to it. The obstructions go once the route is done.
+set keepout_tracks 2
+set keepout_layers {M4 M5 M6 M7}
+set keepouts {}
+foreach net [dict values $held] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni $keepout_layers} {
+                continue
+            }
+            set pitch [$layer getPitch]
+            set across [expr {$keepout_tracks * $pitch}]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set dx $pitch
+                set dy $across
+            } else {
+                set dx $across
+                set dy $pitch
+            }
+            lappend keepouts [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        }
+    }
+}
+puts "eco_route: [llength $keepouts] obstructions beside the held clock wires on $keepout_layers, $keepout_tracks tracks a side"
+
 # The held nets of the cells within 3 um of an instance
 proc nets_beside {inst} {
     set block [ord::get_db_block]
@@ -179,8 +225,8 @@ proc nets_beside {inst} {
 }
 
 # Route
-set drc_report [file join $output_dir eco_route_drc.rpt]
-global_route -congestion_report_file [file join $output_dir eco_route_congestion.rpt]
+set drc_report [file join $output_dir ${name_of_route}_drc.rpt]
+global_route -congestion_report_file [file join $output_dir ${name_of_route}_congestion.rpt]
 file delete $drc_report
 utl::teeStringBegin
 set failed [catch {
@@ -232,7 +278,7 @@ if {$failed} {
         if {![llength $give_back]} {
             error "eco_route: $markers router markers among the routed nets alone, see $drc_report"
         }
-        file copy -force $drc_report [file join $output_dir eco_route_drc_$::env(ECO_ROUTE_ATTEMPT).rpt]
+        file copy -force $drc_report [file join $output_dir ${name_of_route}_drc_$::env(ECO_ROUTE_ATTEMPT).rpt]
     }
 }
 if {[llength $give_back]} {
@@ -250,7 +296,13 @@ if {[llength $give_back]} {
     exit 3
 }
 
-# Take the copies off and attach each held net's own wires again
+# Take the obstructions and the copies off, and attach each held net's own wires again
+foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
+if {[llength [$block getObstructions]]} {
+    error "eco_route: [llength [$block getObstructions]] obstructions are left in the layout"
+}
 foreach net [dict values $held] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -261,7 +313,7 @@ foreach net [dict values $held] {
     $net clearSpecial
     [dict get $held_wires [$net getName]] attach $net
 }
-check_antennas -report_file [file join $output_dir eco_route_antennas.rpt]
+check_antennas -report_file [file join $output_dir ${name_of_route}_antennas.rpt]
 
 # Count the nets routed
 # Those to route, those given back to the router, and any other whose wires changed, which
@@ -285,14 +337,14 @@ foreach name [dict keys $to_route] {
 }
 # Clock nets given back to the router join the ECO's list of touched clock nets for the
 # clock-slew check (mk/eco.mk).
-set channel [open [file join $output_dir eco_route_clock_nets.txt] w]
+set channel [open [file join $output_dir ${name_of_route}_clock_nets.txt] w]
 foreach name [lsort [dict keys $released]] {
     if {[[$block findNet $name] getSigType] eq "CLOCK"} {
         puts $channel $name
     }
 }
 close $channel
-set channel [open [file join $output_dir eco_rerouted.txt] w]
+set channel [open [file join $output_dir ${name_of_route}_nets.txt] w]
 puts $channel [join [concat [lsort [dict keys $to_route]] [lsort [dict keys $released]]] \n]
 close $channel
 puts "eco_route: nets routed: [dict size $to_route] with changed pins, [dict size $released] more given back to the router (bound $max_rerouted)"

@@ -245,7 +245,7 @@ $(ENGINE)/13_swap.odb: $(ENGINE)/12_eco.odb $(ENGINE)/12_eco.spef flow/bfn_engin
 # ECO's swap stage (mk/eco.mk), not from stages 2 to 13 of this file, which rebuild a layout of
 # their own and are kept for study.
 ENGINE_ECO := $(ENGINE)/eco
-ENGINE_FINAL_INPUT := $(ENGINE_ECO)/15_swap.odb
+ENGINE_FINAL_INPUT := $(ENGINE_ECO)/16_swap.odb
 $(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE_FINAL_INPUT) flow/bfn_engine/final.tcl
 	$(call logged,bfn_engine,final,FINAL_INPUT=$(ENGINE_FINAL_INPUT) $(OPENROAD) flow/bfn_engine/final.tcl)
 

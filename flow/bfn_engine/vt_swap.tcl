@@ -129,11 +129,16 @@ proc swap_to {inst master} {
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
 }
 
-# Setup is mended to a margin above zero: sign-off times each corner in a session of its own
-# and read the swaps' last endpoint 0.2 ps (working build of the fourth pass, +0.4 to +0.2 ps)
-# and 0.26 ps (clean run at 89b587c, +0.2 to -0.06 ps) worse than this stage, which loads both
-# corners in one. 3 ps is ten times the larger difference. Hold is mended to zero.
-set setup_margin 3.0
+# Setup is mended to a margin above zero: sign-off times each corner in a session of its own,
+# and the SDC then takes the register nearest the mean clock arrival at that corner alone as the
+# reference of the port budgets, where this stage, with both corners loaded, takes the one
+# nearest at both. The two read the swaps' last endpoint 0.2 ps (working build of the fourth
+# pass) and 0.26 ps (clean run at 89b587c) apart, but 3.3 ps on release 1.0.1 (this stage +3.4
+# ps, sign-off +0.07 ps, on feed_tready[3]) and 3.7 ps on the first repaired ECO of release 1.1
+# (+3.5 ps here, -0.19 ps at SS alone on feed_tready[5], the same data path as the base's with
+# the reference moved from core_rdata_q[9] to lane_q[58]). 8 ps is over twice the largest
+# difference. Hold is mended to zero.
+set setup_margin 8.0
 
 # Mend one endpoint: delay is max for setup at SS, min for hold at the scene given
 # step is +1 for a faster cell, -1 for a slower one. A swap stays only where the endpoint's
