@@ -687,6 +687,7 @@ puts "eco_change: [expr {[llength $detached] / 2}] other nets' wires kept across
 # global route, which stops when a cell is removed under it (GRT-0703). Nets are found by name
 # each time, since a removal can take a net that is still listed.
 set removed_count 0
+set kept_dead_cells {}
 set removed_cells {}
 set removed_nets {}
 proc sweep_net {name {lost_load 0}} {
@@ -706,6 +707,33 @@ proc sweep_net {name {lost_load 0}} {
     foreach inst $drivers {
         if {[regexp {^(SDF|DFF|ICG|TIE|fakeram|bfn_tile)} [[$inst getMaster] getName]]} {
             set dead 0
+        }
+    }
+    # A dead gate on a net beside a clock net stays, with its output unconnected, so that the
+    # net keeps its load and its wires (the weight-store write-data net of the second run lost
+    # a load here and was routed again).
+    if {$dead} {
+        foreach inst $drivers {
+            foreach iterm [$inst getITerms] {
+                set input [$iterm getNet]
+                if {[$iterm getIoType] eq "INPUT" && $input ne "NULL" && [dict exists $::clock_coupled [string map {\\ {}} [$input getName]]]} {
+                    puts "eco_change: kept [$inst getName] ([[$inst getMaster] getName]) unconnected at its output: its input net [$input getName] couples to a clock"
+                    lappend ::kept_dead_cells [$inst getName]
+                    set dead 0
+                }
+            }
+        }
+        if {!$dead} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+            }
+            dict unset ::touched_nets $name
+            lappend ::removed_nets $name
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            odb::dbNet_destroy $net
+            return
         }
     }
     if {!$dead} {
@@ -743,7 +771,7 @@ proc sweep_net {name {lost_load 0}} {
 foreach name [lsort -unique $dead_candidates] {
     sweep_net $name
 }
-puts "eco_change: $removed_count base cells removed"
+puts "eco_change: $removed_count base cells removed, [llength $kept_dead_cells] dead cells kept beside clock-coupled nets"
 
 # Connect the new cells' supply pins
 global_connect
