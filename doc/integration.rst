@@ -11,7 +11,7 @@ Release 1.1 adds one register and a new ID, and changes nothing else at the port
 * ``CLIP`` at ``0x001C``, read-only and read-clear, reset 0. Bit k is set when a sample of feeder-link port k is saturated by its scaling unit since the last read. The flag is set when the sample is scaled, up to about 920 core cycles before the port sends it, and longer while the port is held back, so a read of ``CLIP`` can report a saturated sample that has not left the port yet. A saturation in the cycle of a read is reported by the next read. A write to ``0x001C`` gets an ERROR response.
 * ``ID`` reads ``0x42464E02`` (release 1.0 and 1.0.1: ``0x42464E01``). Software that checks the ID must accept the new value.
 
-The change is a functional ECO on the release 1.0.1 layout: the outline, the pins and their order, the placement of every cell of 1.0.1 but the few that the change replaces, and every wire that the change did not route again are kept (``runs/eco_clip.rst``). The tile is that of release 1.0.1, unchanged. Take again from release 1.1:
+The change is a functional ECO on the release 1.0.1 layout: the outline, the pins and their order, the place of every cell of 1.0.1 but the few that the change replaces, and every wire that the change did not route again are kept (``runs/eco_clip.rst``). Some base cells on the changed nets take another threshold voltage, or a larger size in place where it fits; gates of the old logic whose inputs run beside clock nets stay, with their outputs unconnected, so that those nets keep their wires. The tile is that of release 1.0.1, unchanged. Take again from release 1.1:
 
 * the engine's GDS, netlist, SPEF, Liberty views at SS and FF, hand-off SDC and scan-chain list (new flops stand in chains 0, 1, 3 and 7);
 * the engine's LEF is the same as release 1.0.1's: the outline, pins and blockages did not change, and the hand-off check compares the two files;

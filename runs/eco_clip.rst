@@ -168,14 +168,107 @@ So this ECO misses timing and two of its own checks, and was not signed off. The
 
 A repair of the new logic was tried in the working tree and is not committed: after the placement, every base cell and every net that the change did not touch were set dont_touch, and ``repair_design`` was to size the new cells and buffer the changed nets on placement estimates. It stopped at once with RSZ-3006: a buffer in front of the loads of a changed net whose load is a base cell, which dont_touch forbids. On placement estimates the patched engine read -299.1 ps of setup at SS and -49.0 ps of hold at FF before repair, the base's own nets included, since the estimate replaces their extracted wires.
 
+The second run: keep-outs, repair and the port order
+----------------------------------------------------
+
+The first run's misses were traced before the chain was run again (working tree, 2026-12-27, 03:30 to 05:50 UTC, on the same base):
+
+* **Port-register arrivals.** A probe of the clock path to ``u_spine.skew_stage[2].beams_q[205]`` in both layouts at SS showed every clock cell the same, but the net of the column trunk ``clock_trunk_column_2`` 2.7 fF heavier (17.63 to 20.33 fF at the trunk's output in the timing report; 14.34 to 17.04 fF in the SPEF), which put 3 ps on every register below it. The SPEF gave the cause: a weight-store write-data net that the change had routed again now ran on the track beside the trunk's M6 wire, with about 4.3 fF of coupling where the base had none. The route of the changed nets could take any free track, the ones next to clock wires included.
+* **Timing.** The patch's gates keep synthesis's drive (mostly 1), and nothing sized them to their routed wires: the worst path, into ``u_scale_r1.clip_3_q``, ran through 12 new gates after a base inverter whose load had grown to 26 pins, and the flop's gated leaf is 90 ps ahead of the launching register.
+* **LEF.** The DEF writer lists the supply pins first, and the route's session reads the DEF, so the ports of its database, and of the abstract written from it, come in another order than the base's.
+
+Changes to the chain:
+
+* ``eco_route.tcl`` puts an obstruction over every held clock wire on M4 to M7 for the route, two tracks wider on each side across the layer and one track longer at each end, and takes them off before the database is written (4,477 obstructions on the engine).
+* ``eco_def.tcl`` writes the PINS section of each patched DEF back in the database's order of ports.
+* ``eco_repair.tcl``, a new stage after the first route and its extraction, repairs the change alone on the extracted wires: the new cells, the changed nets (clock nets excepted) and the base cells on them are free, everything else is dont_touch. ``repair_design``, then ``repair_timing -setup`` by threshold-voltage swap, sizing and buffering only, then hold repair. A base cell that repair gave another outline keeps it only if it fits where it stands (every other base cell locked); otherwise it takes its base size at the new threshold voltage, back in its place. The cells are legalised into free sites, and every net whose pins changed or moved is routed again by a second run of ``eco_route.tcl`` (its lists and reports named ``eco_repair_route``), then extracted, and the swap stage follows.
+* The repair first stopped on RSZ-3006 when base cells were dont_touch: a buffer in front of a base load is refused. Freeing the base cells on the changed nets mended that.
+
+.. list-table:: Second run (working tree, 03:48 to 05:46 UTC)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Change
+     - the same 367 cells added and 76 removed as the first run, 652 nets to route; 530 s
+   * - Route 1 and 2
+     - 4,477 obstructions; route 1: 1,564 violations after the first iteration, 7 markers after eight, 7 held nets given back (again the clock leaf ``clknet_2_0__leaf_u_core_regs.request_clk``); route 2: 0 markers, 1,192 s
+   * - Port-register arrivals after the route (SS, before repair)
+     - within 0.12 ps of the base on 509 of 511 registers; ``u_channel_regs.shift_cell[188].value_q[0]`` and ``shift_cell[10].value_q[0]`` 2.55 and 2.47 ps early
+   * - Repair
+     - before: setup -250.9 ps at SS, hold -11.6 ps at FF, 129 slew misses; ``repair_design`` 65 buffers, 23 slew misses left; setup -3.0 ps; hold -2.2 ps at FF; 4 base cells swapped to another threshold voltage, 2 sized in place (``_21958_`` INVx2 to INVx13, ``_22052_`` NAND2x1 to NAND2x2), 1 kept at its outline; 71 cells added; 145 nets to route again
+   * - Repair route
+     - route 1: 4 held nets given back; route 2: 0 markers, 997 s
+   * - Swap stage (both corners in one session)
+     - before setup -3.0 ps at SS, hold +5.2 ps at FF; after 3 swaps setup **+3.5 ps** at SS and hold **+5.2 ps** at FF; 3 slew misses left
+   * - Port-register arrivals (``eco_compare.py``)
+     - **fail** on the same two registers: 2.56 ps at SS, 1.99 ps at FF; every other register within 0.3 ps
+   * - Feed-port slack
+     - **fail** on four figures; setup from the input ports at SS -0.19 ps (base +0.06 ps)
+   * - Touched clock nets at TT
+     - 13.8 ps at worst (bound 54)
+
+Both remaining misses were traced:
+
+* The two registers sit below ``clock_tap_column_2``, whose net lost 1.9 fF (26.69 to 24.83 fF): the write-data net ``u_weight_store.page_macros[0].row_macros[1].u_sram.write_data[115]``, which takes a new load, ran on the track beside that net in the base (2.9 fF of coupling) and was routed elsewhere. The keep-outs stop new coupling; they cannot give back coupling that a rerouted base net takes away.
+* The feed-port paths are the base's, cell for cell and wire for wire; what moved is the reference of the port budgets. The SDC places the budgets at the register nearest the mean clock arrival (``at_mean_arrival``), and the 11 new registers and the two early ones moved the mean, so the reference at SS went from ``u_cdc_regbus.core_rdata_q[9]`` to ``u_beam_in.stage_lane[2].lane_q[58]``: 0.8 ps later at setup (the input budget of ``feed_tready[5]`` then leaves -0.19 ps) and 1.8 ps earlier at hold.
+* The swap stage read +3.5 ps where SS alone reads -0.19 ps: with both corners loaded, the SDC takes the register nearest the mean at both corners as the reference. Release 1.0.1 itself shows the same gap (+3.4 ps in the flow, +0.07 ps at sign-off), larger than the 0.26 ps that the stage's setup margin of 3 ps was set against.
+
+The third run: copies of drivers beside clock nets, a wider swap margin and the base's budgets
+-----------------------------------------------------------------------------------------------
+
+Changes to the chain after the second run:
+
+* ``eco_clock_coupled.py`` lists the base nets with 1 fF or more of coupling to clock nets in the base's SPEF (576 of the 14,194 signal nets that couple to a clock at all). ``eco_change.tcl`` gives the new loads of such a net a copy of its driver instead (three levels at most; a net driven by a register, clock gate, macro, tile or port keeps its loads), so that the net is not routed again. ``eco_repair.tcl`` keeps a base cell at its outline where one of its nets is listed.
+* ``vt_swap.tcl`` mends setup to 8 ps instead of 3 ps: its margin was set against a gap of 0.26 ps between the stage and sign-off, and release 1.0.1 and the second run show 3.3 and 3.7 ps.
+* ``eco_measure.tcl`` measures the change against the base's port budgets: it records the reference register of each clock that the SDC chose for the base, and with the base's table given it times the change against the same registers. ``eco_compare.py`` fails a change measured against other registers (``make eco-check-negative`` shows it).
+
+.. list-table:: Third run (working tree, from 05:59 UTC)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Change
+     - 368 cells added (the patch's 367 and ``eco_copy_24387``, an INVx4 copy of the driver of ``u_weight_store.page_macros[0].row_macros[1].u_sram.write_data[115]``, 5.7 fF to clock nets), 76 base cells removed, 654 nets to route
+   * - Route
+     - route 1: 7 markers, 6 held nets given back (again the clock leaf ``clknet_2_0__leaf_u_core_regs.request_clk``); route 2: 1 marker, 1 more given back; route 3: 0 markers, 1,256 s (the routes ran beside a base build in a fresh clone until 06:25)
+   * - Port-register arrivals after the route (SS, before repair)
+     - the same two registers 2.55 and 2.47 ps early: ``write_data[115]`` was still routed again, since the sweep took away its old load ``_27378_``, a gate of the old read path
+   * - Repair
+     - before: setup -252.8 ps at SS, hold -11.8 ps at FF, 121 slew misses; 66 buffers, setup -3.1 ps, hold -2.1 ps at FF; 31 base cells swapped to another threshold voltage, 1 sized in place (``_21958_`` INVx2 to INVx13), 2 kept at their outline; 72 cells added; 146 nets to route again
+   * - Repair route
+     - 4,547 obstructions; route 1: 5 markers, 5 held nets given back; route 2: 0 markers, 1,257 s
+   * - Swap stage (margin 8 ps)
+     - before setup -3.7 ps at SS and hold +5.2 ps at FF; 9 swaps; after, setup **+13.8 ps** at SS and hold **+5.2 ps** at FF in the stage's own timing; 3 slew misses left, all at the change's own gates: 328.4 ps at ``eco_27919/B`` and ``eco_27922/B`` and 321.0 ps at ``eco_27924/A`` (limit 320)
+   * - Kept wires (``eco_wires.py``)
+     - pass: of 27,550 base nets, 813 routed again or removed, the other 27,177 with the same pins and wires
+   * - LEF against the base's
+     - **pass**: the same file byte for byte
+   * - Port budgets of the comparison
+     - the base's reference registers at SS (``u_cdc_regbus.core_rdata_q[9]``, ``fabric_rdata_q[11]``) and at FF (``u_channel_regs.peak_cell[15].value_q[4]``, ``u_cdc_regbus.fabric_addr_q[7]``)
+   * - Port-register arrivals
+     - **fail** on the same two registers, 2.56 ps at SS and 1.99 ps at FF
+   * - Feed-port slack against the base's budgets
+     - setup from the input ports at SS +0.06 to **+10.92 ps**; four figures worse by 0.01 to 0.03 ps, which the check counts as misses: hold from the inputs at SS (+28.71 to +28.68), setup to the outputs at SS (+130.68 to +130.66), setup from the inputs at FF (+145.64 to +145.63), hold to the outputs at FF (+30.17 to +30.15)
+   * - Touched clock nets at TT
+     - 13.4 ps at worst on 6 nets (bound 54)
+   * - Sign-off, in parts (``signoff run --only``, 08:16 UTC)
+     - ``equiv`` PASS (the whole patch proved against the 1.1 synthesis); ``placement`` PASS; ``frozen`` 5 of 6 items: ports, pins, pin order, outline and placement kept, and one fail, the exception ``FILLER_*`` matching no change (sign-off finds no change of the fill), now taken out of ``signoff/bfn_engine.toml``; @@SIGNOFF_REST@@
+   * - Picture
+     - ``runs/img/bfn_engine_eco.png``: the 440 new cells (the change's 368 and the repair's 72) framed in red, new registers in blue
+
+The sweep now leaves a dead gate in place, its output unconnected, where one of its input nets is listed as beside a clock net (``e01c922``), so that the net keeps its load and its wires. A fourth run with that change started at 07:33 UTC in a clone of ``e01c922`` whose build folder holds copies of the working tree's base and engine synthesis.
+
+
 Open
 ----
 
-* New cells are still placed in free sites whatever base wires pass over their pins; the router then gives back the held nets in the way (three on the tile trial, eight on the engine). The bound of 400 nets given back has not been reached.
-* A repair of the new logic before the route: sizing of the new cells and buffers on the long changed nets, without resizing or moving a base cell (the dont_touch trial above failed), and a repair after the route of the nets that it touches.
-* The port-register arrivals moved up to 2.86 ps with no clock cell changed; where from (coupling of the new wires to the clock nets, the extra loads on two leaves, or the clock net given back) is not found.
-* The LEF's pin order after the DEF round trip.
-* The trial's detailed route, extraction, swap stage and checks; the chain from a clean checkout on the 1.0.1 base; ``[frozen]`` in the engine's configuration with the removed cells and fill as exceptions; sign-off, whose ``equiv`` check is the proof of the whole patch.
-* A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
+* The port-register arrival check fails on two registers (2.56 ps at SS against 1 ps) in every run so far. The fourth run's change keeps the dead gate that held the net beside their clock tap; whether that brings them within 1 ps is not yet measured.
+* Four feed-port figures come out 0.01 to 0.03 ps worse than the base's against the base's budgets, and the check allows none. Their paths were not yet traced.
+* Three slew misses at the change's own gates (328.4 ps against 320 ps) survive the repair and the swap stage; repair_design left 23 slew misses after its pass, which were not yet traced.
+* The route gives back 6 to 8 held nets each run, always the clock leaf ``clknet_2_0__leaf_u_core_regs.request_clk`` among them, and needs two or three routes of about 20 minutes: new cells are placed wherever base wires pass over their pins.
+* The removed-cell list of ``[frozen]`` follows the change stage's ``eco_removed.tsv`` by hand.
+* No run from a clean checkout, no whole sign-off run, no release bars and no hand-off for 1.1. A ``make base-tile`` in a fresh clone of ``b10ba41`` ran from 03:30 to 06:25 UTC up to the base engine's ECO stage and was stopped to free the machine for the ECO runs.
 * The pin-access check is not yet shown failing on a bad placement.
-* The largest move of 19.9 um against a bound of 20 um shows the free sites near the AHB slave and the read-data registers running short with the 956-cell patch.
+* A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
+* OpenROAD has no router that adds a branch to a kept wire; a base net that gains or loses a load is routed again whole, which is why nets beside clock nets are spared by copies and kept gates rather than routed.

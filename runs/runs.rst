@@ -673,6 +673,42 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - 
      - 
+   * - bfn_engine
+     - release 1.1 ECO, second run, working tree on the same base copy (03:48 to 05:46 UTC): clock keep-outs in the route (4,477 obstructions), repair stage and second route, base port order in the DEF; 367 cells added and 65 by repair, 7 and 4 held nets given back; swaps to setup +3.5 ps at SS and hold +5.2 ps at FF in the stage's view; own checks: two port registers 2.56 ps off (bound 1), feed-port setup from the inputs -0.19 ps at SS, the budgets' reference register moved by the new registers: fail (``eco_clip.rst``)
+     - +3.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 
+     - 
+   * - bfn_engine and bfn_tile
+     - ``make base-tile`` in a fresh clone of ``b10ba41`` (03:30 to 06:25 UTC): the base's worktree and build ran through the tile and the engine up to the engine's ECO stage, beside the ECO runs; stopped there to free the machine, so no result (``eco_clip.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bfn_engine
+     - release 1.1 ECO, third run, working tree at ``3c6992f`` (05:59 to 08:25 UTC): driver copy for one clock-coupled net, swap margin 8 ps, feed ports measured against the base's budgets; 368 cells added and 72 by repair, 76 removed, 737 nets routed, 27,177 base nets kept; setup +13.8 ps at SS and hold +5.2 ps at FF in the stage's view, 3 slew misses (328.4 ps); LEF the base's byte for byte; own checks: two port registers 2.56 ps off, four feed-port figures 0.01 to 0.03 ps worse: fail; ``signoff run --only``: equiv PASS, placement PASS, frozen one unused exception (``eco_clip.rst``, ``excerpts/bfn_engine_eco.txt``)
+     - +13.8
+     - 0
+     - +5.2
+     - 0
+     - @@DRC@@
+     - 
+     - 
+   * - all
+     - CI (``.ci/run``) on a fresh clone of ``3c6992f`` with an empty HOME, beside an ECO route: pass, 11 min 25 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------

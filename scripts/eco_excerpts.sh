@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 eco=build/bfn_engine/eco
 logs=build/bfn_engine/logs
 out=runs/excerpts
-commit=$(git rev-parse --short HEAD)
+# The commit whose scripts made the build: the first argument, or the checked-out one
+commit=${1:-$(git rev-parse --short HEAD)}
 for file in "$logs/eco_patch_proven.log" "$logs/eco_change.log" "$logs/eco_route_1.log" "$logs/eco_repair.log" \
         "$logs/eco_repair_route_1.log" "$logs/eco_swap.log" "$eco/eco_added.tsv" "$eco/eco_removed.tsv" \
         "$eco/eco_repair_added.tsv" "$eco/eco_repair_resized.tsv" "$eco/eco_rerouted.txt" "$eco/eco_touched.txt" \

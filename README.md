@@ -8,7 +8,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 Release 1.0.1 is **signed off** at both levels and is the current release. One `make signoff` in one piece, from an empty build folder in a fresh clone of `f1a37a3` (branch `release-1.0.1`; 21:54 UTC on 2026-12-26 to 02:30 UTC on 2026-12-27, beside a second build and other work), passed all nine steps: SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check with its failing case (`runs/excerpts/release_1.0.1/`). A second clean clone of the same commit at a path of another length gave all 45 stage outputs of both levels the same byte for byte (`runs/determinism.rst`, `runs/excerpts/builds_1.0.1.txt`). Release bars (`signoff run --release`) and `make handoff` ran on the same files (`doc/release.rst`, Release 1.0.1). Release 1.0.1 is the 1.0 RTL with the fixes that make builds repeat and with a slew limit on every input of the engine's Liberty views; its tile's final database is byte for byte release 1.0's.
 
-Release 1.1 adds a read-clear clip register, CLIP at `0x001C`, and reads ID `0x42464E02` (`doc/interface.rst`, `doc/plan.rst`, Release 1.1). Its RTL, specification, model and bench are done (commit `aaad1a4`; the bench's 12 runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants). It is made as a functional ECO on the release 1.0.1 layout (`mk/eco.mk`, `runs/eco_clip.rst`): `make signoff` now builds the base in a worktree under `build/base`, links its tile, and takes the engine from the ECO. The ECO's chain has run once in a working tree on a copy of the second clean build of 1.0.1 (`runs/eco_clip.rst`): every wire of the nets that it did not change was kept, but with no repair of the new logic it misses setup by 115.5 ps at SS and hold by 10.2 ps at FF, and it misses its own checks of the port registers' clock arrivals (2.86 ps against 1 ps) and of feed-port slack. It has not run from a clean checkout, and **release 1.1 is not signed off**.
+Release 1.1 adds a read-clear clip register, CLIP at `0x001C`, and reads ID `0x42464E02` (`doc/interface.rst`, `doc/plan.rst`, Release 1.1). Its RTL, specification, model and bench are done (commit `aaad1a4`; the bench's 12 runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants). It is made as a functional ECO on the release 1.0.1 layout (`mk/eco.mk`, `runs/eco_clip.rst`): `make signoff` now builds the base in a worktree under `build/base`, links its tile, and takes the engine from the ECO. The ECO places and routes the change with every other wire held and its routes kept two tracks off the clock wires, spares the base nets beside clock nets (their new loads take a copy of the driver, and dead gates on them stay), repairs the new logic on its routed wires (buffers, sizing and threshold-voltage swaps; base cells only swapped or sized in place) and routes the repaired nets again. Its third run in a working tree, on a copy of 1.0.1's clean build (commit `3c6992f`, `runs/eco_clip.rst`), meets timing in the flow's own view (setup +13.8 ps at SS, hold +5.2 ps at FF), keeps the LEF byte for byte and 27,177 base nets' wires, and passes sign-off's `equiv`, `placement` and, but for one unused exception since taken out, `frozen`. It still misses its own checks: two port registers' clock arrivals move 2.56 ps (bound 1 ps), four feed-port figures are 0.01 to 0.03 ps worse than the base's, and three pins of the new logic have 328 ps of slew against 320 ps. A fourth run with the gate that causes the two arrivals kept in place had not finished. It has not run from a clean checkout, and **release 1.1 is not signed off**.
 
 The figures below are those of release 1.0.1's `make signoff` at `f1a37a3`. Release 1.0's are in `doc/release.rst` and `runs/excerpts/` (one-piece run at `590c158`).
 
@@ -54,7 +54,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 | `scripts/engine_excerpts.sh`, `scripts/signoff_excerpts.sh` | Write the short excerpts in `runs/excerpts/` from the engine's last build and the last `make signoff` |
 | `make handoff` | GDS, LEF, Liberty (SS and FF, each written with its corner alone, its input constraints rewritten from the level's own timing and checked within 0.5 ps), netlists, SPEF and stand-alone SDC (func and shift, written from the final databases) of both levels in `build/handoff/`, and the generated pin-order and clock-latency tables of `doc/integration.rst`; `make handoff-sdc-negative` shows the SDC check failing on an SDC that sources a file |
 | `make handoff-timing` | The engine timed by OpenSTA on the tile's Liberty views at SS and FF in both modes, against the flat timing record |
-| `make base`, `make eco-patch`, `make eco-change`, `make eco-check` | Release 1.1's ECO: release 1.0.1 built by its own rules in a worktree under `build/base`, the patch of the 1.1 netlist against it with its proof, the change on the base's final database, and the checks against the base (`make eco-check-negative` shows the comparison failing on a moved port register) |
+| `make base`, `make eco-patch`, `make eco-change`, `make eco-check` | Release 1.1's ECO: release 1.0.1 built by its own rules in a worktree under `build/base`, the patch of the 1.1 netlist against it with its proof, the change on the base's final database with its route, repair, second route and swaps, and the checks against the base (`make eco-check-negative` shows the comparison failing on a moved port register and on other port budgets) |
 | `scripts/compare_builds.sh A B` | The SHA-256 of each stage's output of two build folders, which fails on any difference or missing file |
 | `scripts/ir_layers.tcl` | The engine's static drop by layer over a window, with the sign-off run's feed points and power (`runs/engine_routing.rst`) |
 | `scripts/tile_power.tcl` | The tile's pin toggle rates and power by group from a sign-off run's power check (`runs/power.rst`) |
