@@ -131,7 +131,7 @@ The plan for the clip register and its ECO was read the same way against the rel
      - The nearest clock leaf of a new flop can be a port register's group buffer, where eight more loads move the port registers and their slew.
      - high
      - Each new flop's leaf is chosen by query, never one that clocks a port register or whose pins already exceed 60 ps of slew at SS. The routes of the change keep two tracks from every held clock wire on M4 to M7, and a base net beside a clock net keeps its wires: its new loads take a copy of its driver, and a dead gate on it stays.
-     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``. In the working tree the first run moved port registers 2.86 ps (coupling of new wires to a clock trunk); with the keep-outs all but two stayed within 0.3 ps, and those two moved 2.56 ps where a rerouted base net had left a clock net's side (``runs/eco_clip.rst``)
+     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``. In the working tree the first run moved port registers 2.86 ps (coupling of new wires to a clock trunk); with the keep-outs all but two stayed within 0.3 ps, and those two moved 2.56 ps where a rerouted base net had left a clock net's side; with the dead gate on that net kept, all 511 stayed within 0.21 ps at SS after the route (fourth run, stopped before its repair; ``runs/eco_clip.rst``)
    * - R22
      - Two clean builds could never match byte for byte, since the GDS writer stamps the time into its headers, and a fix that changed no layout left the base at the unfixed release commit.
      - high

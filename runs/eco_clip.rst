@@ -253,19 +253,21 @@ Changes to the chain after the second run:
    * - Touched clock nets at TT
      - 13.4 ps at worst on 6 nets (bound 54)
    * - Sign-off, in parts (``signoff run --only``, 08:16 UTC)
-     - ``equiv`` PASS (the whole patch proved against the 1.1 synthesis); ``placement`` PASS; ``frozen`` 5 of 6 items: ports, pins, pin order, outline and placement kept, and one fail, the exception ``FILLER_*`` matching no change (sign-off finds no change of the fill), now taken out of ``signoff/bfn_engine.toml``; @@SIGNOFF_REST@@
+     - ``equiv`` PASS (the whole patch proved against the 1.1 synthesis); ``placement`` PASS; ``frozen`` 5 of 6 items: ports, pins, pin order, outline and placement kept, and one fail, the exception ``FILLER_*`` matching no change (sign-off finds no change of the fill), now taken out of ``signoff/bfn_engine.toml``; ``slack`` PASS (39 of 39 items: setup and hold in both modes at every corner, one corner a session); ``electrical`` **fail** on the three slew pins and on 13 AHB address ports (``ahb_haddr[2]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` and 8 more) that now meet logic with no buffer between; ``lvs`` **fail** on 8 shorts, among them wires into the inside of the new flops ``u_core_regs.clip_q[5]``, ``clip_q[4]`` and ``clip_q[0]`` and pairs of nets (``_11957_`` to ``net1799``, ``_05546_`` to ``net1800``): the router checks the held wires, which it reads as fixed shapes, against nothing else fixed, so a base wire over a new cell's pin or inner shapes on the same layer stands unseen unless a routed net meets it; ``clocks`` PASS (16 of 16); ``routing`` and ``drc`` (a run of its own) were still running when these records were written.
    * - Picture
      - ``runs/img/bfn_engine_eco.png``: the 440 new cells (the change's 368 and the repair's 72) framed in red, new registers in blue
 
-The sweep now leaves a dead gate in place, its output unconnected, where one of its input nets is listed as beside a clock net (``e01c922``), so that the net keeps its load and its wires. A fourth run with that change started at 07:33 UTC in a clone of ``e01c922`` whose build folder holds copies of the working tree's base and engine synthesis.
+The sweep now leaves a dead gate in place, its output unconnected, where one of its input nets is listed as beside a clock net (``e01c922``), so that the net keeps its load and its wires. A fourth run with that change ran from 07:33 UTC in a clone of ``e01c922`` whose build folder held copies of the working tree's base and engine synthesis. The change stage kept three gates (``_27378_`` on ``write_data[115]``, ``_27386_`` on ``net5760``, ``_27414_`` on ``net7251``), so six fewer cells were removed (70), and 649 nets were routed in two routes (6 held nets given back, 0 markers at the end, 1,569 s for the second). Measured after that route and its extraction, at SS against the base's budgets (``eco_measure.tcl`` by hand), every one of the 511 port registers lies within 0.21 ps of the base, the two of the earlier runs included (``shift_cell[188]`` +0.13 ps, ``shift_cell[10]`` +0.21 ps). The run was stopped in its repair stage at 08:44 UTC to leave the machine to the sign-off runs, so its repair, swaps, final figures and checks are not known.
 
 
 Open
 ----
 
-* The port-register arrival check fails on two registers (2.56 ps at SS against 1 ps) in every run so far. The fourth run's change keeps the dead gate that held the net beside their clock tap; whether that brings them within 1 ps is not yet measured.
+* The port-register arrival check failed on two registers (2.56 ps at SS against 1 ps) in the first three runs. In the fourth run, after its first route and before its repair, all 511 registers lie within 0.21 ps at SS; FF and the finished chain are not measured.
 * Four feed-port figures come out 0.01 to 0.03 ps worse than the base's against the base's budgets, and the check allows none. Their paths were not yet traced.
 * Three slew misses at the change's own gates (328.4 ps against 320 ps) survive the repair and the swap stage; repair_design left 23 slew misses after its pass, which were not yet traced.
+* Sign-off's ``lvs`` finds 8 shorts: base wires over the new flops' insides and pins, which no route reports since the router does not check fixed shapes against fixed cells. The change stage has to give the router, before the first route, every held net whose wire overlaps a new cell's pins or inner shapes on their layers; that would also spare most of the routes given back.
+* Sign-off's ``electrical`` finds 13 AHB address ports meeting the change's logic with no buffer between; where the change connects to a port net is not yet traced.
 * The route gives back 6 to 8 held nets each run, always the clock leaf ``clknet_2_0__leaf_u_core_regs.request_clk`` among them, and needs two or three routes of about 20 minutes: new cells are placed wherever base wires pass over their pins.
 * The removed-cell list of ``[frozen]`` follows the change stage's ``eco_removed.tsv`` by hand.
 * No run from a clean checkout, no whole sign-off run, no release bars and no hand-off for 1.1. A ``make base-tile`` in a fresh clone of ``b10ba41`` ran from 03:30 to 06:25 UTC up to the base engine's ECO stage and was stopped to free the machine for the ECO runs.

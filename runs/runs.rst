@@ -697,7 +697,16 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 0
      - +5.2
      - 0
-     - @@DRC@@
+     - 
+     - 
+     - 
+   * - bfn_engine
+     - release 1.1 ECO, fourth run, clone of ``e01c922`` with copies of the working tree's base and synthesis (07:33 to 08:44 UTC): three dead gates kept beside clock-coupled nets, 70 cells removed, 649 nets routed in two routes; after the route, at SS against the base's budgets, all 511 port registers within 0.21 ps of the base; stopped in its repair stage (``eco_clip.rst``)
+     - 
+     - 
+     - 
+     - 0
+     - 
      - 
      - 
    * - all
