@@ -692,12 +692,12 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 
      - 
    * - bfn_engine
-     - release 1.1 ECO, third run, working tree at ``3c6992f`` (05:59 to 08:25 UTC): driver copy for one clock-coupled net, swap margin 8 ps, feed ports measured against the base's budgets; 368 cells added and 72 by repair, 76 removed, 737 nets routed, 27,177 base nets kept; setup +13.8 ps at SS and hold +5.2 ps at FF in the stage's view, 3 slew misses (328.4 ps); LEF the base's byte for byte; own checks: two port registers 2.56 ps off, four feed-port figures 0.01 to 0.03 ps worse: fail; ``signoff run --only``: equiv PASS, placement PASS, frozen one unused exception (``eco_clip.rst``, ``excerpts/bfn_engine_eco.txt``)
-     - +13.8
+     - release 1.1 ECO, third run, working tree at ``3c6992f`` (05:59 to 08:25 UTC): driver copy for one clock-coupled net, swap margin 8 ps, feed ports measured against the base's budgets; 368 cells added and 72 by repair, 76 removed, 737 nets routed, 27,177 base nets kept; setup +13.8 ps at SS and hold +5.2 ps at FF in the stage's view, 3 slew misses (328.4 ps); LEF the base's byte for byte; own checks: two port registers 2.56 ps off, four feed-port figures 0.01 to 0.03 ps worse: fail; ``signoff run --only`` (08:16 to 08:50 UTC): setup +10.1 ps, hold +4.3 ps; equiv, placement, slack, clocks PASS; frozen one unused exception; routing (58 rule violations and 4 shorts on M2, M4, M5), lvs (8 shorts) and electrical (3 slew pins, 13 ports without a buffer) FAIL; SIGNOFF FAIL (``eco_clip.rst``, ``excerpts/bfn_engine_eco.txt``)
+     - +10.1
      - 0
-     - +5.2
+     - +4.3
      - 0
-     - 
+     - 62
      - 
      - 
    * - bfn_engine
