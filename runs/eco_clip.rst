@@ -253,7 +253,7 @@ Changes to the chain after the second run:
    * - Touched clock nets at TT
      - 13.4 ps at worst on 6 nets (bound 54)
    * - Sign-off, in parts (``signoff run --only``, 08:16 UTC)
-     - ``equiv`` PASS (the whole patch proved against the 1.1 synthesis); ``placement`` PASS; ``frozen`` 5 of 6 items: ports, pins, pin order, outline and placement kept, and one fail, the exception ``FILLER_*`` matching no change (sign-off finds no change of the fill), now taken out of ``signoff/bfn_engine.toml``; ``slack`` PASS (39 of 39 items: setup and hold in both modes at every corner, one corner a session); ``electrical`` **fail** on the three slew pins and on 13 AHB address ports (``ahb_haddr[2]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` and 8 more) that now meet logic with no buffer between; ``lvs`` **fail** on 8 shorts, among them wires into the inside of the new flops ``u_core_regs.clip_q[5]``, ``clip_q[4]`` and ``clip_q[0]`` and pairs of nets (``_11957_`` to ``net1799``, ``_05546_`` to ``net1800``): the router checks the held wires, which it reads as fixed shapes, against nothing else fixed, so a base wire over a new cell's pin or inner shapes on the same layer stands unseen unless a routed net meets it; ``clocks`` PASS (16 of 16); ``routing`` **fail**, 4 of 15 items: 58 rule violations and 4 shorts. 12 shorts and most corner-spacing and end-of-line violations on M2 lie by the new core-register flops (218 to 226 um, 134 to 139 um; ``_05546_`` and ``net1800``, ``_11957_`` and ``net1799``, ``_13622_`` and the inside of ``u_core_regs.clip_q[7]``). The rest are corner-spacing and end-of-line violations on M4 and M5 between new wires and held ones, and between wires of the change's route and of the repair's route (``eco_27622_Y`` and ``eco_27901_Y`` on M5). The routes had ended with 0 markers, so the router's checks against held wires, which it reads as fixed special wires, leave out rules that sign-off applies to the same shapes as regular wires; this is inferred from the results and not yet traced in the router. The run's figures: setup +10.1 ps and hold +4.3 ps (sign-off's, one corner a session); verdict SIGNOFF FAIL (frozen, routing, lvs, electrical). ``drc``, in a run of its own, had not finished when these records were written.
+     - ``equiv`` PASS (the whole patch proved against the 1.1 synthesis); ``placement`` PASS; ``frozen`` 5 of 6 items: ports, pins, pin order, outline and placement kept, and one fail, the exception ``FILLER_*`` matching no change (sign-off finds no change of the fill), now taken out of ``signoff/bfn_engine.toml``; ``slack`` PASS (39 of 39 items: setup and hold in both modes at every corner, one corner a session); ``electrical`` **fail** on the three slew pins and on 13 AHB address ports (``ahb_haddr[2]``, ``[10]``, ``[11]``, ``[14]``, ``[15]`` and 8 more) that now meet logic with no buffer between; ``lvs`` **fail** on 8 shorts, among them wires into the inside of the new flops ``u_core_regs.clip_q[5]``, ``clip_q[4]`` and ``clip_q[0]`` and pairs of nets (``_11957_`` to ``net1799``, ``_05546_`` to ``net1800``): the router checks the held wires, which it reads as fixed shapes, against nothing else fixed, so a base wire over a new cell's pin or inner shapes on the same layer stands unseen unless a routed net meets it; ``clocks`` PASS (16 of 16); ``routing`` **fail**, 4 of 15 items: 58 rule violations and 4 shorts. 12 shorts and most corner-spacing and end-of-line violations on M2 lie by the new core-register flops (218 to 226 um, 134 to 139 um; ``_05546_`` and ``net1800``, ``_11957_`` and ``net1799``, ``_13622_`` and the inside of ``u_core_regs.clip_q[7]``). The rest are corner-spacing and end-of-line violations on M4 and M5 between new wires and held ones, and between wires of the change's route and of the repair's route (``eco_27622_Y`` and ``eco_27901_Y`` on M5). The routes had ended with 0 markers, so the router's checks against held wires, which it reads as fixed special wires, leave out rules that sign-off applies to the same shapes as regular wires; this is inferred from the results and not yet traced in the router. The run's figures: setup +10.1 ps and hold +4.3 ps (sign-off's, one corner a session); verdict SIGNOFF FAIL (frozen, routing, lvs, electrical). ``drc``, in a run of its own from 08:16 UTC, was stopped unfinished at 09:14 UTC, so it has no result.
    * - Picture
      - ``runs/img/bfn_engine_eco.png``: the 440 new cells (the change's 368 and the repair's 72) framed in red, new registers in blue
 

@@ -710,7 +710,7 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 
      - 
    * - all
-     - CI (``.ci/run``) on a fresh clone of ``3c6992f`` with an empty HOME, beside an ECO route: pass, 11 min 25 s
+     - CI (``.ci/run``) on fresh clones with an empty HOME: ``3c6992f`` beside an ECO route, pass, 11 min 25 s; ``edef1a8`` beside a sign-off DRC run, pass, 11 min 49 s
      - 
      - 
      - 
