@@ -93,29 +93,45 @@ $(ECO)/14_patched.def $(ECO)/eco_touched.txt $(ECO)/scan_chains.tsv $(ECO)/eco_a
 
 ECO_ROUTE_LEFS := $(ENGINE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
 
-# A route of listed nets with every other net's wires held: three routes at most, each given back
-# the held nets that stood in the way of the last (flow/bfn_engine/eco_route.tcl)
+# A route of listed nets with every other net's wires held, and the router's check of its
+# result with every net regular: four routes at most, each given back the held nets that stood
+# in the way of the last or that the check named (flow/bfn_engine/eco_route.tcl and
+# flow/bfn_engine/eco_route_check.tcl)
 # $(1): name of the route, $(2): DEF, $(3): nets to route, $(4): output database
 define eco_route_recipe
 	@mkdir -p $(ENGINE)/logs
 	: > $(ECO)/$(1)_release.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4; do \
 		echo "[bfn_engine] $(1), route $$attempt"; \
 		ECO_ROUTE_NAME=$(1) ECO_ROUTE_DEF=$(2) ECO_ROUTE_NETS=$(3) ECO_ROUTE_ATTEMPT=$$attempt \
 			ECO_ROUTE_RELEASE=$(ECO)/$(1)_release.txt ECO_ROUTE_LEFS="$(ECO_ROUTE_LEFS)" \
 			ECO_ROUTE_OUTPUT_DB=$(4) ECO_ROUTE_OUTPUT_DIR=$(ECO) \
 			$(ENGINE_ROUTER) flow/bfn_engine/eco_route.tcl > $(ENGINE)/logs/$(1)_$$attempt.log 2>&1; \
 		status=$$?; \
-		grep "^eco_route: \(.* nets held\|.* obstructions\|the route\|.* given back\|route again\|nets routed\|wrote\)" \
+		grep "^eco_route: \(.* nets held\|.* obstructions\|.* held nets cross\|the route\|.* given back\|route again\|nets routed\|wrote\)" \
 			$(ENGINE)/logs/$(1)_$$attempt.log; \
+		if [ $$status -eq 3 ]; then continue; fi; \
+		if [ $$status -ne 0 ]; then tail -n 30 $(ENGINE)/logs/$(1)_$$attempt.log; exit 1; fi; \
+		echo "[bfn_engine] $(1), check $$attempt"; \
+		ECO_ROUTE_NAME=$(1) ECO_ROUTE_DB=$(4) ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_RELEASE=$(ECO)/$(1)_release.txt \
+			ECO_ROUTE_OUTPUT_DIR=$(ECO) ECO_CHECK_REPORT=$(ECO)/base_route_check.rpt \
+			$(ENGINE_ROUTER) flow/bfn_engine/eco_route_check.tcl > $(ENGINE)/logs/$(1)_check_$$attempt.log 2>&1; \
+		status=$$?; \
+		grep "^eco_route_check: \(.* markers over\|.* markers that\|.* markers name\|route again\|PASS\)" $(ENGINE)/logs/$(1)_check_$$attempt.log; \
 		if [ $$status -eq 0 ]; then exit 0; fi; \
-		if [ $$status -ne 3 ]; then tail -n 30 $(ENGINE)/logs/$(1)_$$attempt.log; exit 1; fi; \
-	done; echo "FAIL: $(1): three routes and held nets still in the way"; exit 1
+		if [ $$status -ne 3 ]; then tail -n 30 $(ENGINE)/logs/$(1)_check_$$attempt.log; exit 1; fi; \
+	done; echo "FAIL: $(1): four routes and held nets still in the way"; exit 1
 endef
+
+# The router's check of the base, whose markers the routes' checks leave aside
+$(ECO)/base_route_check.rpt: $(BASE_ENGINE)/final.odb flow/bfn_engine/eco_route_check.tcl
+	$(call logged,bfn_engine,eco_base_check,ECO_CHECK_BASE=1 ECO_CHECK_DB=$(BASE_ENGINE)/final.odb ECO_CHECK_REPORT=$@ \
+		$(ENGINE_ROUTER) flow/bfn_engine/eco_route_check.tcl)
+	@grep "^eco_route_check:" $(ENGINE)/logs/eco_base_check.log
 
 # The route of the change
 $(ECO)/14_change.odb $(ECO)/eco_route_nets.txt $(ECO)/eco_route_clock_nets.txt &: $(ECO)/14_patched.def $(ECO)/eco_touched.txt \
-		flow/bfn_engine/eco_route.tcl
+		$(ECO)/base_route_check.rpt flow/bfn_engine/eco_route.tcl flow/bfn_engine/eco_route_check.tcl
 	$(call eco_route_recipe,eco_route,$(ECO)/14_patched.def,$(ECO)/eco_touched.txt,$(ECO)/14_change.odb)
 
 # Parasitics of the changed database, in a session of their own
@@ -134,7 +150,7 @@ $(ECO)/15_repaired.def $(ECO)/eco_repair_touched.txt $(ECO)/eco_repair_added.tsv
 
 # The route of the nets that repair changed
 $(ECO)/15_repair.odb $(ECO)/eco_repair_route_nets.txt $(ECO)/eco_repair_route_clock_nets.txt &: $(ECO)/15_repaired.def \
-		$(ECO)/eco_repair_touched.txt flow/bfn_engine/eco_route.tcl
+		$(ECO)/eco_repair_touched.txt $(ECO)/base_route_check.rpt flow/bfn_engine/eco_route.tcl flow/bfn_engine/eco_route_check.tcl
 	$(call eco_route_recipe,eco_repair_route,$(ECO)/15_repaired.def,$(ECO)/eco_repair_touched.txt,$(ECO)/15_repair.odb)
 
 $(ECO)/15_repair.spef: $(ECO)/15_repair.odb flow/bfn_engine/extract.tcl

@@ -186,12 +186,22 @@ proc source_net {source {hints -}} {
                 error "eco_change: no port $reference"
             }
             set net [$bterm getNet]
-            set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-            if {[llength $loads] == 1} {
-                set buffer [[lindex $loads 0] getInst]
-                if {[string match BUF* [[$buffer getMaster] getName]]} {
-                    return [[$buffer findITerm Y] getNet]
+            # Follow the port's buffers to the net that the base's logic reads: a port with a
+            # hold delay cell ahead of its input buffer (13 AHB address ports) would otherwise
+            # give its new loads no buffer at all.
+            for {set depth 0} {$depth < 4} {incr depth} {
+                set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+                if {[llength $loads] != 1} {
+                    break
                 }
+                set buffer [[lindex $loads 0] getInst]
+                if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+                    break
+                }
+                set net [[$buffer findITerm Y] getNet]
+            }
+            if {$net eq [$bterm getNet]} {
+                puts "eco_change: port $reference has no input buffer in the base, and drives its new loads itself"
             }
             return $net
         }

@@ -152,7 +152,10 @@ puts "eco_repair: [dict size $new_cells] cells of the change and $free_base_cell
 set cells_before [llength [$block getInsts]]
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $kit_repair_dont_use
-repair_design -slew_margin 10 -cap_margin 10
+# The margins allow for the routes after this stage: in the third run, one net of the change
+# (_06901_, 170 um long) read 21.6 fF of wire here and 29.5 fF after the repair's route, and
+# its slew went from 241 ps, within the margin of 10% used then, to 328 ps at SS (limit 320 ps).
+repair_design -slew_margin 30 -cap_margin 20
 puts "eco_repair: after repair_design [scene_slacks] slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count], [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup,buffer" -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 puts "eco_repair: after setup repair [scene_slacks]"

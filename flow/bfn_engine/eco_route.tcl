@@ -98,6 +98,127 @@ if {[dict size $released] > $max_rerouted} {
     error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
 }
 
+# Give the router the held nets whose wires cross a cell on a net to route
+# The router takes held wires as fixed shapes and checks them against no cell, so a base wire
+# over a new or moved cell's pin or inner shape on the same layer stays in the layout as a
+# short (three new flops of the third run, found only by sign-off's LVS). Shapes that touch
+# count, and a pin of the held net's own is its connection. Macros never move and are left out.
+set units [$block getDbUnitsPerMicron]
+set bin [expr {2 * $units}]
+set cell_boxes {}
+set cell_layers {}
+proc add_cell_box {layer net xl yl xh yh} {
+    for {set gx [expr {$xl / $::bin}]} {$gx <= $xh / $::bin} {incr gx} {
+        for {set gy [expr {$yl / $::bin}]} {$gy <= $yh / $::bin} {incr gy} {
+            dict lappend ::cell_boxes "$layer $gx $gy" [list $xl $yl $xh $yh $net]
+        }
+    }
+    dict set ::cell_layers $layer 1
+}
+proc add_master_box {inst box net} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set xl [$box xMin]
+    set yl [$box yMin]
+    set xh [$box xMax]
+    set yh [$box yMax]
+    switch -- [$inst getOrient] {
+        R0 {}
+        MX {lassign [list [expr {[$master getHeight] - $yh}] [expr {[$master getHeight] - $yl}]] yl yh}
+        MY {lassign [list [expr {[$master getWidth] - $xh}] [expr {[$master getWidth] - $xl}]] xl xh}
+        R180 {
+            lassign [list [expr {[$master getHeight] - $yh}] [expr {[$master getHeight] - $yl}]] yl yh
+            lassign [list [expr {[$master getWidth] - $xh}] [expr {[$master getWidth] - $xl}]] xl xh
+        }
+        default {error "eco_route: [$inst getName] has orientation [$inst getOrient]"}
+    }
+    add_cell_box [[$box getTechLayer] getName] $net [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]
+}
+set crossed_cells {}
+foreach name [dict keys $to_route] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            dict set crossed_cells [$inst getName] $inst
+        }
+    }
+}
+foreach inst [dict values $crossed_cells] {
+    foreach iterm [$inst getITerms] {
+        set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                add_master_box $inst $box $net
+            }
+        }
+    }
+    foreach box [[$inst getMaster] getObstructions] {
+        add_master_box $inst $box ""
+    }
+}
+proc crosses_cell {name layer xl yl xh yh} {
+    if {![dict exists $::cell_layers $layer]} {
+        return 0
+    }
+    for {set gx [expr {$xl / $::bin}]} {$gx <= $xh / $::bin} {incr gx} {
+        for {set gy [expr {$yl / $::bin}]} {$gy <= $yh / $::bin} {incr gy} {
+            if {![dict exists $::cell_boxes "$layer $gx $gy"]} {
+                continue
+            }
+            foreach entry [dict get $::cell_boxes "$layer $gx $gy"] {
+                lassign $entry cxl cyl cxh cyh net
+                if {$net ne $name && $xl <= $cxh && $cxl <= $xh && $yl <= $cyh && $cyl <= $yh} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $to_route $name] || [dict exists $released $name]} {
+        continue
+    }
+    set crosses 0
+    $path_iterator begin [$net getWire]
+    while {!$crosses && [$path_iterator getNextPath $wire_path]} {
+        while {!$crosses && [$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [$via getBoxes] {
+                    if {[crosses_cell $name [[$box getTechLayer] getName] [expr {[$box xMin] + [$point getX]}] \
+                            [expr {[$box yMin] + [$point getY]}] [expr {[$box xMax] + [$point getX]}] \
+                            [expr {[$box yMax] + [$point getY]}]]} {
+                        set crosses 1
+                    }
+                }
+            } elseif {[crosses_cell $name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set crosses 1
+            }
+        }
+    }
+    if {$crosses} {
+        odb::dbWire_destroy [$net getWire]
+        dict set released $name 1
+        dict set crossing $name 1
+        puts "eco_route: $name crosses a cell on a net to route, and is routed again"
+    }
+}
+puts "eco_route: [dict size $crossing] held nets cross the [dict size $crossed_cells] cells on the nets to route, and are given to the router"
+if {[dict size $released] > $max_rerouted} {
+    error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
+}
+
 # A net's wires, as the entries and shapes of its wire
 proc wire_signature {net} {
     set wire [$net getWire]
@@ -108,9 +229,6 @@ proc wire_signature {net} {
 }
 
 # Hold a net: a special copy of its wires
-set path_iterator [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 set held {}
 set held_wires {}
 set held_signatures {}
