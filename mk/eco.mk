@@ -94,21 +94,22 @@ $(ECO)/14_patched.def $(ECO)/eco_touched.txt $(ECO)/scan_chains.tsv $(ECO)/eco_a
 ECO_ROUTE_LEFS := $(ENGINE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
 
 # A route of listed nets with every other net's wires held, and the router's check of its
-# result with every net regular: four routes at most, each given back the held nets that stood
-# in the way of the last or that the check named (flow/bfn_engine/eco_route.tcl and
+# result with every net regular: six routes at most, each of the nets in the last one's markers
+# with every other net held, those routed before included (flow/bfn_engine/eco_route.tcl and
 # flow/bfn_engine/eco_route_check.tcl)
 # $(1): name of the route, $(2): DEF, $(3): nets to route, $(4): output database
 define eco_route_recipe
 	@mkdir -p $(ENGINE)/logs
 	: > $(ECO)/$(1)_release.txt
-	@for attempt in 1 2 3 4; do \
+	rm -f $(ECO)/$(1)_round.txt $(ECO)/$(1)_routed.def
+	@for attempt in 1 2 3 4 5 6; do \
 		echo "[bfn_engine] $(1), route $$attempt"; \
 		ECO_ROUTE_NAME=$(1) ECO_ROUTE_DEF=$(2) ECO_ROUTE_NETS=$(3) ECO_ROUTE_ATTEMPT=$$attempt \
 			ECO_ROUTE_RELEASE=$(ECO)/$(1)_release.txt ECO_ROUTE_LEFS="$(ECO_ROUTE_LEFS)" \
 			ECO_ROUTE_OUTPUT_DB=$(4) ECO_ROUTE_OUTPUT_DIR=$(ECO) \
 			$(ENGINE_ROUTER) flow/bfn_engine/eco_route.tcl > $(ENGINE)/logs/$(1)_$$attempt.log 2>&1; \
 		status=$$?; \
-		grep "^eco_route: \(.* nets held\|.* obstructions\|.* held nets cross\|the route\|.* given back\|route again\|nets routed\|wrote\)" \
+		grep "^eco_route: \(route [0-9]* from\|.* nets held\|.* held nets cross\|the route\|.* given back to\|route again\|nets routed\|wrote\)" \
 			$(ENGINE)/logs/$(1)_$$attempt.log; \
 		if [ $$status -eq 3 ]; then continue; fi; \
 		if [ $$status -ne 0 ]; then tail -n 30 $(ENGINE)/logs/$(1)_$$attempt.log; exit 1; fi; \
@@ -120,7 +121,7 @@ define eco_route_recipe
 		grep "^eco_route_check: \(.* markers over\|.* markers that\|.* markers name\|route again\|PASS\)" $(ENGINE)/logs/$(1)_check_$$attempt.log; \
 		if [ $$status -eq 0 ]; then exit 0; fi; \
 		if [ $$status -ne 3 ]; then tail -n 30 $(ENGINE)/logs/$(1)_check_$$attempt.log; exit 1; fi; \
-	done; echo "FAIL: $(1): four routes and held nets still in the way"; exit 1
+	done; echo "FAIL: $(1): six routes and held nets still in the way"; exit 1
 endef
 
 # The router's check of the base, whose markers the routes' checks leave aside

@@ -36,17 +36,26 @@ wait $tile_signoff
 
 # Sign off the engine while the project's own checks run
 # The engine's run takes eight cores and the checks the rest; both read only final files.
-# Each whole run writes its figures to runs/signoff.csv.
-step engine-signoff signoff run signoff/bfn_engine.toml -j 8 --record --out build/signoff/bfn_engine_full &
-engine_signoff=$!
+# Each whole run writes its figures to runs/signoff.csv. When the engine did not build, none of
+# them runs: a make target among the checks would start the failed stage again (a failed ECO
+# route once began anew from its first route that way).
+if [ "$(cat "$log_dir/engine-build.verdict" 2>/dev/null)" = pass ]; then
+    step engine-signoff signoff run signoff/bfn_engine.toml -j 8 --record --out build/signoff/bfn_engine_full &
+    engine_signoff=$!
 
-# Run the project's own checks, each with its case that must fail
-step tile-checks make --no-print-directory -k tile-checks tile-checks-negative
-step engine-checks make --no-print-directory -k engine-check-floorplan engine-check-floorplan-negative engine-check-slvt
-step scan-shift make --no-print-directory -k check-scan-tile check-scan-engine check-scan-negative
-step flat-timing make --no-print-directory -k -j 4 flat-timing flat-timing-negative
-step four-state make --no-print-directory -k four-state four-state-negative
-wait $engine_signoff
+    # Run the project's own checks, each with its case that must fail
+    step tile-checks make --no-print-directory -k tile-checks tile-checks-negative
+    step engine-checks make --no-print-directory -k engine-check-floorplan engine-check-floorplan-negative engine-check-slvt
+    step scan-shift make --no-print-directory -k check-scan-tile check-scan-engine check-scan-negative
+    step flat-timing make --no-print-directory -k -j 4 flat-timing flat-timing-negative
+    step four-state make --no-print-directory -k four-state four-state-negative
+    wait $engine_signoff
+else
+    for name in engine-signoff tile-checks engine-checks scan-shift flat-timing four-state; do
+        echo FAIL > "$log_dir/$name.verdict"
+        echo "signoff: FAIL $name, not run since the engine did not build"
+    done
+fi
 
 # Summarise
 # A step without a verdict crashed the script or never ran, and counts as failed.

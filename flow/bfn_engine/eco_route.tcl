@@ -15,12 +15,18 @@
 # across the route and attached again after, and every held net is checked to have the wires
 # that it had before.
 #
-# A net to route whose pin has no free access gives a marker against a held net. The held nets
-# named in the markers are then given back to the router: this session adds them to the list
-# ECO_ROUTE_RELEASE and exits with code 3, and mk/eco.mk runs it again from the same DEF with
-# those nets' wires taken off at the start, so that the global route gives them guides. Three
-# routes at most, and at most max_rerouted nets given back; beyond that the stage fails rather
-# than route the whole design again. Fill goes back in after the route.
+# The first route routes the listed nets and the held nets that cross their cells. A net to
+# route whose pin has no free access gives a marker against a held net, and the router's check
+# of the result (flow/bfn_engine/eco_route_check.tcl) finds the rules that the router does not
+# apply against held wires. Either way the nets in the markers go to a later route: the held
+# ones are added to the list ECO_ROUTE_RELEASE, every one of them to the round list
+# NAME_round.txt, and the session exits with code 3. A later route reads the last route's
+# result, NAME_routed.def, takes the wires off the round's nets alone and routes them with
+# every other net held, those routed before included. In the third run every route routed all
+# of the change's nets again, and each brought new markers beside other held nets (29, 13 and 10
+# in three routes). Six routes at most (mk/eco.mk), and at most max_rerouted nets given back;
+# beyond that the stage fails rather than route the whole design again. Fill goes back in after
+# the route.
 
 foreach name {ECO_ROUTE_DEF ECO_ROUTE_NETS ECO_ROUTE_RELEASE ECO_ROUTE_ATTEMPT ECO_ROUTE_LEFS ECO_ROUTE_OUTPUT_DB
         ECO_ROUTE_OUTPUT_DIR} {
@@ -28,6 +34,7 @@ foreach name {ECO_ROUTE_DEF ECO_ROUTE_NETS ECO_ROUTE_RELEASE ECO_ROUTE_ATTEMPT E
         error "eco_route: $name is not set"
     }
 }
+source flow/bfn_engine/eco_def.tcl
 set output_dir $::env(ECO_ROUTE_OUTPUT_DIR)
 # The route of the change and the route of its repair write their lists and reports under names
 # of their own: ECO_ROUTE_NAME is eco_route or eco_repair_route.
@@ -48,15 +55,32 @@ foreach file [concat [list $::env(ECO_ROUTE_DEF) $::env(ECO_ROUTE_NETS) $::env(E
 set max_rerouted 400
 set route_iterations 8
 
+# A later route reads the last route's result and routes the nets of its round list alone
+set round_list [file join $output_dir ${name_of_route}_round.txt]
+set routed_def [file join $output_dir ${name_of_route}_routed.def]
+set round {}
+if {$::env(ECO_ROUTE_ATTEMPT) > 1 && [file readable $round_list] && [file readable $routed_def]} {
+    set channel [open $round_list r]
+    foreach name [split [read $channel] \n] {
+        if {$name ne ""} {
+            dict set round $name 1
+        }
+    }
+    close $channel
+}
+set input_def [expr {[dict size $round] ? $routed_def : $::env(ECO_ROUTE_DEF)}]
+
 foreach lef $::env(ECO_ROUTE_LEFS) {
     read_lef $lef
 }
-read_def $::env(ECO_ROUTE_DEF)
+read_def $input_def
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set start [clock seconds]
+puts "eco_route: route $::env(ECO_ROUTE_ATTEMPT) from $input_def, [expr {[dict size $round] ? "[dict size $round] nets of the last markers" : "every listed net"}] to route"
 
-# The nets to route
+# The nets that the stage routes
+# The first route finds them without wires; a later route finds them routed.
 set channel [open $::env(ECO_ROUTE_NETS) r]
 set to_route {}
 foreach name [split [read $channel] \n] {
@@ -67,7 +91,7 @@ foreach name [split [read $channel] \n] {
     if {$net eq "NULL"} {
         error "eco_route: net $name to route is not in the DEF"
     }
-    if {[$net getWire] ne "NULL"} {
+    if {![dict size $round] && [$net getWire] ne "NULL"} {
         error "eco_route: net $name to route still has wires"
     }
     dict set to_route $name 1
@@ -77,7 +101,7 @@ if {![dict size $to_route]} {
     error "eco_route: no net to route"
 }
 
-# The held nets given back to the router by earlier routes, with their wires taken off
+# The held nets given back to the router by earlier routes
 set released {}
 set channel [open $::env(ECO_ROUTE_RELEASE) r]
 foreach name [split [read $channel] \n] {
@@ -88,7 +112,7 @@ foreach name [split [read $channel] \n] {
     if {$net eq "NULL" || [dict exists $to_route $name]} {
         error "eco_route: net $name to give back is not a held net of the DEF"
     }
-    if {[$net getWire] ne "NULL"} {
+    if {![dict size $round] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     dict set released $name 1
@@ -96,6 +120,26 @@ foreach name [split [read $channel] \n] {
 close $channel
 if {[dict size $released] > $max_rerouted} {
     error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
+}
+
+# The nets that this route routes: every one in the first route, the round's in a later one
+set routing {}
+if {[dict size $round]} {
+    foreach name [dict keys $round] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            error "eco_route: net $name of the round list is not a signal net of the DEF"
+        }
+        if {![dict exists $to_route $name] && ![dict exists $released $name]} {
+            error "eco_route: net $name of the round list was neither listed nor given back"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set routing $name 1
+    }
+} else {
+    set routing [dict merge $to_route $released]
 }
 
 # Give the router the held nets whose wires cross a cell on a net to route
@@ -135,7 +179,7 @@ proc add_master_box {inst box net} {
     add_cell_box [[$box getTechLayer] getName] $net [expr {$xl + $x}] [expr {$yl + $y}] [expr {$xh + $x}] [expr {$yh + $y}]
 }
 set crossed_cells {}
-foreach name [dict keys $to_route] {
+foreach name [dict keys $routing] {
     foreach iterm [[$block findNet $name] getITerms] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock]} {
@@ -179,9 +223,10 @@ set path_iterator [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set crossing {}
+set newly_released {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $to_route $name] || [dict exists $released $name]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routing $name]} {
         continue
     }
     set crosses 0
@@ -209,11 +254,20 @@ foreach net [$block getNets] {
     }
     if {$crosses} {
         odb::dbWire_destroy [$net getWire]
-        dict set released $name 1
+        if {![dict exists $to_route $name] && ![dict exists $released $name]} {
+            dict set released $name 1
+            dict set newly_released $name 1
+        }
+        dict set routing $name 1
         dict set crossing $name 1
         puts "eco_route: $name crosses a cell on a net to route, and is routed again"
     }
 }
+set channel [open $::env(ECO_ROUTE_RELEASE) a]
+foreach name [dict keys $newly_released] {
+    puts $channel $name
+}
+close $channel
 puts "eco_route: [dict size $crossing] held nets cross the [dict size $crossed_cells] cells on the nets to route, and are given to the router"
 if {[dict size $released] > $max_rerouted} {
     error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
@@ -279,7 +333,7 @@ foreach net [$block getNets] {
         hold_net $net
     }
 }
-puts "eco_route: [dict size $to_route] nets to route, [dict size $released] given back by earlier routes, [dict size $held] nets held, [expr {[clock seconds] - $start}] s"
+puts "eco_route: [dict size $routing] nets to route in this route, [dict size $to_route] listed and [dict size $released] given back in all, [dict size $held] nets held, [expr {[clock seconds] - $start}] s"
 
 # Keep the routed nets off the held clock wires
 # A new wire beside a clock wire adds its coupling to the clock net, and every register below
@@ -357,7 +411,7 @@ set output [utl::teeStringEnd]
 set give_back {}
 if {$failed} {
     # A pin without access point stops the router: that pin's net and the held nets of the
-    # cells within 3 um of it are given back.
+    # cells within 3 um of it are given back, and the next route starts again from the DEF.
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
         error "eco_route: detailed route stopped: $message"
     }
@@ -376,42 +430,45 @@ if {$failed} {
         lappend give_back $own
     }
     puts "eco_route: the route stopped on $pin without access point"
-} else {
-    if {![file readable $drc_report]} {
-        error "eco_route: the router wrote no report $drc_report"
-    }
-    set channel [open $drc_report r]
-    set report [read $channel]
-    close $channel
-    set markers [regexp -all -line {^violation type} $report]
-    puts "eco_route: the route ended with $markers router markers"
-    if {$markers} {
-        set names {}
-        foreach {- name} [regexp -all -inline -line {net:(\S+)} $report] {
-            if {[dict exists $held $name]} {
-                dict set names $name 1
-            }
-        }
-        set give_back [lmap name [dict keys $names] {dict get $held $name}]
-        if {![llength $give_back]} {
-            error "eco_route: $markers router markers among the routed nets alone, see $drc_report"
-        }
-        file copy -force $drc_report [file join $output_dir ${name_of_route}_drc_$::env(ECO_ROUTE_ATTEMPT).rpt]
-    }
-}
-if {[llength $give_back]} {
+    file delete $round_list $routed_def
     set channel [open $::env(ECO_ROUTE_RELEASE) a]
     foreach net $give_back {
-        puts "eco_route: [$net getName] given back to the router"
-        puts $channel [$net getName]
+        if {![dict exists $to_route [$net getName]] && ![dict exists $released [$net getName]]} {
+            puts "eco_route: [$net getName] given back to the router"
+            puts $channel [$net getName]
+            dict set released [$net getName] 1
+        }
     }
     close $channel
-    set total [expr {[dict size $released] + [llength $give_back]}]
-    if {$total > $max_rerouted} {
-        error "eco_route: $total nets given back to the router, over $max_rerouted"
+    if {[dict size $released] > $max_rerouted} {
+        error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
     }
-    puts "eco_route: route again with [llength $give_back] more held nets given back, $total in all"
+    puts "eco_route: route again from the DEF, [dict size $released] nets given back in all"
     exit 3
+}
+if {![file readable $drc_report]} {
+    error "eco_route: the router wrote no report $drc_report"
+}
+set channel [open $drc_report r]
+set report [read $channel]
+close $channel
+set markers [regexp -all -line {^violation type} $report]
+puts "eco_route: the route ended with $markers router markers"
+set next_round {}
+if {$markers} {
+    foreach {- name} [regexp -all -inline -line {net:(\S+)} $report] {
+        if {[dict exists $held $name]} {
+            lappend give_back [dict get $held $name]
+            dict set next_round $name 1
+        } elseif {[dict exists $routing $name]} {
+            dict set next_round $name 1
+        }
+    }
+    set give_back [lsort -unique $give_back]
+    if {![llength $give_back]} {
+        error "eco_route: $markers router markers among the routed nets alone, see $drc_report"
+    }
+    file copy -force $drc_report [file join $output_dir ${name_of_route}_drc_$::env(ECO_ROUTE_ATTEMPT).rpt]
 }
 
 # Take the obstructions and the copies off, and attach each held net's own wires again
@@ -431,6 +488,30 @@ foreach net [dict values $held] {
     $net clearSpecial
     [dict get $held_wires [$net getName]] attach $net
 }
+
+# Write the result for a later route, in the base's port order, and hand the markers' nets to it
+write_def $routed_def
+reorder_def_pins $routed_def [lmap bterm [$block getBTerms] {$bterm getName}]
+if {[llength $give_back]} {
+    set channel [open $::env(ECO_ROUTE_RELEASE) a]
+    foreach net $give_back {
+        set name [$net getName]
+        if {![dict exists $to_route $name] && ![dict exists $released $name]} {
+            puts "eco_route: $name given back to the router"
+            puts $channel $name
+            dict set released $name 1
+        }
+    }
+    close $channel
+    if {[dict size $released] > $max_rerouted} {
+        error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
+    }
+    set channel [open $round_list w]
+    puts $channel [join [lsort [dict keys $next_round]] \n]
+    close $channel
+    puts "eco_route: route again with the [dict size $next_round] nets of the markers, [dict size $released] nets given back in all"
+    exit 3
+}
 check_antennas -report_file [file join $output_dir ${name_of_route}_antennas.rpt]
 
 # Count the nets routed
@@ -447,7 +528,7 @@ dict for {name signature} $held_signatures {
     }
 }
 set unrouted {}
-foreach name [dict keys $to_route] {
+foreach name [concat [dict keys $to_route] [dict keys $released]] {
     set net [$block findNet $name]
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend unrouted $name
@@ -465,7 +546,7 @@ close $channel
 set channel [open [file join $output_dir ${name_of_route}_nets.txt] w]
 puts $channel [join [concat [lsort [dict keys $to_route]] [lsort [dict keys $released]]] \n]
 close $channel
-puts "eco_route: nets routed: [dict size $to_route] with changed pins, [dict size $released] more given back to the router (bound $max_rerouted)"
+puts "eco_route: nets routed: [dict size $to_route] with changed pins, [dict size $released] more given back to the router (bound $max_rerouted), [dict size $routing] in this route"
 if {[llength $moved]} {
     error "eco_route: [llength $moved] held nets have other wires than before the route, such as [lrange $moved 0 4]"
 }

@@ -7,10 +7,11 @@
 # the die. The check also reports markers in the base's own layout (525, 357 of them end-of-line
 # keep-outs), so only a marker that the base's check does not list counts. End-of-line
 # keep-outs are left out too: the router does not obey them, and the base's route, which passes
-# sign-off's routing check, has 357. A held net named in a counted marker is given back to the
-# router for the next route (exit code 3, as in eco_route.tcl). Markers among routed nets alone
-# are the router's own: they are listed, and the stage goes on to sign-off, which judges them.
-#
+# sign-off's routing check, has 357. The nets of each counted marker between two or more nets
+# go to the next route (round list, exit code 3, as in eco_route.tcl), and the held ones among
+# them are given back. A marker within one routed net is the router's own: it is listed, and
+# the stage goes on to sign-off, which judges it.
+
 # With ECO_CHECK_BASE set, the session only checks the base's database and writes its report.
 
 if {[info exists ::env(ECO_CHECK_BASE)] && $::env(ECO_CHECK_BASE) ne ""} {
@@ -108,9 +109,10 @@ if {$markers != [$category getMarkerCount]} {
 }
 puts "eco_route_check: $markers markers over the die, [expr {[clock seconds] - $start}] s"
 
-# Name the held nets in each marker that the base does not have
+# Name the nets in each marker that the base does not have
 set give_back {}
-set unowned 0
+set next_round {}
+set own_markers 0
 set new_markers 0
 foreach entry [marker_entries $text] {
     if {[dict exists $base_markers $entry] || [lindex $entry 0] eq "Lef58EolKeepOut"} {
@@ -118,7 +120,7 @@ foreach entry [marker_entries $text] {
     }
     incr new_markers
     lassign $entry type sources where
-    set held {}
+    set nets {}
     foreach source $sources {
         if {![regexp {^net:(.*)$} $source -> name]} {
             continue
@@ -130,25 +132,27 @@ foreach entry [marker_entries $text] {
         if {$net eq "NULL"} {
             error "eco_route_check: net $name of a marker is not in the database"
         }
-        if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
-            continue
+        if {![$net isSpecial]} {
+            lappend nets [$net getName]
         }
-        lappend held [$net getName]
     }
     puts "eco_route_check: $type: [join $sources {, }] at $where"
-    if {![llength $held]} {
-        incr unowned
+    if {[llength $sources] == 1 && [llength $nets] == 1 && [dict exists $routed [lindex $nets 0]]} {
+        incr own_markers
         continue
     }
-    foreach name $held {
-        dict set give_back $name 1
+    if {![llength $nets]} {
+        error "eco_route_check: a marker names no signal net: $type [join $sources {, }] at $where"
+    }
+    foreach name $nets {
+        dict set next_round $name 1
+        if {![dict exists $routed $name]} {
+            dict set give_back $name 1
+        }
     }
 }
-puts "eco_route_check: $new_markers markers that the base's check does not list"
-if {$unowned && ![dict size $give_back]} {
-    puts "eco_route_check: $unowned markers name no held net and stay, see $report"
-}
-if {[dict size $give_back]} {
+puts "eco_route_check: $new_markers markers that the base's check does not list, $own_markers of them within one routed net"
+if {[dict size $next_round]} {
     set total [expr {[dict size $released] + [dict size $give_back]}]
     if {$total > $max_rerouted} {
         error "eco_route_check: $total nets given back to the router, over $max_rerouted"
@@ -159,9 +163,14 @@ if {[dict size $give_back]} {
         puts $channel $name
     }
     close $channel
-    puts "eco_route_check: route again with [dict size $give_back] more held nets given back, $total in all"
+    set channel [open [file join $output_dir ${name_of_route}_round.txt] w]
+    puts $channel [join [lsort [dict keys $next_round]] \n]
+    close $channel
+    puts "eco_route_check: route again with the [dict size $next_round] nets of the markers, [dict size $give_back] more held nets given back, $total in all"
     exit 3
 }
-if {!$unowned} {
+if {$own_markers} {
+    puts "eco_route_check: PASS but for $own_markers markers within one routed net, see $report"
+} else {
     puts "eco_route_check: PASS, no marker beyond the base's"
 }
