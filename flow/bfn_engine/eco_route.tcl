@@ -20,11 +20,11 @@
 # of the result (flow/bfn_engine/eco_route_check.tcl) finds the rules that the router does not
 # apply against held wires. Either way the nets in the markers go to a later route: the held
 # ones are added to the list ECO_ROUTE_RELEASE, every one of them to the round list
-# NAME_round.txt, and the session exits with code 3. A later route reads the last route's
-# result, NAME_routed.def, takes the wires off the round's nets alone and routes them with
-# every other net held, those routed before included. In the third run every route routed all
-# of the change's nets again, and each brought new markers beside other held nets (29, 13 and 10
-# in three routes). Six routes at most (mk/eco.mk), and at most max_rerouted nets given back;
+# NAME_round.txt with those of earlier rounds, and the session exits with code 3. A later route
+# reads the last route's result, NAME_routed.def, takes the wires off the round's nets alone and
+# routes them with every other net held, those routed before included. In the fifth run every
+# route routed all of the change's nets again, and each check found new markers beside other
+# held nets (29, 13 and 10 in three checks). Six routes at most (mk/eco.mk), and at most max_rerouted nets given back;
 # beyond that the stage fails rather than route the whole design again. Fill goes back in after
 # the route.
 
@@ -505,6 +505,9 @@ if {[llength $give_back]} {
     close $channel
     if {[dict size $released] > $max_rerouted} {
         error "eco_route: [dict size $released] nets given back to the router, over $max_rerouted"
+    }
+    foreach name [dict keys $round] {
+        dict set next_round $name 1
     }
     set channel [open $round_list w]
     puts $channel [join [lsort [dict keys $next_round]] \n]

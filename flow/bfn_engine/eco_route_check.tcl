@@ -8,8 +8,8 @@
 # keep-outs), so only a marker that the base's check does not list counts. End-of-line
 # keep-outs are left out too: the router does not obey them, and the base's route, which passes
 # sign-off's routing check, has 357. The nets of each counted marker between two or more nets
-# go to the next route (round list, exit code 3, as in eco_route.tcl), and the held ones among
-# them are given back. A marker within one routed net is the router's own: it is listed, and
+# go to the next route with those of earlier markers (round list, exit code 3, as in
+# eco_route.tcl), and the held ones among them are given back. A marker within one routed net is the router's own: it is listed, and
 # the stage goes on to sign-off, which judges it.
 
 # With ECO_CHECK_BASE set, the session only checks the base's database and writes its report.
@@ -163,10 +163,23 @@ if {[dict size $next_round]} {
         puts $channel $name
     }
     close $channel
-    set channel [open [file join $output_dir ${name_of_route}_round.txt] w]
+    # The rounds accumulate: a net of an earlier round's markers is routed again with the new
+    # ones, since a marker otherwise moves between two held neighbours (net7153 against
+    # _03747_ and _13719_ in turn in the sixth run).
+    set round_list [file join $output_dir ${name_of_route}_round.txt]
+    if {[file readable $round_list]} {
+        set channel [open $round_list r]
+        foreach name [split [read $channel] \n] {
+            if {$name ne ""} {
+                dict set next_round $name 1
+            }
+        }
+        close $channel
+    }
+    set channel [open $round_list w]
     puts $channel [join [lsort [dict keys $next_round]] \n]
     close $channel
-    puts "eco_route_check: route again with the [dict size $next_round] nets of the markers, [dict size $give_back] more held nets given back, $total in all"
+    puts "eco_route_check: route again with the [dict size $next_round] nets of this and earlier markers, [dict size $give_back] more held nets given back, $total in all"
     exit 3
 }
 if {$own_markers} {
