@@ -94,7 +94,7 @@ $(ECO)/14_patched.def $(ECO)/eco_touched.txt $(ECO)/scan_chains.tsv $(ECO)/eco_a
 ECO_ROUTE_LEFS := $(ENGINE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
 
 # A route of listed nets with every other net's wires held, and the router's check of its
-# result with every net regular: six routes at most, each of the nets in the last one's markers
+# result with every net regular: eight routes at most, each of the nets in the markers so far
 # with every other net held, those routed before included (flow/bfn_engine/eco_route.tcl and
 # flow/bfn_engine/eco_route_check.tcl)
 # $(1): name of the route, $(2): DEF, $(3): nets to route, $(4): output database
@@ -102,7 +102,7 @@ define eco_route_recipe
 	@mkdir -p $(ENGINE)/logs
 	: > $(ECO)/$(1)_release.txt
 	rm -f $(ECO)/$(1)_round.txt $(ECO)/$(1)_routed.def
-	@for attempt in 1 2 3 4 5 6; do \
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 		echo "[bfn_engine] $(1), route $$attempt"; \
 		ECO_ROUTE_NAME=$(1) ECO_ROUTE_DEF=$(2) ECO_ROUTE_NETS=$(3) ECO_ROUTE_ATTEMPT=$$attempt \
 			ECO_ROUTE_RELEASE=$(ECO)/$(1)_release.txt ECO_ROUTE_LEFS="$(ECO_ROUTE_LEFS)" \
@@ -121,7 +121,7 @@ define eco_route_recipe
 		grep "^eco_route_check: \(.* markers over\|.* markers that\|.* markers name\|route again\|PASS\)" $(ENGINE)/logs/$(1)_check_$$attempt.log; \
 		if [ $$status -eq 0 ]; then exit 0; fi; \
 		if [ $$status -ne 3 ]; then tail -n 30 $(ENGINE)/logs/$(1)_check_$$attempt.log; exit 1; fi; \
-	done; echo "FAIL: $(1): six routes and held nets still in the way"; exit 1
+	done; echo "FAIL: $(1): eight routes and held nets still in the way"; exit 1
 endef
 
 # The router's check of the base, whose markers the routes' checks leave aside

@@ -259,19 +259,111 @@ Changes to the chain after the second run:
 
 The sweep now leaves a dead gate in place, its output unconnected, where one of its input nets is listed as beside a clock net (``e01c922``), so that the net keeps its load and its wires. A fourth run with that change ran from 07:33 UTC in a clone of ``e01c922`` whose build folder held copies of the working tree's base and engine synthesis. The change stage kept three gates (``_27378_`` on ``write_data[115]``, ``_27386_`` on ``net5760``, ``_27414_`` on ``net7251``), so six fewer cells were removed (70), and 649 nets were routed in two routes (6 held nets given back, 0 markers at the end, 1,569 s for the second). Measured after that route and its extraction, at SS against the base's budgets (``eco_measure.tcl`` by hand), every one of the 511 port registers lies within 0.21 ps of the base, the two of the earlier runs included (``shift_cell[188]`` +0.13 ps, ``shift_cell[10]`` +0.21 ps). The run was stopped in its repair stage at 08:44 UTC to leave the machine to the sign-off runs, so its repair, swaps, final figures and checks are not known.
 
+The fifth run: crossing nets, the router's check and buffered ports
+-------------------------------------------------------------------
+
+The third run's sign-off misses were traced on its own databases (working tree, 2026-12-27, from 09:25 UTC):
+
+* LVS shorts: the router holds the other nets' wires as fixed special wires and checks them against no cell, so a base wire over a new flop's M2 pin or inner shape (``SDFHx1`` has both on M2) is never reported. ``eco_route.tcl`` now gives the router, before it routes, every held net whose wire touches a pin or inner shape of a cell on a net to route on the same layer (a pin of the net's own excepted). On the third run's patched layout this finds 10 nets in 32 s, exactly the nets of the 8 shorts that sign-off found.
+* Routing violations: ``drt::check_drc`` on the third run's final database, every net regular, reports 591 markers, and on the base's final database 525 (357 of them end-of-line keep-outs, which the router does not obey and sign-off's routing check does not list). The 40 markers that the base does not have and that are not keep-outs are the shorts and the corner-spacing, spacing and end-of-line violations of sign-off's list. ``eco_route_check.tcl`` now runs this check after each route, with the base's report (made once by the same script) as the reference, and gives back the held nets of every new marker; on the third run's final database it gives back 23 nets and exits with code 3 (``runs/excerpts/bfn_engine_eco_check.txt``).
+* Ports without a buffer: 13 AHB address ports have a hold delay cell (``HB4xp67``) ahead of their input buffer, and the patch's source lookup stepped over one buffer only. It now follows a port's chain of buffers and delay cells to the net that the base's logic reads.
+* Slew: the three pins of 328 ps are loads of ``_06901_``, a base net of 170 um whose driver is a base ``OA21x2``. At the repair its wire read 21.6 fF and its slew 241 ps (within the margin of 10%); after the repair's route its wire read 29.5 fF. ``repair_design`` now works to margins of 30% on slew and 20% on capacitance.
+
+The fifth run (``0e78f12``, ``make signoff`` in the working tree from 10:00 UTC, on the same base copy) passed the base step and the tile's whole sign-off (SIGNOFF PASS, 27 checks, setup +19.358 ps, hold +9.779 ps, as in release 1.0.1). The change stage added 368 cells and removed 70 (the fourth run's), with 642 nets to route. Its route did not converge within the four routes that the recipe then allowed:
+
+.. list-table:: Fifth run, route of the change (every route routes all 652 nets and more)
+   :header-rows: 1
+
+   * - Route
+     - Router markers
+     - New markers in the check
+     - Held nets given back
+   * - 1 (10 crossing nets given before it)
+     - 8
+     - not checked
+     - 7
+   * - 2
+     - 0
+     - 29
+     - 15
+   * - 3
+     - 0
+     - 13
+     - 8
+   * - 4
+     - 0
+     - 10 (4 within one routed net)
+     - 4; the bound of four routes was reached and the stage failed at 12:10 UTC
+
+Each route took about 23 minutes and each check about 5. Every route routed all of the change's nets again, and with them the router made new violations beside other held wires. The sign-off script then went on to the engine's checks, and their make started the failed route again from its first route, which emptied the list of given-back nets; the run was stopped at 12:14 UTC. ``scripts/run_signoff.sh`` now runs no engine step after a failed engine build. A fifth route, run by hand with the list rebuilt from the logs, was lost when the route script was replaced during its run (OpenROAD reads a script as it runs it).
+
+The routes now work in rounds (``cb96c59``): each route writes its result as DEF, and a later route reads that result and routes only the nets in the markers of the last route or check, with every other net held, those routed before included. The rounds accumulate the nets of earlier markers, since a marker otherwise moves between two held neighbours of one net (``net7153`` against ``_03747_`` and ``_13719_`` in turn). A version of the check that also gave the next route every net within 1 um of a marker ran once, in the sixth run's check 6: it named 110 nets, clock trunks among them, and was taken out before any route used its list. The recipe now allows eight routes: the sixth run needed eight, two of them spent on the moving marker before the rounds accumulated.
+
+.. list-table:: Sixth run, route of the change in rounds (working tree, ``make`` from 12:45 UTC with the scripts of ``cb96c59``)
+   :header-rows: 1
+
+   * - Route
+     - Nets routed
+     - Time
+     - New markers in the check
+   * - 1 (10 crossing nets given before it)
+     - 652
+     - 23 min
+     - 8 router markers, 7 held nets given back; 15 nets to the next route
+   * - 2
+     - 15
+     - 6.4 min
+     - 22 (4 within one routed net), 12 held nets given back
+   * - 3
+     - 29
+     - 7.8 min
+     - 8 (4 within one routed net), 2 held nets given back
+   * - 4
+     - 6
+     - 2.7 min
+     - 5 (4 within one routed net): ``_13719_`` and ``net7153``
+   * - 5
+     - 2
+     - 2.6 min
+     - 5 (4 within one routed net): ``_03747_`` and ``net7153``
+   * - 6
+     - 2
+     - 1 min
+     - 5 (4 within one routed net): ``_13719_`` and ``net7153`` again; the bound of six routes was reached
+
+The route was then taken on by hand from round 6's result (``7e7b5bc``'s scripts, the recipe's commands with rounds 7 and 8): the round list was rebuilt from the logs as the 46 nets of every marker of routes 1 to 6, and the list of given-back nets cut back to its 31 nets before the 1 um try.
+
+.. list-table:: Sixth run, rounds taken on by hand
+   :header-rows: 1
+
+   * - Route
+     - Nets routed
+     - Time
+     - New markers in the check
+   * - 7
+     - 46
+     - 9.4 min
+     - 6 (5 within one routed net, ``net7153`` among them): ``eco_22725_Y`` and ``eco_22782_Y`` (corner spacing on M3)
+   * - 8
+     - 47
+     - 8.8 min
+     - 5, all within one routed net: the check passes them to sign-off
+
+Measured after that route and its extraction, at SS against the base's budgets (``eco_measure.tcl`` by hand), all 511 port registers lie within 0.20 ps of the base (``u_channel_regs.shift_cell[10].value_q[0]`` +0.20 ps, ``u_scale_r1.psum_1_q[42]`` 0.13 ps, ``shift_cell[188]`` 0.11 ps), the clock leaf routed again for crossing a new flop included. The feed-port figures before the repair are setup from the inputs +0.06 to +0.12 ps, hold to the outputs +61.20 to +61.27 ps, and two worse: hold from the inputs +28.71 to +28.64 ps and setup to the outputs +130.68 to +130.62 ps.
+
+``make`` then took the chain on from the routed database (14:38 UTC). The base's check report was given the date of the check script, whose change since the report was made does not touch the part that writes it, so that make would not route the change again. The repair read setup -254.5 ps at SS, hold -13.8 ps at FF and 119 slew misses before it; ``repair_design`` at the new margins inserted 116 buffers (66 in the third run) and left 23 slew misses, as many as at the margin of 10%; after setup and hold repair, setup -3.2 ps at SS and hold -2.1 ps at FF in its own view; 6 base cells swapped, 7 sized in place, 2 kept at their outline; 120 cells added and 235 nets to route again (146 in the third run). Its route started at 14:43 UTC and had not ended when this record was written.
 
 Open
 ----
 
-* The port-register arrival check failed on two registers (2.56 ps at SS against 1 ps) in the first three runs. In the fourth run, after its first route and before its repair, all 511 registers lie within 0.21 ps at SS; FF and the finished chain are not measured.
-* Four feed-port figures come out 0.01 to 0.03 ps worse than the base's against the base's budgets, and the check allows none. Their paths were not yet traced.
-* Three slew misses at the change's own gates (328.4 ps against 320 ps) survive the repair and the swap stage; repair_design left 23 slew misses after its pass, which were not yet traced.
-* Sign-off's ``routing`` finds 58 rule violations and 4 shorts that the ECO's routes did not report (third run). A check of the routed result with every net regular, giving back the nets that it names for another route, is to come.
-* Sign-off's ``lvs`` finds 8 shorts: base wires over the new flops' insides and pins, which no route reports since the router does not check fixed shapes against fixed cells. The change stage has to give the router, before the first route, every held net whose wire overlaps a new cell's pins or inner shapes on their layers; that would also spare most of the routes given back.
-* Sign-off's ``electrical`` finds 13 AHB address ports meeting the change's logic with no buffer between; where the change connects to a port net is not yet traced.
-* The route gives back 6 to 8 held nets each run, always the clock leaf ``clknet_2_0__leaf_u_core_regs.request_clk`` among them, and needs two or three routes of about 20 minutes: new cells are placed wherever base wires pass over their pins.
+* The route of the change converges to markers within one routed net, which the check leaves to sign-off (same-net spacing and end-of-line on ``net6961``, ``net1798``, ``net7153`` and ``eco_22429_Y``). Sign-off's routing check listed no marker within one net in the third run, but whether it counts them is not known.
+* The repair's route, the swaps, the final database, the ECO's own checks and sign-off have not run on a change routed this way. Port-register arrivals are measured only after the change's route, at SS.
+* Feed-port figures come out worse than the base's by hundredths of a picosecond (0.01 to 0.03 ps in the third run after its swaps, 0.06 and 0.07 ps at SS in the sixth run before its repair), and the check allows none. Their paths were not traced.
+* ``repair_design`` leaves 23 slew misses at margins of 10% and of 30%. Which pins they are, and why the repair cannot reach them, was not traced.
+* The slew margins of the repair (30% and 20%) are set from one net of the third run; they took the repair from 66 buffers to 116 and its route from 146 nets to 235.
+* A route recipe that fails loses its list of given-back nets and its round list on the next start, so a stopped route begins again from its first route (23 minutes).
 * The removed-cell list of ``[frozen]`` follows the change stage's ``eco_removed.tsv`` by hand.
-* No run from a clean checkout, no whole sign-off run, no release bars and no hand-off for 1.1. A ``make base-tile`` in a fresh clone of ``b10ba41`` ran from 03:30 to 06:25 UTC up to the base engine's ECO stage and was stopped to free the machine for the ECO runs.
+* No run from a clean checkout, no whole sign-off run, no release bars and no hand-off for 1.1.
 * The pin-access check is not yet shown failing on a bad placement.
 * A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
 * OpenROAD has no router that adds a branch to a kept wire; a base net that gains or loses a load is routed again whole, which is why nets beside clock nets are spared by copies and kept gates rather than routed.

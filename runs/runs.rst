@@ -709,8 +709,26 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 
      - 
      - 
+   * - bfn_engine
+     - release 1.1 ECO, fifth run, ``make signoff`` in the working tree at ``0e78f12`` on the same base copy (10:00 to 12:14 UTC): held nets crossing new cells given to the router (10), the router's check after each route, ports' new loads behind their buffers; tile SIGNOFF PASS (27 checks); the change's route failed its bound of four routes (checks: 29, 13 and 10 new markers, 15, 8 and 4 held nets given back); stopped after the engine checks started the route again (``eco_clip.rst``)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - bfn_engine
+     - release 1.1 ECO, sixth run, working tree at ``cb96c59`` (``make`` from 12:45 UTC) and ``7e7b5bc`` (rounds 7 and 8 by hand): the route in rounds on the last result, 652 nets in the first route and 15, 29, 6, 2, 2, 46 and 47 in the next; new markers in the checks 22, 8, 5, 5, 5, 6 and 5, 4 or 5 of them within one routed net; the eighth check passes but for 5 markers within one routed net, left to sign-off (``eco_clip.rst``, ``excerpts/bfn_engine_eco_rounds.txt``)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
    * - all
-     - CI (``.ci/run``) on fresh clones with an empty HOME: ``3c6992f`` beside an ECO route, pass, 11 min 25 s; ``edef1a8`` beside a sign-off DRC run, pass, 11 min 49 s
+     - CI (``.ci/run``) on fresh clones with an empty HOME: ``3c6992f`` beside an ECO route, pass, 11 min 25 s; ``edef1a8`` beside a sign-off DRC run, pass, 11 min 49 s; ``0e78f12`` beside an ECO route, pass, 12 min 22 s
      - 
      - 
      - 
@@ -729,5 +747,5 @@ Records
 * ``hand_off_views.rst``: what the Liberty views of both levels left out (on-chip variation and slew on their input constraints, the tile pins' slew limits), their rewrite and its effect on one engine.
 * ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.
 * ``determinism.rst``: why clean builds of one commit differed, the fixes, and the two clean builds of release 1.0.1 compared file by file.
-* ``eco_clip.rst``: release 1.1's ECO: the patch, its proof and the change stage's trials.
+* ``eco_clip.rst``: release 1.1's ECO: the patch, its proof, the change stage's runs and the route in rounds.
 * ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree, routes, ECO, swaps and final timing.

@@ -24,9 +24,9 @@
 # reads the last route's result, NAME_routed.def, takes the wires off the round's nets alone and
 # routes them with every other net held, those routed before included. In the fifth run every
 # route routed all of the change's nets again, and each check found new markers beside other
-# held nets (29, 13 and 10 in three checks). Six routes at most (mk/eco.mk), and at most max_rerouted nets given back;
-# beyond that the stage fails rather than route the whole design again. Fill goes back in after
-# the route.
+# held nets (29, 13 and 10 in three checks). Eight routes at most (mk/eco.mk), and at most
+# max_rerouted nets given back; beyond that the stage fails rather than route the whole design
+# again. Fill goes back in after the route.
 
 foreach name {ECO_ROUTE_DEF ECO_ROUTE_NETS ECO_ROUTE_RELEASE ECO_ROUTE_ATTEMPT ECO_ROUTE_LEFS ECO_ROUTE_OUTPUT_DB
         ECO_ROUTE_OUTPUT_DIR} {
