@@ -719,7 +719,7 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 
      - 
    * - bfn_engine
-     - release 1.1 ECO, sixth run, working tree at ``cb96c59`` (``make`` from 12:45 UTC) and ``7e7b5bc`` (rounds 7 and 8 by hand): the route in rounds on the last result, 652 nets in the first route and 15, 29, 6, 2, 2, 46 and 47 in the next; new markers in the checks 22, 8, 5, 5, 5, 6 and 5, 4 or 5 of them within one routed net; the eighth check passes but for 5 markers within one routed net, left to sign-off; then all 511 port registers within 0.20 ps at SS; repair (``make`` from 14:38 UTC) 120 cells added, 23 slew misses left, 235 nets routed in three routes whose last check passes but for 1 marker within one net; swaps and later stages not run (``eco_clip.rst``, ``excerpts/bfn_engine_eco_rounds.txt``)
+     - release 1.1 ECO, sixth run, working tree at ``cb96c59`` (``make`` from 12:45 UTC) and ``7e7b5bc`` (rounds 7 and 8 by hand): the route in rounds on the last result, 652 nets in the first route and 15, 29, 6, 2, 2, 46 and 47 in the next; new markers in the checks 22, 8, 5, 5, 5, 6 and 5, 4 or 5 of them within one routed net; the eighth check passes but for 5 markers within one routed net, left to sign-off; then all 511 port registers within 0.20 ps at SS; repair (``make`` from 14:38 UTC) 120 cells added, 23 slew misses left, 235 nets routed in three routes whose last check passes but for 1 marker within one net; 9 swaps to setup +8.1 ps at SS and hold +6.2 ps at FF in the stage's view, no slew miss; final database written, own checks and sign-off not run (``eco_clip.rst``, ``excerpts/bfn_engine_eco_rounds.txt``)
      - 
      - 
      - 
