@@ -351,7 +351,7 @@ The route was then taken on by hand from round 6's result (``7e7b5bc``'s scripts
 
 Measured after that route and its extraction, at SS against the base's budgets (``eco_measure.tcl`` by hand), all 511 port registers lie within 0.20 ps of the base (``u_channel_regs.shift_cell[10].value_q[0]`` +0.20 ps, ``u_scale_r1.psum_1_q[42]`` 0.13 ps, ``shift_cell[188]`` 0.11 ps), the clock leaf routed again for crossing a new flop included. The feed-port figures before the repair are setup from the inputs +0.06 to +0.12 ps, hold to the outputs +61.20 to +61.27 ps, and two worse: hold from the inputs +28.71 to +28.64 ps and setup to the outputs +130.68 to +130.62 ps.
 
-``make`` then took the chain on from the routed database (14:38 UTC). The base's check report was given the date of the check script, whose change since the report was made does not touch the part that writes it, so that make would not route the change again. The repair read setup -254.5 ps at SS, hold -13.8 ps at FF and 119 slew misses before it; ``repair_design`` at the new margins inserted 116 buffers (66 in the third run) and left 23 slew misses, as many as at the margin of 10%; after setup and hold repair, setup -3.2 ps at SS and hold -2.1 ps at FF in its own view; 6 base cells swapped, 7 sized in place, 2 kept at their outline; 120 cells added and 235 nets to route again (146 in the third run). Its route ran in three routes from 14:43 to 15:09 UTC: the first routed the 235 nets (3 router markers, 3 held nets given back), the second 6 (its check: 10 new markers, 9 held nets given back), the third 20, whose check passed but for 1 marker within one routed net. The swap stage then read setup -0.1 ps at SS and hold +6.2 ps at FF, and after 9 swaps setup +8.1 ps at SS and hold +6.2 ps at FF in its own view, with no slew miss left (``vt_swap.tcl``, 15:10 UTC). The final database and GDS were written; the final report, the views, the ECO's own checks and sign-off had not run when the run was stopped at the end of the working day (15:15 UTC).
+``make`` then took the chain on from the routed database (14:38 UTC). The base's check report was given the date of the check script, whose change since the report was made does not touch the part that writes it, so that make would not route the change again. The repair read setup -254.5 ps at SS, hold -13.8 ps at FF and 119 slew misses before it; ``repair_design`` at the new margins inserted 116 buffers (66 in the third run) and left 23 slew misses, as many as at the margin of 10%; after setup and hold repair, setup -3.2 ps at SS and hold -2.1 ps at FF in its own view; 6 base cells swapped, 7 sized in place, 2 kept at their outline; 120 cells added and 235 nets to route again (146 in the third run). Its route ran in three routes from 14:43 to 15:09 UTC: the first routed the 235 nets (3 router markers, 3 held nets given back), the second 6 (its check: 10 new markers, 9 held nets given back), the third 20, whose check passed but for 1 marker within one routed net. The swap stage then read setup -0.1 ps at SS and hold +6.2 ps at FF, and after 9 swaps setup +8.1 ps at SS and hold +6.2 ps at FF in its own view, with no slew miss left (``vt_swap.tcl``, 15:10 UTC). The final database, GDS and final report were written; the run was stopped at 15:15 UTC while it wrote the views, so the ECO's own checks and sign-off did not run.
 
 Open
 ----
