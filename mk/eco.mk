@@ -164,9 +164,13 @@ $(ECO)/eco_all_added.tsv: $(ECO)/eco_added.tsv $(ECO)/eco_repair_added.tsv
 	{ head -n 1 $<; tail -q -n +2 $^ | sort; } > $@
 
 # Threshold-voltage swaps on the repaired database's extracted wires
-$(ECO)/16_swap.odb: $(ECO)/15_repair.odb $(ECO)/15_repair.spef flow/bfn_engine/vt_swap.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
-	$(call logged,bfn_engine,eco_swap,SWAP_INPUT=$(ECO)/15_repair SWAP_OUTPUT=$@ $(OPENROAD) flow/bfn_engine/vt_swap.tcl)
-	@grep "^vt_swap: \(before\|after\|[0-9]* swaps\)" $(ENGINE)/logs/eco_swap.log
+# With the base's SS and FF tables, the swaps also hold each feed-port figure to the base's
+# (flow/bfn_engine/vt_swap.tcl).
+$(ECO)/16_swap.odb: $(ECO)/15_repair.odb $(ECO)/15_repair.spef flow/bfn_engine/vt_swap.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) \
+		$(ECO)/measure_base_ss.tsv $(ECO)/measure_base_ff.tsv
+	$(call logged,bfn_engine,eco_swap,SWAP_INPUT=$(ECO)/15_repair SWAP_OUTPUT=$@ SWAP_BASE_SS=$(ECO)/measure_base_ss.tsv \
+		SWAP_BASE_FF=$(ECO)/measure_base_ff.tsv $(OPENROAD) flow/bfn_engine/vt_swap.tcl)
+	@grep "^vt_swap: \(before\|after\|[0-9]* swaps\|feed-port\)" $(ENGINE)/logs/eco_swap.log
 
 # Picture of the ECO region, with the new cells marked
 .PHONY: eco-image
@@ -209,7 +213,7 @@ $(ECO)/measure_change_ss.tsv: MEASURE_REFERENCE := $(ECO)/measure_base_ss.tsv
 $(ECO)/measure_change_ff.tsv: MEASURE_REFERENCE := $(ECO)/measure_base_ff.tsv
 $(ECO)/measure_change_ss.tsv: $(ECO)/measure_base_ss.tsv
 $(ECO)/measure_change_ff.tsv: $(ECO)/measure_base_ff.tsv
-$(ECO)/measure_change_%.tsv: $(ECO)/16_swap.odb $(ECO)/16_swap.spef flow/bfn_engine/eco_measure.tcl $(ENGINE_TIMING) \
+$(ECO)/measure_change_%.tsv: $(ECO)/16_swap.odb $(ECO)/16_swap.spef flow/bfn_engine/eco_measure.tcl flow/bfn_engine/eco_budgets.tcl $(ENGINE_TIMING) \
 		$(ECO)/eco_measured_clock_nets.txt
 	$(call logged,bfn_engine,eco_measure_change_$*,MEASURE_DB=$(ECO)/16_swap.odb MEASURE_SPEF=$(ECO)/16_swap.spef MEASURE_REFERENCE=$(MEASURE_REFERENCE) \
 		MEASURE_CORNER=$(shell echo $* | tr a-z A-Z) MEASURE_CLOCK_NETS=$(if $(filter tt,$*),$(ECO)/eco_measured_clock_nets.txt) \
@@ -255,6 +259,14 @@ eco-check-negative: $(ECO)/compare.txt $(ECO)/wires.txt $(ECO)/lef.txt
 		echo "FAIL: the comparison passed a change measured against other port budgets"; exit 1; \
 	elif grep -q "not the base's" $(ECO)/compare_negative_reference.txt; then echo "PASS: the comparison failed as it must"; \
 	else cat $(ECO)/compare_negative_reference.txt; exit 1; fi
+	@echo "[bfn_engine] ECO comparison of a change whose budgets lie at its own clock arrival, which must fail"
+	awk -F'\t' 'BEGIN{OFS="\t"} $$1=="reference_arrival" {arrival[$$2]=$$3} $$1=="budget_time" {$$3=arrival[$$2]} {print}' \
+		$(ECO)/measure_change_ss.tsv > $(ECO)/measure_change_ss_own_budgets.tsv
+	@if python3 flow/bfn_engine/eco_compare.py $(ECO)/measure_base_ss.tsv $(ECO)/measure_change_ss_own_budgets.tsv \
+			$(ECO)/measure_base_ff.tsv $(ECO)/measure_change_ff.tsv $(ECO)/measure_change_tt.tsv > $(ECO)/compare_negative_budgets.txt; then \
+		echo "FAIL: the comparison passed a change timed against its own clock arrivals"; exit 1; \
+	elif grep -q "budget time" $(ECO)/compare_negative_budgets.txt; then echo "PASS: the comparison failed as it must"; \
+	else cat $(ECO)/compare_negative_budgets.txt; exit 1; fi
 	@echo "[bfn_engine] ECO comparison with one port register moved 2 ps, which must fail"
 	awk -F'\t' 'BEGIN{OFS="\t"} $$1=="arrival" && !done {$$3=sprintf("%.2f",$$3+2.0); done=1} {print}' \
 		$(ECO)/measure_change_ss.tsv > $(ECO)/measure_change_ss_moved.tsv

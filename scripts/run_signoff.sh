@@ -31,7 +31,7 @@ step base-build make --no-print-directory base-tile
 # The engine reads the tile's views and GDS, not its sign-off run, so the two can overlap.
 step tile-signoff signoff run signoff/bfn_tile.toml -j 4 --record --out build/signoff/bfn_tile_full &
 tile_signoff=$!
-step engine-build make --no-print-directory engine-final engine-views engine-route-image eco-check eco-check-negative eco-image
+step engine-build make --no-print-directory engine-final engine-views engine-route-image eco-image
 wait $tile_signoff
 
 # Sign off the engine while the project's own checks run
@@ -44,6 +44,9 @@ if [ "$(cat "$log_dir/engine-build.verdict" 2>/dev/null)" = pass ]; then
     engine_signoff=$!
 
     # Run the project's own checks, each with its case that must fail
+    # The ECO's checks against its base come first. A miss there is a failed step of its own and
+    # does not keep sign-off from judging the engine.
+    step eco-checks make --no-print-directory -k eco-check eco-check-negative
     step tile-checks make --no-print-directory -k tile-checks tile-checks-negative
     step engine-checks make --no-print-directory -k engine-check-floorplan engine-check-floorplan-negative engine-check-slvt
     step scan-shift make --no-print-directory -k check-scan-tile check-scan-engine check-scan-negative
@@ -51,7 +54,7 @@ if [ "$(cat "$log_dir/engine-build.verdict" 2>/dev/null)" = pass ]; then
     step four-state make --no-print-directory -k four-state four-state-negative
     wait $engine_signoff
 else
-    for name in engine-signoff tile-checks engine-checks scan-shift flat-timing four-state; do
+    for name in engine-signoff eco-checks tile-checks engine-checks scan-shift flat-timing four-state; do
         echo FAIL > "$log_dir/$name.verdict"
         echo "signoff: FAIL $name, not run since the engine did not build"
     done
@@ -60,10 +63,10 @@ fi
 # Summarise
 # A step without a verdict crashed the script or never ran, and counts as failed.
 failed=0
-for name in base-build tile-signoff engine-build engine-signoff tile-checks engine-checks scan-shift flat-timing four-state; do
+for name in base-build tile-signoff engine-build engine-signoff eco-checks tile-checks engine-checks scan-shift flat-timing four-state; do
     verdict=$(cat "$log_dir/$name.verdict" 2>/dev/null || echo FAIL)
     echo "signoff: $verdict $name"
     [ "$verdict" = pass ] || failed=$((failed + 1))
 done
-echo "signoff: $failed of 9 steps failed"
+echo "signoff: $failed of 10 steps failed"
 [ "$failed" -eq 0 ]

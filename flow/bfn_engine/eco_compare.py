@@ -7,7 +7,9 @@ Each file is a table from flow/bfn_engine/eco_measure.tcl. The ECO fails when a 
 clock arrival moves by more than 1 ps from the base at SS or FF, when a feed-port slack is worse
 than the base's, or when a clock net that the ECO touched has a clock pin over 54 ps at TT. The
 ECO's SS and FF tables must be measured against the base's port budgets: the same reference
-register of each clock as the base's tables name.
+register of each clock as the base's tables name, with the budgets at the times of that
+register's late and early clock arrival in the base. Feed-port slack is written to a
+femtosecond, and no loss at that resolution is allowed.
 """
 
 import sys
@@ -52,6 +54,24 @@ def main():
                  f"{eco.get('reference')} against {base['reference']}")
         print(f"eco_compare: {corner} port budgets at the base's reference registers "
               + ", ".join(f"{clock} {pin}" for clock, pin in sorted(base["reference"].items())))
+        # The budgets lie at the times that those registers' clocks had in the base, not at
+        # their arrivals in the ECO (flow/bfn_engine/eco_budgets.tcl)
+        base_times = base.get("budget_time", {})
+        for clock in base["reference"]:
+            for side in ("max", "min"):
+                name = f"{clock}/{side}"
+                if name not in base_times or name not in base.get("reference_arrival", {}):
+                    fail(f"no budget time {name} in the base's {corner} table")
+                if base_times[name] != base["reference_arrival"][name]:
+                    fail(f"{corner}: the base's budget time {name} is not its reference arrival")
+                if eco.get("budget_time", {}).get(name) != base_times[name]:
+                    fail(f"{corner}: the ECO's port budgets are not the base's: budget time {name} "
+                         f"{eco.get('budget_time', {}).get(name)} against {base_times[name]}")
+                if name not in eco.get("reference_arrival", {}):
+                    fail(f"no reference arrival {name} in the ECO's {corner} table")
+                shift = float(eco["reference_arrival"][name]) - float(base["reference_arrival"][name])
+                print(f"eco_compare: {corner} {name} budgets at {float(base_times[name]):.3f} ps; "
+                      f"the reference register's clock arrives {shift:+.3f} ps from there after the ECO")
 
     # Port-register arrivals
     for corner, base, eco in (("SS", base_ss, eco_ss), ("FF", base_ff, eco_ff)):
@@ -77,9 +97,10 @@ def main():
                 if value != changed:
                     fail(f"{corner}: feed-port slack {name} is {value} in the base and {changed} after the ECO")
                 continue
-            print(f"eco_compare: {corner} feed-port {name} slack {float(value):+.2f} ps in the base, "
-                  f"{float(changed):+.2f} ps after the ECO")
-            if float(changed) < float(value) - 0.005:
+            worse = float(changed) < float(value) - 0.0005
+            print(f"eco_compare: {corner} feed-port {name} slack {float(value):+.3f} ps in the base, "
+                  f"{float(changed):+.3f} ps after the ECO{', worse' if worse else ''}")
+            if worse:
                 misses += 1
         if not base.get("feed_slack"):
             fail(f"no feed-port slack in the base's {corner} table")

@@ -28,23 +28,37 @@ read_spef $::env(MEASURE_SPEF)
 # with it the reference register, with no data path changed: on the first repaired ECO of release
 # 1.1 the reference at SS went from u_cdc_regbus.core_rdata_q[9] to a register 0.8 ps later at
 # setup and 1.8 ps earlier at hold. The chip's budgets do not move with the block's tree, so the
-# change is measured against the base's budgets: with MEASURE_REFERENCE, a base table, the SDC
-# takes the base's reference register of each clock. Sign-off times the change against its own.
+# change is measured against the base's budgets: with MEASURE_REFERENCE, a base table, each
+# budget is placed at the late or early clock arrival that the base's reference register of its
+# clock had in the base (flow/bfn_engine/eco_budgets.tcl), not at that register's arrival in the
+# changed layout. Sign-off times the change against its own budgets.
 set ::clock_tree_built 1
 set sdc constraints/bfn_engine.func.sdc
 if {[info exists ::env(MEASURE_REFERENCE)] && $::env(MEASURE_REFERENCE) ne ""} {
     set references {}
     set channel [open $::env(MEASURE_REFERENCE) r]
     foreach line [split [read $channel] \n] {
-        lassign [split $line \t] kind clock pin
+        lassign [split $line \t] kind name value
         if {$kind eq "reference"} {
-            dict set references $clock $pin
+            dict set references $name pin $value
+        } elseif {$kind eq "reference_arrival"} {
+            lassign [split $name /] clock side
+            dict set references $clock $side $value
         }
     }
     close $channel
     if {![dict size $references]} {
         error "eco_measure: $::env(MEASURE_REFERENCE) names no reference register"
     }
+    dict for {clock fields} $references {
+        foreach key {pin min max} {
+            if {![dict exists $fields $key]} {
+                error "eco_measure: $::env(MEASURE_REFERENCE) gives no reference $key for $clock"
+            }
+        }
+    }
+    namespace eval ::eco_budgets {}
+    set ::eco_budgets::references $references
     set channel [open $sdc r]
     set text [read $channel]
     close $channel
@@ -52,15 +66,9 @@ if {[info exists ::env(MEASURE_REFERENCE)] && $::env(MEASURE_REFERENCE) ne ""} {
     if {[string first $helper $text] < 0} {
         error "eco_measure: $sdc does not source the port-budget helper"
     }
-    set override "proc at_mean_arrival {clock} {\n"
-    append override "    set references [list $references]\n"
-    append override "    if {!\[dict exists \$references \$clock\]} { error \"eco_measure: no base reference for \$clock\" }\n"
-    append override "    set pin \[get_pins \[dict get \$references \$clock\]\]\n"
-    append override "    set ::clock_arrival::chosen(\$clock,\[dict get \$references \$clock\]) \$pin\n"
-    append override "    return \[list -clock \$clock -reference_pin \$pin\]\n}\n"
     set sdc [file rootname $out].sdc
     set channel [open $sdc w]
-    puts -nonewline $channel [string map [list $helper "$helper$override"] $text]
+    puts -nonewline $channel [string map [list $helper "${helper}source flow/bfn_engine/eco_budgets.tcl\n"] $text]
     close $channel
 }
 read_sdc $sdc
@@ -72,9 +80,32 @@ set channel [open $out w]
 if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
     error "eco_measure: the SDC chose no reference register"
 }
+sta::worst_slack_cmd max
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin
     puts $channel "reference\t$clock\t$pin"
+
+    # The reference register's late and early clock arrival in this layout, and the times at
+    # which the budgets were placed: the same in the base, the base's in the change
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    foreach side {max min} {
+        set times [::clock_arrival::edges $vertex $edge $side]
+        set key [lsearch -inline -glob [dict keys $times] [list $clock * $edge]]
+        if {$key eq ""} {
+            error "eco_measure: no $side arrival of $clock at $pin"
+        }
+        set arrival [format %.4f [sta::time_sta_ui [dict get $times $key]]]
+        puts $channel "reference_arrival\t$clock/$side\t$arrival"
+        if {[info exists ::eco_budgets::used]} {
+            if {![dict exists $::eco_budgets::used $clock/$side]} {
+                error "eco_measure: no port budget was placed at the base's $side arrival of $clock"
+            }
+            puts $channel "budget_time\t$clock/$side\t[dict get $::eco_budgets::used $clock/$side]"
+        } else {
+            puts $channel "budget_time\t$clock/$side\t$arrival"
+        }
+    }
 }
 
 # Slew at the clock pins of the listed nets
@@ -119,7 +150,7 @@ if {$corner ne "TT"} {
     foreach {kind delay} {setup max hold min} {
         foreach {direction option ports} [list from -from $feed_inputs to -to $feed_outputs] {
             set paths [find_timing_paths -path_delay $delay $option $ports -group_path_count 1]
-            set slack [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+            set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
             puts $channel "feed_slack\t${kind}_$direction\t$slack"
         }
     }

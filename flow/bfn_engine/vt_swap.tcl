@@ -240,6 +240,199 @@ foreach name [slew_violators] {
 }
 set left [slew_violators]
 puts "vt_swap: $slew_swaps swaps for slew, [llength $left] slew misses left"
+# Feed-port slack no worse than the base's (ECO only)
+# The ECO's own check holds each feed-port figure, the worst setup and hold slack from the
+# feed_tready inputs and to the feed outputs at SS and at FF, to the base's, with the budgets at
+# the base's clock arrival times (flow/bfn_engine/eco_budgets.tcl). The ECO moves some clock
+# arrivals by hundredths of a picosecond through the coupling of rerouted wires: on the sixth ECO
+# run the feed_port[5] registers' clock came 0.013 ps later at SS, and the hold slack from
+# feed_tready[5] went from +28.710 ps to +28.696 ps. With SWAP_BASE_SS and SWAP_BASE_FF, the
+# base's tables from flow/bfn_engine/eco_measure.tcl, this round mends each feed-port endpoint
+# below the base's figure by the same one-cell swaps, and keeps a swap only where no feed-port
+# figure falls below its target or its value before the swap.
+#
+# This session places the budgets at its own reference registers at both corners. A figure
+# with the budgets at the base's times follows from this session's by the reference register's
+# arrival here less the base's budget time: an input's data leaves later by that much and an
+# output's is required later by it.
+if {[info exists ::env(SWAP_BASE_SS)] && [info exists ::env(SWAP_BASE_FF)]} {
+    # The base's figures and budget times
+    set base_tables [dict create ss $::env(SWAP_BASE_SS) ff $::env(SWAP_BASE_FF)]
+    set base_figures {}
+    set budget_times {}
+    dict for {scene path} $base_tables {
+        set channel [open $path r]
+        foreach line [split [read $channel] \n] {
+            set fields [split $line \t]
+            if {[llength $fields] != 3} {
+                continue
+            }
+            lassign $fields kind name value
+            if {$kind eq "feed_slack"} {
+                dict set base_figures $scene $name $value
+            } elseif {$kind eq "budget_time"} {
+                dict set budget_times $scene $name $value
+            }
+        }
+        close $channel
+        foreach name {setup_from setup_to hold_from hold_to} {
+            if {![dict exists $base_figures $scene $name] || ![string is double -strict [dict get $base_figures $scene $name]]} {
+                error "vt_swap: $path gives no feed-port figure $name"
+            }
+        }
+        foreach name {core_clk/max core_clk/min} {
+            if {![dict exists $budget_times $scene $name]} {
+                error "vt_swap: $path gives no budget time $name"
+            }
+        }
+    }
+
+    # This session's reference register of core_clk, which times the feed ports
+    set reference ""
+    foreach key [array names ::clock_arrival::chosen core_clk,*] {
+        set reference [lindex [split $key ,] 1]
+    }
+    if {$reference eq ""} {
+        error "vt_swap: the SDC chose no reference register for core_clk"
+    }
+    set reference_vertex [lindex [[sta::find_pin $reference] vertices] 0]
+    set reference_edge [::clock_arrival::active_edge $reference_vertex]
+
+    set feed_inputs [get_ports [lsearch -all -inline [lmap port [all_inputs] {get_full_name $port}] feed_*]]
+    set feed_outputs [get_ports [lsearch -all -inline [lmap port [all_outputs] {get_full_name $port}] feed_*]]
+    # kind: {delay, sign of the shift, -from or -to, ports}
+    set feed_kinds [dict create \
+        setup_from [list max 1 -from $feed_inputs] hold_from [list min -1 -from $feed_inputs] \
+        setup_to [list max -1 -to $feed_outputs] hold_to [list min 1 -to $feed_outputs]]
+
+    # The shift of a kind at a scene: this session's reference arrival less the base's budget time
+    proc feed_shift {kind scene} {
+        lassign [dict get $::feed_kinds $kind] delay sign
+        set times [::clock_arrival::edges $::reference_vertex $::reference_edge $delay]
+        set key [lsearch -inline -glob [dict keys $times] [list core_clk $scene $::reference_edge]]
+        if {$key eq ""} {
+            error "vt_swap: no $delay arrival of core_clk at $::reference at $scene"
+        }
+        set arrival [sta::time_sta_ui [dict get $times $key]]
+        return [expr {$sign * ($arrival - [dict get $::budget_times $scene core_clk/$delay])}]
+    }
+
+    # A feed-port figure with the budgets at the base's times, optionally of one endpoint
+    proc feed_figure {kind scene {endpoint ""}} {
+        lassign [dict get $::feed_kinds $kind] delay sign option ports
+        if {$endpoint ne "" && $option eq "-to"} {
+            set paths [find_timing_paths -to $endpoint -path_delay $delay -corner $scene -group_path_count 1]
+        } elseif {$endpoint ne ""} {
+            set paths [find_timing_paths -from $ports -to $endpoint -path_delay $delay -corner $scene -group_path_count 1]
+        } else {
+            set paths [find_timing_paths $option $ports -path_delay $delay -corner $scene -group_path_count 1]
+        }
+        if {![llength $paths]} {
+            return 1e9
+        }
+        return [expr {[get_property [lindex $paths 0] slack] + [feed_shift $kind $scene]}]
+    }
+
+    proc feed_figures {} {
+        set figures {}
+        foreach scene {ss ff} {
+            foreach kind {setup_from setup_to hold_from hold_to} {
+                dict set figures $scene $kind [feed_figure $kind $scene]
+            }
+        }
+        return $figures
+    }
+
+    # The target of each figure: the base's, and a hundredth of a picosecond over it for the
+    # rounding between this session and the measure's
+    set feed_margin 0.01
+    proc feed_target {scene kind} {
+        return [expr {[dict get $::base_figures $scene $kind] + $::feed_margin}]
+    }
+
+    # A swap is kept only where every figure stays at or over its target, or at or over its
+    # value before the swap where it was below
+    proc feed_kept {before} {
+        set after [feed_figures]
+        dict for {scene kinds} $after {
+            dict for {kind value} $kinds {
+                if {$value < min([feed_target $scene $kind], [dict get $before $scene $kind])} {
+                    return 0
+                }
+            }
+        }
+        return 1
+    }
+
+    # Mend one feed-port endpoint to its target: hold with slower cells, setup with faster ones
+    set feed_swaps 0
+    proc mend_feed {kind scene endpoint} {
+        lassign [dict get $::feed_kinds $kind] delay sign option ports
+        set other [expr {$delay eq "max" ? "min" : "max"}]
+        set other_margin [expr {$other eq "max" ? $::setup_margin : 0.0}]
+        set step [expr {$delay eq "max" ? 1 : -1}]
+        for {set tries 0} {$tries < 6} {incr tries} {
+            set slack [feed_figure $kind $scene $endpoint]
+            if {$slack >= [feed_target $scene $kind]} {
+                return
+            }
+            if {$option eq "-from"} {
+                set paths [find_timing_paths -from $ports -to $endpoint -path_delay $delay -corner $scene -group_path_count 1]
+            } else {
+                set paths [find_timing_paths -to $endpoint -path_delay $delay -corner $scene -group_path_count 1]
+            }
+            set kept 0
+            foreach inst [cells_on_path [lindex $paths 0]] {
+                set master [$inst getMaster]
+                set variant [vt_variant $master $step]
+                if {$variant eq ""} {
+                    continue
+                }
+                set before [feed_figures]
+                set guard [slack_through $inst $other]
+                set slew_guard [expr {max($::slew_bound, [worst_slew $inst])}]
+                swap_to $inst $variant
+                set after [feed_figure $kind $scene $endpoint]
+                if {$after > $slack && [slack_through $inst $other] >= min($other_margin, $guard)
+                        && [worst_slew $inst] <= $slew_guard && [feed_kept $before]} {
+                    incr ::feed_swaps
+                    puts "vt_swap: [$inst getName] [$master getName] -> [$variant getName] for feed-port $kind $scene at [get_full_name $endpoint]: [format %.3f $slack] -> [format %.3f $after]"
+                    set kept 1
+                    break
+                }
+                swap_to $inst $master
+            }
+            if {!$kept} {
+                return
+            }
+        }
+    }
+
+    set before_round [feed_figures]
+    foreach scene {ss ff} {
+        foreach kind {setup_from setup_to hold_from hold_to} {
+            lassign [dict get $feed_kinds $kind] delay sign option ports
+            set limit [expr {[feed_target $scene $kind] - [feed_shift $kind $scene]}]
+            set paths [find_timing_paths $option $ports -path_delay $delay -corner $scene -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max $limit]
+            foreach path $paths {
+                mend_feed $kind $scene [get_property $path endpoint]
+            }
+        }
+    }
+    set after_round [feed_figures]
+    foreach scene {ss ff} {
+        foreach kind {setup_from setup_to hold_from hold_to} {
+            set base [dict get $base_figures $scene $kind]
+            set value [dict get $after_round $scene $kind]
+            puts [format "vt_swap: feed-port %s %s %+.3f ps in the base, %+.3f ps before this round, %+.3f ps after%s" \
+                $scene $kind $base [dict get $before_round $scene $kind] $value [expr {$value < $base ? ", below the base" : ""}]]
+        }
+    }
+    puts "vt_swap: $feed_swaps swaps for the feed ports"
+    incr swaps $feed_swaps
+}
+
 puts "vt_swap: $swaps swaps in all"
 
 # List what is left
