@@ -6,8 +6,10 @@
 # the route's database, where every net is regular again, and runs the router's own check over
 # the die. The check also reports markers in the base's own layout (525, 357 of them end-of-line
 # keep-outs), so only a marker that the base's check does not list counts. End-of-line
-# keep-outs are left out too: the router does not obey them, and the base's route, which passes
-# sign-off's routing check, has 357. The nets of each counted marker between two or more nets
+# keep-outs count as the other markers do: an earlier version left them out, since the base's
+# route has 357 and passes sign-off's routing check, and sign-off's check of the sixth run then
+# failed on one that this check had left out, between the two routed nets _03667_ and _13817_
+# on M4. The nets of each counted marker between two or more nets
 # go to the next route with those of earlier markers (round list, exit code 3, as in
 # eco_route.tcl), and the held ones among them are given back. A marker within one routed net is the router's own: it is listed, and
 # the stage goes on to sign-off, which judges it.
@@ -115,7 +117,7 @@ set next_round {}
 set own_markers 0
 set new_markers 0
 foreach entry [marker_entries $text] {
-    if {[dict exists $base_markers $entry] || [lindex $entry 0] eq "Lef58EolKeepOut"} {
+    if {[dict exists $base_markers $entry]} {
         continue
     }
     incr new_markers
