@@ -353,13 +353,26 @@ Measured after that route and its extraction, at SS against the base's budgets (
 
 ``make`` then took the chain on from the routed database (14:38 UTC). The base's check report was given the date of the check script, whose change since the report was made does not touch the part that writes it, so that make would not route the change again. The repair read setup -254.5 ps at SS, hold -13.8 ps at FF and 119 slew misses before it; ``repair_design`` at the new margins inserted 116 buffers (66 in the third run) and left 23 slew misses, as many as at the margin of 10%; after setup and hold repair, setup -3.2 ps at SS and hold -2.1 ps at FF in its own view; 6 base cells swapped, 7 sized in place, 2 kept at their outline; 120 cells added and 235 nets to route again (146 in the third run). Its route ran in three routes from 14:43 to 15:09 UTC: the first routed the 235 nets (3 router markers, 3 held nets given back), the second 6 (its check: 10 new markers, 9 held nets given back), the third 20, whose check passed but for 1 marker within one routed net. The swap stage then read setup -0.1 ps at SS and hold +6.2 ps at FF, and after 9 swaps setup +8.1 ps at SS and hold +6.2 ps at FF in its own view, with no slew miss left (``vt_swap.tcl``, 15:10 UTC). The final database, GDS and final report were written; the run was stopped at 15:15 UTC while it wrote the views, so the ECO's own checks and sign-off did not run.
 
+Checks of the sixth run's result
+--------------------------------
+
+Sign-off ran on the sixth run's final database as it stood (``signoff run`` with its own output folder, 15:25 to 16:03 UTC on 2026-12-27, ``runs/excerpts/bfn_engine_eco_sixth_checks.txt``): 29 checks passed, ``frozen``, ``equiv``, ``lvs``, ``drc``, ``electrical``, ``gatesim``, ``rtl`` and ``slack`` among them, and two failed:
+
+* ``routing``: three end-of-line keep-out markers on M4 at (230.22, 134.21 to 134.23) um between ``_03667_`` and ``_13817_``, both routed by the change. The route's check had left every end-of-line keep-out out, as the base has 357 in the router's check and passes sign-off's; it now leaves out only those that the base's check lists (``cc99e4c``). These three were the only new end-of-line keep-outs between two nets in the change's last check; the markers within one routed net that the check passes on (``net7153``, ``net6961``, ``net1798``, ``eco_22429_Y``) were not among sign-off's violations.
+* ``record``: wire length 486,300 um against the 472,532 um of release 1.0.1 in ``runs/signoff.csv`` (2% allowed). The change adds wire; a whole run with ``--record`` renews the figure.
+
+The ECO's own checks, run by hand with the recipes' commands: all 511 port registers within 0.20 ps of the base at SS and 0.10 ps at FF, clock-pin slew 14.48 ps at worst on the 7 touched clock nets (bound 54 ps), every kept base net with its pins and wires (27,160 nets), the LEF the base's byte for byte. Four feed-port figures read worse than the base's, by 0.05 to 0.07 ps. Their paths, read in full at both corners against the base's (``report_checks`` with the clock paths expanded):
+
+* Every feed-port path moved with the reference register of the port budgets. The measure placed the budgets at the base's reference register, but at that register's clock arrival in the change; the register's clock came 0.057 ps earlier at SS and 0.062 ps later at FF. At SS the column-2 trunk net ``clknet_0_clock_root_column_2_large_net`` lost 0.061 fF: 0.229 fF of coupling to ``net6015``, which the change routed again, less 0.049 and 0.055 fF gained from two other nets. The chip's budgets do not move with the block's clock tree, so the budgets now lie at the base's times: the base's table gives its reference register's late and early arrival, and the change's measure adds them to input delays and takes them from output delays in place of the reference pin (``eco_budgets.tcl``). The comparison fails when the change's budget times are not the base's, and a new failing case shows that. Measured so, the base's own database gives its figures again to the femtosecond but for one at 0.0005 ps of rounding.
+* One figure stayed worse: hold from ``feed_tready[5]`` into ``feed_port[5].out_q[16]`` at SS, +28.696 ps against +28.710 ps. That port's registers took their clock 0.013 ps later: ``clknet_1_0_0_clock_root_east_large_net`` had 0.060 fF more capacitance to ground and no coupling that changed by more than 0.01 fF, which fits couplings under the extraction's threshold, counted as ground, from rerouted wires near it. No route rule keeps every rerouted wire out of reach of every clock net, so the swap stage now holds the figures: with the base's tables it mends each feed-port endpoint under the base's figure (plus 0.01 ps) by one-cell threshold-voltage swaps, and keeps a swap only where every feed-port figure stays at or above its target, the other kind of slack through the cell stays at or above its margin, and the cell's slew stays bounded. On the sixth run's repaired database it made 5 swaps, and all eight figures came out at or above the base's (hold from ``feed_tready[5]`` at SS +29.496 ps); the comparison then passed, with the stage's own figures unchanged (setup +8.1 ps at SS, hold +6.2 ps at FF).
+
+The 23 slew misses left by ``repair_design`` in the sixth run were traced on the change's database: they lie on 9 nets whose drivers took a wire buffer (``wire116``, ``wire50`` and others) from the repair, such as the scan output ``QN`` of the new ``u_scale_r0.clip_3_q`` (551 ps). The repair times each such driver's short new net with the extracted wire of the whole former net, which no longer exists after the route. After the repair's route and its extraction none is left (the swap stage found no slew miss, and sign-off's ``electrical`` passed).
+
 Open
 ----
 
-* The route of the change converges to markers within one routed net, which the check leaves to sign-off (same-net spacing and end-of-line on ``net6961``, ``net1798``, ``net7153`` and ``eco_22429_Y``). Sign-off's routing check listed no marker within one net in the third run, but whether it counts them is not known.
-* The ECO's own checks (arrivals at SS and FF after the swaps, feed ports, clock slew, kept wires, LEF) and sign-off have not run on a change routed this way. Port-register arrivals are measured only after the change's route, at SS.
-* Feed-port figures come out worse than the base's by hundredths of a picosecond (0.01 to 0.03 ps in the third run after its swaps, 0.06 and 0.07 ps at SS in the sixth run before its repair), and the check allows none. Their paths were not traced.
-* ``repair_design`` leaves 23 slew misses at margins of 10% and of 30%. Which pins they are, and why the repair cannot reach them, was not traced.
+* The route of the change converges to markers within one routed net, which the check leaves to sign-off (same-net spacing and end-of-line on ``net6961``, ``net1798``, ``net7153`` and ``eco_22429_Y``). Sign-off's routing check did not list them on the sixth run's result.
+* The feed-port figures depend on clock arrivals that rerouted wires move by hundredths of a picosecond; the swap stage mends them by swaps, and a change whose feed-port endpoints cannot be mended that way fails the comparison. The cause, couplings under the extraction's threshold, is read from the SPEF totals only.
 * The slew margins of the repair (30% and 20%) are set from one net of the third run; they took the repair from 66 buffers to 116 and its route from 146 nets to 235.
 * A route recipe that fails loses its list of given-back nets and its round list on the next start, so a stopped route begins again from its first route (23 minutes).
 * The removed-cell list of ``[frozen]`` follows the change stage's ``eco_removed.tsv`` by hand.
