@@ -363,7 +363,7 @@ Sign-off ran on the sixth run's final database as it stood (``signoff run`` with
 
 The ECO's own checks, run by hand with the recipes' commands: all 511 port registers within 0.20 ps of the base at SS and 0.10 ps at FF, clock-pin slew 14.48 ps at worst on the 7 touched clock nets (bound 54 ps), every kept base net with its pins and wires (27,160 nets), the LEF the base's byte for byte. Four feed-port figures read worse than the base's, by 0.05 to 0.07 ps. Their paths, read in full at both corners against the base's (``report_checks`` with the clock paths expanded):
 
-* Every feed-port path moved with the reference register of the port budgets. The measure placed the budgets at the base's reference register, but at that register's clock arrival in the change; the register's clock came 0.057 ps earlier at SS and 0.062 ps later at FF. At SS the column-2 trunk net ``clknet_0_clock_root_column_2_large_net`` lost 0.061 fF: 0.229 fF of coupling to ``net6015``, which the change routed again, less 0.049 and 0.055 fF gained from two other nets. The chip's budgets do not move with the block's clock tree, so the budgets now lie at the base's times: the base's table gives its reference register's late and early arrival, and the change's measure adds them to input delays and takes them from output delays in place of the reference pin (``eco_budgets.tcl``). The comparison fails when the change's budget times are not the base's, and a new failing case shows that. Measured so, the base's own database gives its figures again to the femtosecond but for one at 0.0005 ps of rounding.
+* Every feed-port path moved with the reference register of the port budgets. The measure placed the budgets at the base's reference register, but at that register's clock arrival in the change; the register's clock came 0.057 ps earlier at SS and 0.062 ps later at FF. At SS the column-2 trunk net ``clknet_0_clock_root_column_2_large_net`` lost 0.061 fF: 0.229 fF of coupling to ``net6015``, which the change routed again, less 0.049 and 0.055 fF gained from two other nets. The chip's budgets do not move with the block's clock tree, so the budgets now lie at the base's times: the base's table gives its reference register's late and early arrival, and the change's measure adds them to input delays and takes them from output delays in place of the reference pin (``eco_budgets.tcl``). The comparison fails when the change's budget times are not the base's, and a new failing case shows that. Measured so, the base's own database gives each figure again within the rounding to a femtosecond (hold to the outputs at SS +61.203 ps against +61.204 ps), and the comparison allows no loss beyond that rounding.
 * One figure stayed worse: hold from ``feed_tready[5]`` into ``feed_port[5].out_q[16]`` at SS, +28.696 ps against +28.710 ps. That port's registers took their clock 0.013 ps later: ``clknet_1_0_0_clock_root_east_large_net`` had 0.060 fF more capacitance to ground and no coupling that changed by more than 0.01 fF, which fits couplings under the extraction's threshold, counted as ground, from rerouted wires near it. No route rule keeps every rerouted wire out of reach of every clock net, so the swap stage now holds the figures: with the base's tables it mends each feed-port endpoint under the base's figure (plus 0.01 ps) by one-cell threshold-voltage swaps, and keeps a swap only where every feed-port figure stays at or above its target, the other kind of slack through the cell stays at or above its margin, and the cell's slew stays bounded. On the sixth run's repaired database it made 5 swaps, and all eight figures came out at or above the base's (hold from ``feed_tready[5]`` at SS +29.496 ps); the comparison then passed, with the stage's own figures unchanged (setup +8.1 ps at SS, hold +6.2 ps at FF).
 
 The 23 slew misses left by ``repair_design`` in the sixth run were traced on the change's database: they lie on 9 nets whose drivers took a wire buffer (``wire116``, ``wire50`` and others) from the repair, such as the scan output ``QN`` of the new ``u_scale_r0.clip_3_q`` (551 ps). The repair times each such driver's short new net with the extracted wire of the whole former net, which no longer exists after the route. After the repair's route and its extraction none is left (the swap stage found no slew miss, and sign-off's ``electrical`` passed).

@@ -9,7 +9,7 @@ than the base's, or when a clock net that the ECO touched has a clock pin over 5
 ECO's SS and FF tables must be measured against the base's port budgets: the same reference
 register of each clock as the base's tables name, with the budgets at the times of that
 register's late and early clock arrival in the base. Feed-port slack is written to a
-femtosecond, and no loss at that resolution is allowed.
+femtosecond, and no loss beyond the rounding of two such figures is allowed.
 """
 
 import sys
@@ -97,7 +97,10 @@ def main():
                 if value != changed:
                     fail(f"{corner}: feed-port slack {name} is {value} in the base and {changed} after the ECO")
                 continue
-            worse = float(changed) < float(value) - 0.0005
+            # Both figures are rounded to a femtosecond, so one femtosecond is rounding: the
+            # base measured against its own budget times reads hold to the outputs at SS
+            # +61.203 ps against +61.204 ps with the reference pin.
+            worse = float(changed) < float(value) - 0.0015
             print(f"eco_compare: {corner} feed-port {name} slack {float(value):+.3f} ps in the base, "
                   f"{float(changed):+.3f} ps after the ECO{', worse' if worse else ''}")
             if worse:
