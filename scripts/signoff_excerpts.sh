@@ -12,16 +12,28 @@ for log in tile-checks engine-checks scan-shift four-state flat-timing tile-sign
     [ -s "$run/$log.log" ] || { echo "signoff_excerpts: no $run/$log.log" >&2; exit 1; }
 done
 [ -s build/checks/flat/summary.txt ] || { echo "signoff_excerpts: no flat timing summary" >&2; exit 1; }
-tile_built=$(date -u -r "$run/tile-build.log" +%H:%M)
+# The first step builds the tile (release 1.0.1's flow) or the base (release 1.1's)
+first=tile-build
+[ -s "$run/$first.log" ] || first=base-build
+[ -s "$run/$first.log" ] || { echo "signoff_excerpts: no $run/tile-build.log or base-build.log" >&2; exit 1; }
+tile_built=$(date -u -r "$run/$first.log" +%H:%M)
 ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
 
 {
     echo "make signoff at commit $commit (tile built at $tile_built, engine sign-off ended at $ended UTC): the project's own checks, each with its case that must fail (made by scripts/signoff_excerpts.sh)"
     echo
     echo "step verdicts"
-    for name in tile-build tile-signoff engine-build engine-signoff tile-checks engine-checks scan-shift flat-timing four-state; do
+    for name in $first tile-signoff engine-build engine-signoff eco-checks tile-checks engine-checks scan-shift flat-timing four-state; do
+        [ "$name" = eco-checks ] && [ ! -e "$run/$name.verdict" ] && continue
         echo "  $name: $(cat "$run/$name.verdict" 2>/dev/null || echo none)"
     done
+    # The ECO's checks against its base: a step of their own, or within the engine's build
+    if [ -s "$run/eco-checks.log" ] || grep -q '^eco_compare:' "$run/engine-build.log"; then
+        echo
+        echo "== eco-checks"
+        grep -h '^eco_compare:\|^eco_wires:\|^eco_lef:\|PASS: \|FAIL: \|must fail' \
+            $( [ -s "$run/eco-checks.log" ] && echo "$run/eco-checks.log" || echo "$run/engine-build.log") | grep -v '^make'
+    fi
     for name in tile-checks engine-checks scan-shift four-state; do
         echo
         echo "== $name"
