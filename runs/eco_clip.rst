@@ -368,6 +368,52 @@ The ECO's own checks, run by hand with the recipes' commands: all 511 port regis
 
 The 23 slew misses left by ``repair_design`` in the sixth run were traced on the change's database: they lie on 9 nets whose drivers took a wire buffer (``wire116``, ``wire50`` and others) from the repair, such as the scan output ``QN`` of the new ``u_scale_r0.clip_3_q`` (551 ps). The repair times each such driver's short new net with the extracted wire of the whole former net, which no longer exists after the route. After the repair's route and its extraction none is left (the swap stage found no slew miss, and sign-off's ``electrical`` passed).
 
+The seventh run
+---------------
+
+The seventh run took the ECO again from the base's check with the scripts of ``f20ffd3``: budgets at the base's times, the feed-port round of the swap stage, and end-of-line keep-outs counted in the route's check (``make`` in the working tree from 15:56 UTC, with the router at 8 threads while a clean build of the base ran beside it; ``runs/excerpts/bfn_engine_eco_seventh.txt``).
+
+.. list-table:: Seventh run, route of the change in rounds
+   :header-rows: 1
+
+   * - Route
+     - Nets routed
+     - Route ended
+     - Check: new markers (within one routed net)
+   * - 1 (10 crossing held nets given before it)
+     - 652
+     - 16:20 UTC (19 min), 8 router markers, 7 held nets given back
+     - none, the router's markers go to the next route
+   * - 2
+     - 15
+     - 16:25 UTC
+     - 40 (13), 13 held nets given back
+   * - 3
+     - 43
+     - 16:45 UTC (14 min)
+     - 28 (13), 1 held net given back
+   * - 4
+     - 47
+     - 17:02 UTC
+     - 28 (17), 4 held nets given back
+   * - 5
+     - 52
+     - 17:18 UTC
+     - 13 (13): passes, the rest left to sign-off
+
+The new markers of checks 2 to 4 were end-of-line keep-outs, end-of-line spacings and corner spacings in one crowded place at (223 to 232, 119 to 139) um, between routed nets and held ones that the rounds gave back; each round cleared the pairs of the round before and left fewer. The repair read setup -254.5 ps at SS and hold -13.9 ps at FF before it, inserted 115 buffers, added 119 cells in all, swapped 6 base cells to another threshold voltage and sized 7 in place, and gave 233 nets to its route. That route took four routes (17:30 to 18:08 UTC: 3 router markers after the first, then 16 and 5 new markers in the checks) and passed but for 4 markers within one routed net. The swap stage read setup +3.3 ps at SS and hold +4.8 ps at FF in its view, made 5 swaps for setup and 5 for the feed ports, and left setup +8.1 ps at SS and hold +4.8 ps at FF; before its feed-port round, hold from the feed inputs at SS read +28.691 ps against the base's +28.710 ps, and after it +29.491 ps, with every other feed-port figure at or above the base's. The final database, views and pictures were written at 18:17 UTC.
+
+``scripts/run_signoff.sh``, the recipe of ``make signoff``, then ran on that build in the working tree at ``b75e193`` (18:17 to 19:15 UTC), its base and engine steps finding everything built, and passed all ten steps (``runs/excerpts/eco_seventh/``):
+
+* ``bfn_engine`` SIGNOFF PASS, 30 checks, ``frozen``, ``equiv``, ``rtl``, ``gatesim``, ``routing``, ``lvs`` and ``drc`` among them (``record`` renewed by the run): setup +7.7 ps at SS, hold +4.8 ps at FF, 161.79 mW, 486,303 um of wire, 32,077 timed endpoints. ``frozen`` counts 487 cells added, 70 removed, 23 resized, none moved and 878 nets routed again.
+* ``bfn_tile`` SIGNOFF PASS, 27 checks, with release 1.0.1's figures to the last digit (setup +19.358 ps, hold +9.779 ps, 8.3551 mW, 79,045 um).
+* The ECO's own checks with their five failing cases: all 511 port registers within 0.67 ps of the base at SS (``u_spine.skew_stage[2].beams_q[205]``) and 0.27 ps at FF, bound 1 ps; every feed-port figure at or above the base's (hold from the inputs at SS +29.491 against +28.710 ps, setup from the inputs at SS +4.817 against +0.065 ps); clock-pin slew 14.48 ps at worst on the 7 touched clock nets; 27,157 kept base nets with the same pins and wires; the LEF the base's byte for byte. The core clock's reference register came 0.36 ps earlier at SS than in the base, against 0.06 ps in the sixth run: the extra rounds routed more wires beside the trunks.
+* Scan shift through every chain with the new flops, flat timing of both levels in both modes at SS and FF (worst +8.1 ps setup at SS, +4.8 ps hold at FF), the four-state check, and the tile's and engine's own checks.
+
+The release bars ran on the same files beside it: ``bfn_tile`` SIGNOFF PASS, 28 checks (18:28 to 18:51 UTC), ``bfn_engine`` SIGNOFF PASS, 31 checks (18:28 to 19:15 UTC). ``make handoff`` wrote both levels' views (19:07 to 19:15 UTC): the engine's Liberty views match the block within 0.00 ps at 875 inputs at SS and FF, the pin order tables came out unchanged, and the clock latency table took the ECO's figures (``doc/clock_latency.csv``). This is a build of the working tree, not the clean run from a fresh clone that a release needs.
+
+A clean build of the base ran beside it in a fresh clone (15:25 to 18:09 UTC, the tile and the engine of release 1.0.1 at 4 threads): its final database, DEF, SPEF, synthesis netlist and the tile's database and GDS are byte for byte those of the base in the working tree. That run was stopped when its ECO began, since it could not end within the session (``runs/runs.rst``).
+
 Open
 ----
 
@@ -376,7 +422,9 @@ Open
 * The slew margins of the repair (30% and 20%) are set from one net of the third run; they took the repair from 66 buffers to 116 and its route from 146 nets to 235.
 * A route recipe that fails loses its list of given-back nets and its round list on the next start, so a stopped route begins again from its first route (23 minutes).
 * The removed-cell list of ``[frozen]`` follows the change stage's ``eco_removed.tsv`` by hand.
-* No run from a clean checkout, no whole sign-off run, no release bars and no hand-off for 1.1.
+* No run from a clean checkout of 1.1: the whole sign-off, the release bars and the hand-off ran on the working tree's build of the seventh run. A clean run takes about six and a half hours here: the base 2 h 45 min (at 4 threads, as release 1.0.1 was built, which its layout needs), the ECO about 2 h 20 min with the router at 8 threads, and sign-off about an hour.
+* Port-register arrivals moved by up to 0.67 ps at SS in the seventh run (bound 1 ps), against 0.20 ps in the sixth: the rounds that clear end-of-line keep-outs route more wires beside the clock trunks, whose keep-out covers only the tracks beside them on M4 to M7.
+* The router does not weigh end-of-line keep-outs fully while routing, so the route's check finds them and the rounds clear them pair by pair: the seventh run's change route took five routes and its repair route four.
 * The pin-access check is not yet shown failing on a bad placement.
 * A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
 * OpenROAD has no router that adds a branch to a kept wire; a base net that gains or loses a load is routed again whole, which is why nets beside clock nets are spared by copies and kept gates rather than routed.

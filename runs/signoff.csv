@@ -2,19 +2,19 @@ name,figure,value
 bfn_engine,bench_frame_cycles,64
 bfn_engine,bench_workload_from_ns,94848
 bfn_engine,bench_workload_to_ns,198720
-bfn_engine,cell_area_um2,4007.49
+bfn_engine,cell_area_um2,4048.5
 bfn_engine,core_area_um2,91209.6
 bfn_engine,die_area_um2,92607.7
 bfn_engine,excepted_endpoints,208
 bfn_engine,exceptions,16
-bfn_engine,hold_slack_ns,0.005166
+bfn_engine,hold_slack_ns,0.004751
 bfn_engine,max_delays_ns,1
 bfn_engine,period_ns,1
-bfn_engine,power_mw,161.544
-bfn_engine,setup_slack_ns,6.5e-05
-bfn_engine,synth_cells,21464
-bfn_engine,timed_endpoints,32033
-bfn_engine,wire_length_um,472532
+bfn_engine,power_mw,161.793
+bfn_engine,setup_slack_ns,0.007661
+bfn_engine,synth_cells,21624
+bfn_engine,timed_endpoints,32077
+bfn_engine,wire_length_um,486303
 bfn_tile,bench_frame_cycles,64
 bfn_tile,bench_workload_from_ns,94848
 bfn_tile,bench_workload_to_ns,198720

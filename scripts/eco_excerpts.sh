@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 eco=build/bfn_engine/eco
 logs=build/bfn_engine/logs
-out=runs/excerpts
+out=${EXCERPTS_OUT:-runs/excerpts}
 # The commit whose scripts made the build: the first argument, or the checked-out one
 commit=${1:-$(git rev-parse --short HEAD)}
 for file in "$logs/eco_patch_proven.log" "$logs/eco_change.log" "$logs/eco_route_1.log" "$logs/eco_repair.log" \

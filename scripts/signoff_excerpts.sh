@@ -6,16 +6,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 run=build/signoff_run
-out=runs/excerpts
+out=${EXCERPTS_OUT:-runs/excerpts}
 commit=$(git rev-parse --short HEAD)
 for log in tile-checks engine-checks scan-shift four-state flat-timing tile-signoff engine-signoff; do
     [ -s "$run/$log.log" ] || { echo "signoff_excerpts: no $run/$log.log" >&2; exit 1; }
 done
 [ -s build/checks/flat/summary.txt ] || { echo "signoff_excerpts: no flat timing summary" >&2; exit 1; }
-# The first step builds the tile (release 1.0.1's flow) or the base (release 1.1's)
+# The first step builds the tile (release 1.0.1's flow) or the base (release 1.1's): the one with
+# a verdict, since each run removes the verdicts of the last but not its logs
 first=tile-build
-[ -s "$run/$first.log" ] || first=base-build
-[ -s "$run/$first.log" ] || { echo "signoff_excerpts: no $run/tile-build.log or base-build.log" >&2; exit 1; }
+[ -e "$run/$first.verdict" ] || first=base-build
+[ -e "$run/$first.verdict" ] && [ -s "$run/$first.log" ] || \
+    { echo "signoff_excerpts: no verdict and log of tile-build or base-build in $run" >&2; exit 1; }
 tile_built=$(date -u -r "$run/$first.log" +%H:%M)
 ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
 
