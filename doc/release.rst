@@ -1,3 +1,31 @@
+Release 1.1 (not released)
+==========================
+
+Release 1.1 adds the clip register ``CLIP`` at ``0x001C`` and reads ID ``0x42464E02`` (interface specification, "Register map"; ``doc/integration.rst``, Release 1.1). It is a functional ECO on the release 1.0.1 layout. It is not released: the one ``make signoff`` from an empty build folder in a fresh clone that a release needs has not run. What has run is listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RTL
+     - frozen at ``aaad1a4``; ID reads ``0x42464E02``; the tile's RTL and layout are release 1.0.1's
+   * - Base
+     - release 1.0.1 (``f1a37a3``), built by its own rules under ``build/base``; a clean build of it in a fresh clone (15:25 to 18:09 UTC on 2026-12-27) gave the working tree's base byte for byte
+   * - ECO, working tree
+     - seventh run at ``f20ffd3``, 15:56 to 18:17 UTC: 487 cells added, 70 removed, 23 resized, none moved, 878 nets routed again; port registers within 0.67 ps of the base at SS and 0.27 ps at FF; every feed-port figure at or above the base's (``runs/eco_clip.rst``)
+   * - Sign-off, working tree
+     - the recipe of ``make signoff`` on that build at ``b75e193``, 18:17 to 19:15 UTC: all ten steps pass; engine SIGNOFF PASS (30 checks; setup +7.7 ps at SS, hold +4.8 ps at FF, 161.79 mW); tile SIGNOFF PASS (27 checks, release 1.0.1's figures); release bars SIGNOFF PASS at both levels (28 and 31 checks); ``make handoff`` wrote the views (``runs/excerpts/eco_seventh/``)
+   * - Clean run
+     - not run; about six and a half hours here
+
+Known weaknesses of the 1.1 ECO so far
+--------------------------------------
+
+* The route's rounds clear end-of-line keep-outs pair by pair, since the router does not weigh them fully: five routes for the change and four for the repair in the seventh run.
+* Port-register clock arrivals moved by up to 0.67 ps at SS (bound 1 ps), and the feed-port figures by hundredths of a picosecond before the swap stage's feed-port round mended them.
+* Markers of the router's check within one routed net are left to sign-off, whose routing check passed them in the sixth and seventh runs.
+
 Release 1.0.1
 =============
 

@@ -727,6 +727,33 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 
      - 
      - 
+   * - bfn_engine
+     - release 1.1 ECO, sixth run's result checked (working tree, 15:25 to 16:03 UTC on 2026-12-27): sign-off 29 checks pass, ``routing`` fails on 3 end-of-line keep-outs between two nets that the change routed, ``record`` on the wire length; the ECO's checks fail on 4 feed-port figures worse by 0.05 to 0.07 ps, traced to the reference register's clock moving (``eco_clip.rst``, ``excerpts/bfn_engine_eco_sixth_checks.txt``)
+     - +7.7
+     -
+     - +4.7
+     -
+     - 3
+     -
+     -
+   * - bfn_engine
+     - release 1.1 ECO, seventh run, working tree at ``f20ffd3`` (``make`` 15:56 to 18:17 UTC, router at 8 threads): change route in five routes (652, 15, 43, 47, 52 nets; new markers 40, 28, 28, 13, the last all within one net), repair 119 cells added, its route in four routes; feed-port round 5 swaps; then ``scripts/run_signoff.sh`` at ``b75e193`` 18:17 to 19:15 UTC, all ten steps pass, engine SIGNOFF PASS 30 checks, tile SIGNOFF PASS 27 checks, ECO checks pass (port registers within 0.67 ps at SS); release bars PASS (tile 28, engine 31 checks); ``make handoff`` (``eco_clip.rst``, ``excerpts/eco_seventh/``)
+     - +7.7
+     - 0
+     - +4.8
+     -
+     - 0
+     -
+     - 4,048.5
+   * - all
+     - release 1.1 ``make signoff`` from an empty build folder in a fresh clone of ``4d8e0a4`` (15:25 UTC), pulled forward to ``8f510ba``, ``cc99e4c`` and ``f20ffd3`` between 15:55 and 16:06 UTC while its tile was routed (ECO scripts and checks only, no file that the base's step reads): the base, tile and engine of release 1.0.1, built 15:25 to 18:09 UTC, byte for byte the working tree's base; stopped at 18:09 UTC when its ECO began, since it could not end within the session
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - all
      - CI (``.ci/run``) on fresh clones with an empty HOME: ``3c6992f`` beside an ECO route, pass, 11 min 25 s; ``edef1a8`` beside a sign-off DRC run, pass, 11 min 49 s; ``0e78f12`` beside an ECO route, pass, 12 min 22 s
      - 

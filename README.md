@@ -8,7 +8,7 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 Release 1.0.1 is **signed off** at both levels and is the current release. One `make signoff` in one piece, from an empty build folder in a fresh clone of `f1a37a3` (branch `release-1.0.1`; 21:54 UTC on 2026-12-26 to 02:30 UTC on 2026-12-27, beside a second build and other work), passed all nine steps: SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check with its failing case (`runs/excerpts/release_1.0.1/`). A second clean clone of the same commit at a path of another length gave all 45 stage outputs of both levels the same byte for byte (`runs/determinism.rst`, `runs/excerpts/builds_1.0.1.txt`). Release bars (`signoff run --release`) and `make handoff` ran on the same files (`doc/release.rst`, Release 1.0.1). Release 1.0.1 is the 1.0 RTL with the fixes that make builds repeat and with a slew limit on every input of the engine's Liberty views; its tile's final database is byte for byte release 1.0's.
 
-Release 1.1 adds a read-clear clip register, CLIP at `0x001C`, and reads ID `0x42464E02` (`doc/interface.rst`, `doc/plan.rst`, Release 1.1). Its RTL, specification, model and bench are done (commit `aaad1a4`; the bench's 12 runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants). It is made as a functional ECO on the release 1.0.1 layout (`mk/eco.mk`, `runs/eco_clip.rst`): `make signoff` now builds the base in a worktree under `build/base`, links its tile, and takes the engine from the ECO. The ECO places and routes the change with every other wire held and its routes kept two tracks off the clock wires, spares the base nets beside clock nets (their new loads take a copy of the driver, and dead gates on them stay), repairs the new logic on its routed wires (buffers, sizing and threshold-voltage swaps; base cells only swapped or sized in place) and routes the repaired nets again. Its third run in a working tree (commit `3c6992f`, `runs/eco_clip.rst`) met timing in the flow's own view and passed sign-off's `equiv`, `placement`, `slack` and `clocks`, but sign-off's `routing` and `lvs` found violations and shorts between the ECO's routes and the held wires that the routes had not reported, and `electrical` found three slew pins and 13 AHB address ports meeting the new logic without a buffer. The routes now give the router every held net that crosses a new cell, check each result with the router's own check with every net regular against the base's markers, and give the nets of new markers to later routes in rounds on the last result; a port's new loads sit behind its input buffer. In the sixth run (working tree, `7e7b5bc`) the change's route passed that check after eight routes, but for 5 markers within one routed net, and all 511 port registers then lay within 0.20 ps of the base at SS. Its repair, the repair's route (three routes, passing the same check) and the swaps followed, to setup +8.1 ps at SS and hold +6.2 ps at FF in the flow's view with no slew miss; the ECO's own checks and sign-off have not run on that result, nothing has run from a clean checkout, and **release 1.1 is not signed off**.
+Release 1.1 adds a read-clear clip register, CLIP at `0x001C`, and reads ID `0x42464E02` (`doc/interface.rst`, `doc/plan.rst`, Release 1.1). Its RTL, specification, model and bench are done (commit `aaad1a4`; the bench's 12 runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants). It is made as a functional ECO on the release 1.0.1 layout (`mk/eco.mk`, `runs/eco_clip.rst`): `make signoff` builds the base in a worktree under `build/base`, links its tile, and takes the engine from the ECO. The ECO places and routes the change with every other wire held and its routes kept two tracks off the clock wires, spares the base nets beside clock nets (their new loads take a copy of the driver, and dead gates on them stay), gives the router every held net that crosses a new cell, checks each route with the router's own check with every net regular against the base's markers and routes the nets of new markers again in rounds, repairs the new logic on its routed wires (buffers, sizing and threshold-voltage swaps; base cells only swapped or sized in place), routes the repaired nets again the same way, and swaps cells until every feed-port figure is at or above the base's. Its own checks hold each port register's clock within 1 ps of the base at SS and FF, every feed-port slack at or above the base's with the port budgets at the base's times, the clock-slew bound on every touched clock net, every other base net's wires, and the LEF. In the seventh run, a build of the working tree at `f20ffd3` (15:56 to 18:17 UTC on 2026-12-27), the recipe of `make signoff` then passed all ten steps (`runs/excerpts/eco_seventh/`): SIGNOFF PASS for `bfn_engine` (30 checks, `frozen`, `equiv`, `rtl`, `gatesim`, `routing`, `lvs` and `drc` among them; setup +7.7 ps at SS, hold +4.8 ps at FF; 487 cells added, 70 removed, 23 resized, none moved, 878 nets rerouted) and for `bfn_tile` (27 checks, release 1.0.1's figures), the ECO's checks with their failing cases (port registers within 0.67 ps at SS and 0.27 ps at FF), scan shift through every chain, flat timing and the four-state check; the release bars passed at both levels and `make handoff` wrote the views. That was a working tree's build: one `make signoff` from an empty build folder in a fresh clone of 1.1, about six and a half hours here, has not run, and **release 1.1 is not signed off**.
 
 The figures below are those of release 1.0.1's `make signoff` at `f1a37a3`. Release 1.0's are in `doc/release.rst` and `runs/excerpts/` (one-piece run at `590c158`).
 
