@@ -125,13 +125,13 @@ The plan for the clip register and its ECO was read the same way against the rel
    * - R20
      - Routing only the changed nets stopped on a pin without access point, and routing the whole design again moved the ``feed_tready`` paths by 10 to 20 ps against 3.3 ps of margin.
      - high
-     - New cells only where the neighbours keep pin access, checked before routing; every other wire kept: held as fixed copies during the route and checked unchanged after it and in the final DEF; held nets in the router's markers, or beside a pin without access point, given back for another route, at most three routes and 400 nets, then the stage fails.
-     - ECO stage logs (pin access check, nets given back against their bound), ``eco_wires.py`` on the final DEF files, feed-port slack at SS and FF against the base's port budgets (``make eco-check``); on the 1.0.1 base in the working tree: 8 nets given back in the first run, 7 in the second and third, 0 markers at the end of each (``runs/eco_clip.rst``); the feed-port data paths are the base's, and the first runs' feed-port misses came from the port budgets' reference register, which the new registers moved; not yet from a clean checkout
+     - New cells only where the neighbours keep pin access, checked before routing; every other wire kept: held as fixed copies during the route and checked unchanged after it and in the final DEF; held nets that cross a new cell, that lie in the router's markers, or that the router's check with every net regular names against the base's markers, given back for another route in rounds, at most eight routes and 400 nets, then the stage fails.
+     - ECO stage logs (pin access check, nets given back against their bound), ``eco_wires.py`` on the final DEF files, feed-port slack at SS and FF against the base's port budgets (``make eco-check``); on the 1.0.1 base in the working tree: 8 nets given back in the first run, 7 in the second and third, 0 markers at the end of each (``runs/eco_clip.rst``); the feed-port data paths are the base's, and the first runs' feed-port misses came from the port budgets' reference register, which the new registers moved. Seventh run (working tree at ``f20ffd3``): change route in five routes, repair route in four, 878 nets routed again, 27,157 base nets kept with their wires, the feed-port figures at or above the base's with the budgets at the base's times, and sign-off ``routing``, ``lvs``, ``drc`` and ``frozen`` pass (``runs/excerpts/eco_seventh/``); not yet from a clean checkout
    * - R21
      - The nearest clock leaf of a new flop can be a port register's group buffer, where eight more loads move the port registers and their slew.
      - high
      - Each new flop's leaf is chosen by query, never one that clocks a port register or whose pins already exceed 60 ps of slew at SS. The routes of the change keep two tracks from every held clock wire on M4 to M7, and a base net beside a clock net keeps its wires: its new loads take a copy of its driver, and a dead gate on it stays.
-     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``. In the working tree the first run moved port registers 2.86 ps (coupling of new wires to a clock trunk); with the keep-outs all but two stayed within 0.3 ps, and those two moved 2.56 ps where a rerouted base net had left a clock net's side; with the dead gate on that net kept, all 511 stayed within 0.21 ps at SS after the route (fourth run, stopped before its repair; ``runs/eco_clip.rst``)
+     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``. In the working tree the first run moved port registers 2.86 ps (coupling of new wires to a clock trunk); with the keep-outs all but two stayed within 0.3 ps, and those two moved 2.56 ps where a rerouted base net had left a clock net's side; with the dead gate on that net kept, all 511 stayed within 0.21 ps at SS after the route (fourth run, stopped before its repair; ``runs/eco_clip.rst``). Seventh run, after repair and swaps: all 511 within 0.67 ps at SS and 0.27 ps at FF, clock-pin slew 14.48 ps at worst on the 7 touched clock nets, sign-off ``clocks`` passes (``runs/excerpts/eco_seventh/own_checks.txt``); not yet from a clean checkout
    * - R22
      - Two clean builds could never match byte for byte, since the GDS writer stamps the time into its headers, and a fix that changed no layout left the base at the unfixed release commit.
      - high
