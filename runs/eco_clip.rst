@@ -412,7 +412,7 @@ The new markers of checks 2 to 4 were end-of-line keep-outs, end-of-line spacing
 
 The release bars ran on the same files beside it: ``bfn_tile`` SIGNOFF PASS, 28 checks (18:28 to 18:51 UTC), ``bfn_engine`` SIGNOFF PASS, 31 checks (18:28 to 19:15 UTC). ``make handoff`` wrote both levels' views (19:07 to 19:15 UTC): the engine's Liberty views match the block within 0.00 ps at 875 inputs at SS and FF, the pin order tables came out unchanged, and the clock latency table took the ECO's figures (``doc/clock_latency.csv``). This is a build of the working tree, not the clean run from a fresh clone that a release needs.
 
-A clean build of the base ran beside it in a fresh clone (15:25 to 18:09 UTC, the tile and the engine of release 1.0.1 at 4 threads): its final database, DEF, SPEF, synthesis netlist and the tile's database and GDS are byte for byte those of the base in the working tree. That run was stopped when its ECO began, since it could not end within the session (``runs/runs.rst``).
+A clean build of the base ran beside it in a fresh clone (15:25 to 18:09 UTC, the tile and the engine of release 1.0.1 at 4 threads): its final database, DEF, SPEF, synthesis netlist and the tile's database and GDS are byte for byte those of the base in the working tree. That run was stopped when its ECO began, since its ECO and sign-off, about three more hours, could not end in the time left (``runs/runs.rst``).
 
 Open
 ----

@@ -746,7 +746,7 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      - 4,048.5
    * - all
-     - release 1.1 ``make signoff`` from an empty build folder in a fresh clone of ``4d8e0a4`` (15:25 UTC), pulled forward to ``8f510ba``, ``cc99e4c`` and ``f20ffd3`` between 15:55 and 16:06 UTC while its tile was routed (ECO scripts and checks only, no file that the base's step reads): the base, tile and engine of release 1.0.1, built 15:25 to 18:09 UTC, byte for byte the working tree's base; stopped at 18:09 UTC when its ECO began, since it could not end within the session
+     - release 1.1 ``make signoff`` from an empty build folder in a fresh clone of ``4d8e0a4`` (15:25 UTC), pulled forward to ``8f510ba``, ``cc99e4c`` and ``f20ffd3`` between 15:55 and 16:06 UTC while its tile was routed (ECO scripts and checks only, no file that the base's step reads): the base, tile and engine of release 1.0.1, built 15:25 to 18:09 UTC, byte for byte the working tree's base; stopped at 18:09 UTC when its ECO began, since its ECO and sign-off, about three more hours, could not end in the time left
      -
      -
      -
