@@ -237,6 +237,21 @@ $(ECO)/compare.txt: $(ECO)/measure_base_ss.tsv $(ECO)/measure_change_ss.tsv $(EC
 	mv $@.new $@
 	@cat $@
 
+# The pin-access check of the change stage must fail on a new cell whose placement is spoilt
+# (flow/bfn_engine/eco_access_negative.tcl). It does not yet: none of its four faults makes the
+# router's pin access report a pin without an access point, so this target fails, a listed miss
+# kept apart from eco-check-negative (runs/eco_clip.rst, Open).
+.PHONY: eco-access-negative
+eco-access-negative: $(ECO)/14_patched.def $(ECO)/eco_added.tsv
+	@failed=0; for fault in cover shift rotate overlap; do \
+		echo "[bfn_engine] ECO pin-access check with one new cell spoilt: $$fault, which must fail"; \
+		ECO_ACCESS_FAULT=$$fault ECO_ACCESS_DB=$(ECO)/14_patched.odb ECO_ACCESS_ADDED=$(ECO)/eco_added.tsv \
+			$(OPENROAD) flow/bfn_engine/eco_access_negative.tcl > $(ENGINE)/logs/eco_access_negative_$$fault.log 2>&1; \
+		status=$$?; grep "^PASS: \|^FAIL: " $(ENGINE)/logs/eco_access_negative_$$fault.log || \
+			{ tail -n 20 $(ENGINE)/logs/eco_access_negative_$$fault.log; failed=1; }; \
+		[ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
+
 # The comparison must fail on a change whose port registers moved by 2 ps, and the wire check
 # on the change's DEF with no net excused
 eco-check-negative: $(ECO)/compare.txt $(ECO)/wires.txt $(ECO)/lef.txt

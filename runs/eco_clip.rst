@@ -425,6 +425,6 @@ Open
 * No run from a clean checkout of 1.1: the whole sign-off, the release bars and the hand-off ran on the working tree's build of the seventh run. A clean run takes about six and a half hours here: the base 2 h 45 min (at 4 threads, as release 1.0.1 was built, which its layout needs), the ECO about 2 h 20 min with the router at 8 threads, and sign-off about an hour.
 * Port-register arrivals moved by up to 0.67 ps at SS in the seventh run (bound 1 ps), against 0.20 ps in the sixth: the rounds that clear end-of-line keep-outs route more wires beside the clock trunks, whose keep-out covers only the tracks beside them on M4 to M7.
 * The router does not weigh end-of-line keep-outs fully while routing, so the route's check finds them and the rounds clear them pair by pair: the seventh run's change route took five routes and its repair route four.
-* The pin-access check is not yet shown failing on a bad placement.
+* The pin-access check of the change stage is not seen failing: with one new cell covered by routing obstructions on M1 and M2, shifted off the placement grid by a third of a track, turned R90, or put on top of a base cell, the router's pin access still found an access point for every pin (``make eco-access-negative``, which fails; ``runs/excerpts/bfn_engine_eco_access_negative.txt``). The router's pin access rates each class of like-placed cells, not each cell among its neighbours, so this check may never fail for this library; the route, which gives back the nets of a pin without access (DRT-1231) and checks every result, is what protects the change.
 * A new leaf buffer on an east branch without port registers is not tried: each new flop takes an existing leaf.
 * OpenROAD has no router that adds a branch to a kept wire; a base net that gains or loses a load is routed again whole, which is why nets beside clock nets are spared by copies and kept gates rather than routed.

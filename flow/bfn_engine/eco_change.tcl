@@ -621,37 +621,10 @@ close $summary_out
 
 # Check the pin access of the new cells and their neighbours
 # The router's pin access runs on the placed cells before any wire is taken up; a pin without
-# an access point on a new cell or on a base cell within 5 um of one fails the stage here.
-utl::teeStringBegin
-pin_access -verbose 1
-set access_log [utl::teeStringEnd]
-proc near_new_cell {inst margin} {
-    set box [$inst getBBox]
-    foreach new [dict values $::new_cells] {
-        set new_box [$new getBBox]
-        if {[$new_box xMax] >= [$box xMin] - $margin && [$new_box xMin] <= [$box xMax] + $margin
-                && [$new_box yMax] >= [$box yMin] - $margin && [$new_box yMin] <= [$box yMax] + $margin} {
-            return 1
-        }
-    }
-    return 0
-}
-set no_access 0
-set reported 0
-foreach line [split $access_log \n] {
-    if {![regexp {(DRT-0073|DRT-1231|No access point|does not have access point)} $line]} {
-        continue
-    }
-    incr reported
-    if {[regexp {([^ ]+)/[^ /]+} $line -> inst_name]} {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL" && [near_new_cell $inst [expr {5 * $units}]]} {
-            puts "eco_change: $line"
-            incr no_access
-        }
-    }
-}
-puts "eco_change: pin access reports $reported pins without access point, $no_access of them at or beside the new cells"
+# an access point on a new cell or on a base cell within 5 um of one fails the stage here
+# (flow/bfn_engine/eco_access.tcl; make eco-access-negative shows it failing).
+source flow/bfn_engine/eco_access.tcl
+set no_access [eco_check_access $block [dict values $new_cells] 5 eco_change]
 if {$no_access} {
     error "eco_change: $no_access pins at the new cells have no access point"
 }
