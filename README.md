@@ -55,6 +55,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 | `make handoff` | GDS, LEF, Liberty (SS and FF, each written with its corner alone, its input constraints rewritten from the level's own timing and checked within 0.5 ps), netlists, SPEF and stand-alone SDC (func and shift, written from the final databases) of both levels in `build/handoff/`, and the generated pin-order and clock-latency tables of `doc/integration.rst`; `make handoff-sdc-negative` shows the SDC check failing on an SDC that sources a file |
 | `make handoff-timing` | The engine timed by OpenSTA on the tile's Liberty views at SS and FF in both modes, against the flat timing record |
 | `make base`, `make eco-patch`, `make eco-change`, `make eco-check` | Release 1.1's ECO: release 1.0.1 built by its own rules in a worktree under `build/base`, the patch of the 1.1 netlist against it with its proof, the change on the base's final database with its route, repair, second route and swaps, and the checks against the base (`make eco-check-negative` shows the comparison failing on a moved port register and on other port budgets) |
+| `make eco-access-negative` | The failing case of the ECO's pin-access check: one new cell's placement spoilt four ways. It fails, a listed miss: the router's pin access finds an access point for every pin in all four (`runs/eco_clip.rst`, Open) |
 | `scripts/compare_builds.sh A B` | The SHA-256 of each stage's output of two build folders, which fails on any difference or missing file |
 | `scripts/ir_layers.tcl` | The engine's static drop by layer over a window, with the sign-off run's feed points and power (`runs/engine_routing.rst`) |
 | `scripts/tile_power.tcl` | The tile's pin toggle rates and power by group from a sign-off run's power check (`runs/power.rst`) |
