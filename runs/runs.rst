@@ -755,7 +755,7 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      -
      -
    * - all
-     - CI (``.ci/run``) on fresh clones with an empty HOME: ``3c6992f`` beside an ECO route, pass, 11 min 25 s; ``edef1a8`` beside a sign-off DRC run, pass, 11 min 49 s; ``0e78f12`` beside an ECO route, pass, 12 min 22 s
+     - CI (``.ci/run``) on fresh clones with an empty HOME: ``3c6992f`` beside an ECO route, pass, 11 min 25 s; ``edef1a8`` beside a sign-off DRC run, pass, 11 min 49 s; ``0e78f12`` beside an ECO route, pass, 12 min 22 s; ``f20ffd3`` beside an ECO route and a clean base build, pass, 10 min 33 s; ``cc58d55`` beside two sign-off runs, pass, 6 min 47 s; ``462c3ce``, pass, 6 min 17 s
      - 
      - 
      - 
