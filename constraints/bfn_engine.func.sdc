@@ -64,7 +64,8 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # would add the tree's latency to the arrival and not to the bound.
 set_input_delay -clock core_clk -max 500 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric -max 500 [get_ports fabric_rst_n]
+# fabric_rst_n is the AHB-Lite HRESETn and has the bus's budget.
+set_input_delay {*}$fabric -max 1000 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
 # Test and scan ports
@@ -102,9 +103,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Asynchronous core reset
-# core_rst_n clears the core reset synchronizer directly and reaches the fabric domain through a
-# two-flop synchronizer, so it is bounded to one core period like the other crossings.
+# core_rst_n reaches each domain only through a two-flop synchronizer, so it is bounded to one
+# core period like the other crossings.
 set_max_delay 1000 -from [get_ports core_rst_n] -ignore_clock_latency
-# core_rst_n is asserted and released at any time and its release is synchronized at every
+# core_rst_n is asserted and released at any time and both its edges are synchronized at every
 # endpoint, so it has no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -5,6 +5,7 @@
 module bfn_beam_in (
     input  wire         clk,
     input  wire         reset,
+    input  wire         port_reset,
     input  wire         scan_en,
 
     // AXI4-Stream slave
@@ -128,8 +129,9 @@ module bfn_beam_in (
     assign port_complete = beam_tvalid && ready_q && beam_tlast && !dropping_next && (sample_next == 3'd7) && (beat_next == LAST_BEAT);
     assign ready_next    = page_writable[fill_next ^ port_complete];
 
+    // Drop tready one edge before the domain takes its reset
     always @(posedge clk) begin
-        if (reset) begin
+        if (port_reset) begin
             ready_q <= 1'b0;
         end else begin
             ready_q <= ready_next;

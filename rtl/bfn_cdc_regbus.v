@@ -43,6 +43,7 @@ module bfn_cdc_regbus (
     wire        core_capture;
     wire        core_finish;
 
+    reg         fabric_reset_n_q;
     reg         pending_q;
     reg         request_q;
     reg         fabric_write_q;
@@ -67,10 +68,17 @@ module bfn_cdc_regbus (
         .crossing_reset (fabric_side_reset)
     );
 
+    // Register the fabric reset ahead of the core side's synchronizer
+    // fabric_rst_n arrives 1.0 ns into the fabric cycle, which leaves no room for its wire to the
+    // core side within the one core period that every crossing path is given.
+    always @(posedge fabric_clk) begin
+        fabric_reset_n_q <= fabric_rst_n;
+    end
+
     bfn_cdc_reset u_core_side_reset (
         .clk            (core_clk),
         .local_reset    (core_reset),
-        .remote_rst_n   (fabric_rst_n),
+        .remote_rst_n   (fabric_reset_n_q),
         .test_mode      (test_mode),
         .crossing_reset (core_side_reset)
     );

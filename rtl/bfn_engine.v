@@ -47,8 +47,9 @@ module bfn_engine (
     localparam TILE_WIDTH   = 16 * TILE_BEAMS;
     localparam SAMPLE_WIDTH = 64 * TILE_BEAMS;
 
-    // Core reset
+    // Core reset, and its early copy for the port handshake registers
     wire                    core_reset;
+    wire                    port_reset;
 
     // Register bus, fabric side
     wire                    freg_start;
@@ -178,8 +179,9 @@ module bfn_engine (
     bfn_reset_sync u_core_reset_sync (
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
-        .test_mode (test_mode),
-        .reset_out (core_reset)
+        .test_mode      (test_mode),
+        .reset_out      (core_reset),
+        .port_reset_out (port_reset)
     );
 
     // Register interface
@@ -275,6 +277,7 @@ module bfn_engine (
     bfn_beam_in u_beam_in (
         .clk            (core_clk),
         .reset          (core_reset),
+        .port_reset     (port_reset),
         .scan_en        (scan_en),
         .beam_tdata     (beam_tdata),
         .beam_tvalid    (beam_tvalid),
@@ -574,6 +577,7 @@ module bfn_engine (
     bfn_feed_out u_feed_out (
         .core_clk      (core_clk),
         .core_reset    (core_reset),
+        .port_reset    (port_reset),
         .scan_en       (scan_en),
         .feed_tdata    (feed_tdata),
         .feed_tvalid   (feed_tvalid),

@@ -3,6 +3,7 @@
 module bfn_feed_out (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         port_reset,
     input  wire         scan_en,
     output wire [383:0] feed_tdata,
     output wire [7:0]   feed_tvalid,
@@ -240,6 +241,7 @@ module bfn_feed_out (
             bfn_feed_port u_port (
                 .core_clk     (core_clk),
                 .core_reset   (core_reset),
+                .port_reset   (port_reset),
                 .scan_en      (scan_en),
                 .read_grant   (granted[index]),
                 .space_ready  (space_ready[index]),

@@ -3,6 +3,7 @@
 module bfn_feed_port (
     input  wire        core_clk,
     input  wire        core_reset,
+    input  wire        port_reset,
     input  wire        scan_en,
     input  wire        read_grant,
     output wire        space_ready,
@@ -82,11 +83,18 @@ module bfn_feed_port (
 
     always @(posedge core_clk) begin
         if (core_reset) begin
-            out_valid_q  <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
-            out_valid_q  <= tready ? out_fill : valid_if_held;
             skid_valid_q <= tready ? skid_if_ready : skid_if_held;
+        end
+    end
+
+    // Drop tvalid one edge before the domain takes its reset
+    always @(posedge core_clk) begin
+        if (port_reset) begin
+            out_valid_q <= 1'b0;
+        end else begin
+            out_valid_q <= tready ? out_fill : valid_if_held;
         end
     end
 

@@ -4,21 +4,36 @@ module bfn_reset_sync (
     input  wire clk,
     input  wire rst_n_in,
     input  wire test_mode,
-    output wire reset_out
+    output wire reset_out,
+    output wire port_reset_out
 );
 
-    reg [1:0] release_q;
+    wire rst_n_sync;
+    reg  reset_q;
 
-    // Assert at once, release on the second clock edge
-    always @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            release_q <= 2'b00;
-        end else begin
-            release_q <= {release_q[0], 1'b1};
-        end
+    // Synchronize both edges of the reset
+    // An assertion that reached the domain asynchronously would be taken by its registers on
+    // different edges, since the reset net spans the whole domain. Synchronized, it is taken by
+    // every register on one edge.
+    bfn_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1)
+    ) u_sync (
+        .clk      (clk),
+        .reset    (1'b0),
+        .async_in (rst_n_in),
+        .sync_out (rst_n_sync)
+    );
+
+    // Delay the assertion by one edge
+    always @(posedge clk) begin
+        reset_q <= !rst_n_sync;
     end
 
-    // Hand the raw reset to the tester in test mode
-    assign reset_out = test_mode ? !rst_n_in : !release_q[1];
+    // Reset the port handshake registers one edge ahead of the domain
+    // The ports then show no transfer on the edge at which the domain takes its reset. Both
+    // resets are released on the same edge.
+    assign port_reset_out = test_mode ? !rst_n_in : !rst_n_sync;
+    assign reset_out      = test_mode ? !rst_n_in : (!rst_n_sync && reset_q);
 
 endmodule

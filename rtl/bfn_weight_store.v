@@ -35,11 +35,14 @@ module bfn_weight_store (
     reg                   pending_q;
     reg                   capture_q;
     reg                   finish_q;
+    reg                   capture_page_q;
+    reg                   finish_page_q;
 
     wire                  array_read;
     wire [7:0]            array_address;
     wire                  access_read;
     wire                  capture_page;
+    wire                  select_page;
     wire [127:0]          macro_rdata [0:3];
     wire [WORD_WIDTH-1:0] row_word [0:1];
 
@@ -74,7 +77,15 @@ module bfn_weight_store (
         array_page_q <= array_page;
     end
 
-    assign capture_page = capture_q ? access_page : array_page_q;
+    // Keep the page of an access from its read to its write-back
+    // access_page follows ACTIVE_PAGE, which may change while the access is in flight.
+    always @(posedge clk) begin
+        capture_page_q <= access_page;
+        finish_page_q  <= capture_page_q;
+    end
+
+    assign capture_page = capture_q ? capture_page_q : array_page_q;
+    assign select_page  = finish_q ? finish_page_q : access_page;
 
     // Macros by page and row. A register access goes to the shadow page,
     // which no block in flight uses (the access waits for SHADOW_BUSY), so
@@ -88,7 +99,7 @@ module bfn_weight_store (
                 wire         array_select;
                 wire [127:0] word_wdata;
 
-                assign access_select = (access_read || (finish_q && access_write)) && (access_page == page) && (access_row == row);
+                assign access_select = (access_read || (finish_q && access_write)) && (select_page == page) && (access_row == row);
                 assign array_select  = array_read && (array_page == page);
 
                 // Write back from the row register

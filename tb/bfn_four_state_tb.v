@@ -102,9 +102,11 @@ module bfn_four_state_tb;
         end
     endtask
 
-    // Check the core-domain outputs between edges, from the first edge of the reset on
+    // Check the core-domain outputs between edges, from the edge at which the domain takes its reset
+    // The reset is synchronized on assertion, so the core domain takes it on the fourth core_clk
+    // edge after core_rst_n falls.
     always @(negedge core_clk) begin
-        if (core_cycle >= 1 && !finished) begin
+        if (core_cycle >= 4 && !finished) begin
             core_checks = core_checks + 1;
             if ($isunknown(beam_tready)) report_unknown($sformatf("beam_tready %b", beam_tready));
             if ($isunknown(feed_tvalid)) report_unknown($sformatf("feed_tvalid %b", feed_tvalid));
