@@ -398,4 +398,3 @@ include mk/project.mk
 include tb/four_state.mk
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco.mk

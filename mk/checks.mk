@@ -11,7 +11,7 @@ CHECKS_TILE_SPEF ?= $(TILE)/final.spef
 CHECKS_TILE_CHAINS ?= $(TILE)/scan_chain.tsv
 CHECKS_ENGINE_NETLIST ?= $(ENGINE)/final.v
 CHECKS_ENGINE_SPEF ?= $(ENGINE)/final.spef
-CHECKS_ENGINE_CHAINS ?= $(ENGINE)/eco/scan_chains.tsv
+CHECKS_ENGINE_CHAINS ?= $(ENGINE)/scan_chains.tsv
 
 SCAN_SCRIPTS := scripts/check_scan_shift.tcl scripts/check_scan_shift.v
 

@@ -569,7 +569,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getId]]} {
         lappend off_chain [$inst getName]
-    } elseif {[string match DFF* $master] && ![string match *reset_sync* [$inst getName]]} {
+    } elseif {[string match DFF* $master]} {
         problem "[$inst getName] is not a scan flop"
     }
 }

@@ -56,30 +56,6 @@ odb = "build/bfn_engine/final.odb"
 def = "build/bfn_engine/final.def"
 gds = "build/bfn_engine/final.gds"
 
-# Release 1.1 is a functional ECO on the release 1.0.1 layout (mk/eco.mk)
-# The start is the base's final database, built by release 1.0.1's own rules under build/base.
-# The change keeps the ports, their pins and order, and the outline, and places its new cells in
-# free sites with no base cell moved. The 70 gates and buffers of the logic that the change
-# replaces are gone from the start: they drive nothing once the changed register inputs and
-# outputs take their new logic. A dead gate whose input net runs beside a clock net stays, with
-# its output unconnected, and is not listed. The list is the change stage's eco_removed.tsv on
-# the base of release 1.0.1 at the commit that brought the kept gates (runs/eco_clip.rst); a change
-# of the patch or the base changes it. The fill is not listed: sign-off finds no change of it.
-[frozen]
-start = "build/base/tree/build/bfn_engine/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-    "_27280_", "_27299_", "_27301_", "_27320_", "_27322_", "_27341_", "_27343_", "_27365_", "_27366_",
-    "_27368_", "_27369_", "_27371_", "_27372_", "_27373_", "_27374_", "_27375_", "_27376_", "_27379_",
-    "_27380_", "_27381_", "_27382_", "_27383_", "_27384_", "_27387_", "_27388_", "_27389_", "_27390_",
-    "_27391_", "_27392_", "_27393_", "_27416_", "_27417_", "_27418_", "_27419_", "_27420_", "_27440_",
-    "_27441_", "_27446_", "_27447_", "_27467_", "_27468_", "_27470_", "_27471_", "_29136_", "_29139_",
-    "_29164_", "_29168_", "_29169_", "_29170_", "_29171_", "_29172_", "_29173_", "_29174_", "_29175_",
-    "_29176_", "_29183_", "_29188_", "_29192_", "_29193_", "_29194_", "_29195_", "_29196_", "_30161_",
-    "_30211_", "_30212_", "hold8436", "hold8437", "place5635", "place5699", "place7255"
-]
-reason = "the listed gates and buffers are the base's read-data multiplexer of u_core_regs, the AHB slave's state decode and the logic ahead of ahb_hrdata[1:0], which the change replaces and removes once they drive nothing"
-
 # Power and static IR drop
 # Activity is counted over the workload's streaming frames, which the bench reports as
 # workload_from_ns and workload_to_ns; the first weight load before them runs with the array
@@ -169,11 +145,11 @@ reason = "scan flops and all ten chains are inserted by the flow after synthesis
 # In shift mode both resets are held inactive by case analysis, so the reset entries are for the
 # functional mode alone.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.release_q"]
+to = ["u_core_reset_sync.u_sync.meta_q"]
 modes = ["func"]
-reason = "core_rst_n clears the core reset synchronizer at once and is released through its two flops"
+reason = "the core domain takes both edges of core_rst_n through a two-flop synchronizer, so that every core register takes the reset on one edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -184,10 +160,10 @@ reason = "the fabric side of the register bus crossing follows the core reset th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["fabric_rst_n"]
+from = ["u_cdc_regbus.fabric_reset_n_q"]
 to = ["u_cdc_regbus.u_core_side_reset.u_remote_sync.meta_q"]
 modes = ["func"]
-reason = "the core side of the register bus crossing follows the fabric reset through a two-flop synchronizer"
+reason = "the core side of the register bus crossing follows the fabric reset, registered in the fabric domain, through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -96,20 +96,15 @@ $(ENGINE)/7_dpl.odb: $(ENGINE)/7_dpl.stamp
 	@grep -A8 "^summary" $(ENGINE)/logs/7_dpl.log
 
 # Floorplan and scan check, on the stitched chains
-# Release 1.1 keeps the placement, pins and outline of its base (signoff's frozen check), so the
-# check reads the base's stitched database (mk/eco.mk builds it). It reads a placed database: on
-# a filled one it finds no free area. The ECO's new flops in the chains are checked by the scan
-# shift on the final netlist (mk/checks.mk).
-ENGINE_CHECK_DB := build/base/tree/build/bfn_engine/8_chains.odb
 .PHONY: engine-check-floorplan engine-check-floorplan-negative
-engine-check-floorplan: $(ENGINE_CHECK_DB)
-	$(call logged,bfn_engine,check_floorplan,CHECK_LEVEL=bfn_engine CHECK_DB=$(ENGINE_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl)
+engine-check-floorplan: $(ENGINE)/8_chains.odb
+	$(call logged,bfn_engine,check_floorplan,CHECK_LEVEL=bfn_engine CHECK_DB=$(ENGINE)/8_chains.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@tail -n 1 $(ENGINE)/logs/check_floorplan.log
 
 # The check must fail on a database with a turned SRAM, a moved beam pin, two swapped feed pins
 # and a cut chain.
-engine-check-floorplan-negative: $(ENGINE_CHECK_DB)
-	$(call logged,bfn_engine,negative_floorplan,NEGATIVE_DB=$(ENGINE_CHECK_DB) $(OPENROAD) flow/bfn_engine/negative_floorplan.tcl)
+engine-check-floorplan-negative: $(ENGINE)/8_chains.odb
+	$(call logged,bfn_engine,negative_floorplan,$(OPENROAD) flow/bfn_engine/negative_floorplan.tcl)
 	@echo "[bfn_engine] check_floorplan on the damaged database, which must fail"
 	@if CHECK_LEVEL=bfn_engine CHECK_DB=$(ENGINE)/negative/8_chains_damaged.odb \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(ENGINE)/logs/check_floorplan_negative.log 2>&1; then \
@@ -241,13 +236,8 @@ $(ENGINE)/13_swap.odb: $(ENGINE)/12_eco.odb $(ENGINE)/12_eco.spef flow/bfn_engin
 
 # Final database, DEF and netlist
 # One recipe writes all three, so that make sees the DEF and netlist change with the database.
-# Release 1.1 is a functional ECO on the release 1.0.1 layout: its final database comes from the
-# ECO's swap stage (mk/eco.mk), not from stages 2 to 13 of this file, which rebuild a layout of
-# their own and are kept for study.
-ENGINE_ECO := $(ENGINE)/eco
-ENGINE_FINAL_INPUT := $(ENGINE_ECO)/16_swap.odb
-$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE_FINAL_INPUT) flow/bfn_engine/final.tcl
-	$(call logged,bfn_engine,final,FINAL_INPUT=$(ENGINE_FINAL_INPUT) $(OPENROAD) flow/bfn_engine/final.tcl)
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE)/13_swap.odb flow/bfn_engine/final.tcl
+	$(call logged,bfn_engine,final,$(OPENROAD) flow/bfn_engine/final.tcl)
 
 # Timing on the final extraction at both corners
 $(ENGINE)/reports/final_timing.rpt: $(ENGINE)/final.odb $(ENGINE)/final.spef flow/bfn_engine/final_report.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING)
@@ -304,7 +294,7 @@ $(ENGINE_VIEWS)/bfn_engine.gds: $(ENGINE)/final.gds
 	@mkdir -p $(ENGINE_VIEWS)
 	cp $< $@
 
-$(ENGINE_VIEWS)/bfn_engine.chains.tsv: $(ENGINE_ECO)/scan_chains.tsv
+$(ENGINE_VIEWS)/bfn_engine.chains.tsv: $(ENGINE)/scan_chains.tsv
 	@mkdir -p $(ENGINE_VIEWS)
 	cp $< $@
 

@@ -1,9 +1,7 @@
 # Engine final database, DEF and netlist
 
 source flow/bfn_engine/engine.tcl
-# Release 1.1 takes its layout from the ECO on the release 1.0.1 base (mk/eco.mk), which names
-# that stage's database here.
-engine_open_stage $::env(FINAL_INPUT)
+engine_open_stage build/bfn_engine/13_swap.odb
 
 # Write the final views of the layout
 write_db build/bfn_engine/final.odb
