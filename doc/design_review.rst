@@ -80,7 +80,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - R14
      - A page swap taken only at the next block start held a following weight write with wait states until beam traffic resumed, so a processor on the same bus could lock itself out.
      - high
-     - SWAP takes effect at once for every block that starts after it, since each block keeps its own page. Writes wait only while a block tied to the shadow page is still in flight, at most about 530 cycles.
+     - SWAP takes effect at once for every block that starts after it, since each block keeps its own page. Writes wait only while a block tied to the shadow page is still in flight, and a held access completes at most 530 core cycles after its address phase.
      - ``hold`` (swap with no following block, then a write)
    * - R15
      - A core reset alone in mid-block, with the channelizer not reset, left the beam stream misaligned for good, since the plan gave no rule for ``beam_tlast``.

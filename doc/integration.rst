@@ -85,9 +85,9 @@ Each Liberty view is written in an OpenROAD session with its corner alone, from 
 
 The lowest limits are on AHB write-data pins with long wires to their first cell, and a ``BUFx2`` beside the pin, with which the engine is signed off (Port budgets), does not meet all of them at SS. Timed on these views with a ``BUFx2`` at every input, ``ahb_hwdata[2]`` receives 124.7 ps against its limit of 98.6 ps at SS, and every other input meets its limit. At FF the smallest margin is 43.8 ps. In the routed engine the wire loads the driver more, and the ``BUFx2`` exceeds the limits at SS on ``ahb_hwdata[2]``, ``[11]``, ``[12]``, ``[13]`` and ``[15]``, by up to 46 ps. Drive these five pins with a ``BUFx4`` or stronger beside the pin, which meets every limit at both corners (31.3 ps of margin at SS on the views, 21 ps in the routed engine). Note that the limits are pessimistic at long wires, because the timer adds the wire's own slew to an ideal ramp in full. With the ``BUFx2`` the cells behind these pins see at most 258 ps at SS.
 
-The views hold the functional mode only. Time the scan shift on the netlists and parasitics.
+The views hold the functional mode only. Time the scan shift on the netlists and parasitics, with the hand-off shift SDCs as they stand. They leave ``scan_en`` free so that the registers behind the clock gates are clocked and timed (design specification, section "Clocks, resets and modes"), so do not hold it at 1 by case analysis.
 
-The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which counts from the clock edge. The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them. Time the engine flat, with the tiles' netlists, from these files and not from the project's SDC: the project's SDC places each budget at the mean clock arrival of the registers that the timer sees, and in a flat netlist those include the tiles' own registers, which moved the feeder-link budgets 4.5 ps later at SS on the third full pass. The project's flat timing check (``make flat-timing``) reads the hand-off SDC for that reason.
+The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which has none because the input is asynchronous (see Port budgets). The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them. Time the engine flat, with the tiles' netlists, from these files and not from the project's SDC: the project's SDC places each budget at the mean clock arrival of the registers that the timer sees, and in a flat netlist those include the tiles' own registers, which moved the feeder-link budgets 4.5 ps later at SS on the third full pass. The project's flat timing check (``make flat-timing``) reads the hand-off SDC for that reason.
 
 The SRAMs are the kit's fakeram abstracts. They have one typical timing view, which the SDC derates by 10% either way, and no transistor layout. Every timing and power figure that passes through an SRAM is therefore an estimate, and you must replace the empty SRAM cells in the GDS with the real macros.
 
@@ -161,10 +161,10 @@ Each budget is the time left outside the block, for input and output alike, coun
      - ``core_clk``
      - 650 ps
      - the route across the SerDes column and the framers' registers; 350 ps stay inside
-   * - ``ahb_*``
+   * - ``ahb_*``, ``fabric_rst_n``
      - ``fabric_clk``
      - 1.0 ns
-     - 10 fF on each AHB output
+     - the AHB-Lite bus and its HRESETn, with 10 fF on each AHB output
    * - ``test_mode``, ``scan_en``
      - both
      - 500 ps
@@ -173,14 +173,14 @@ Each budget is the time left outside the block, for input and output alike, coun
      - ``core_clk``
      - 500 ps
      - functional mode
-   * - ``scan_in[9]``, ``scan_out[9]``, ``fabric_rst_n``
+   * - ``scan_in[9]``, ``scan_out[9]``
      - ``fabric_clk``
      - 500 ps
      - functional mode
    * - ``core_rst_n``
-     - ``core_clk``
-     - 500 ps from the clock edge
-     - asynchronous; the engine bounds it to settle within one core period and gives it no hold relation
+     - none
+     - asserted and released at any time
+     - asynchronous. The SDC's 500 ps input delay on ``core_clk`` and its 1.0 ns maximum delay bound only the wire to the first flops of the two synchronizers (``u_core_reset_sync.u_sync.meta_q`` and ``u_cdc_regbus.u_fabric_side_reset.u_remote_sync.meta_q``), with no hold relation
    * - Every port, scan shift
      - its clock
      - 40% of the 10 ns shift period
@@ -206,7 +206,7 @@ Both resets are active low. The interface specification (section "Resets") gives
      - synchronous to ``fabric_clk`` (the AHB HRESETn)
      - 4 ``fabric_clk`` cycles, both clocks running
 
-The two resets may be asserted in any order and may overlap. In scan shift, ``test_mode`` bypasses the reset synchronizers and the tester holds both resets inactive.
+The two resets may be asserted in any order and may overlap. The core domain takes both edges of ``core_rst_n`` only through its synchronizer on ``core_clk``, so a reset asserted while ``core_clk`` is stopped takes effect once the clock runs again. In scan shift, ``test_mode`` bypasses the reset synchronizers and the tester holds both resets inactive.
 
 Power
 -----

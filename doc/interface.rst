@@ -23,7 +23,7 @@ Ports
    * - ``fabric_clk``
      - in
      -
-     - Register-interface clock, 500 MHz, asynchronous to ``core_clk``
+     - Register-interface clock, 500 MHz, asynchronous to ``core_clk``. It may stop while no AHB access is in flight and neither reset is asserted
    * - ``core_rst_n``
      - in
      - async
@@ -91,7 +91,7 @@ For feed ``f`` and time sample ``n`` the engine computes, for each of I and Q,
 
 where ``a_b`` is beam ``b`` and ``w_{f,b}`` the weight, both complex, with the ordinary complex product (I = aI wI - aQ wQ, Q = aI wQ + aQ wI). Every product and sum is exact: a product needs 17 bits and ``x_f`` needs 22 bits. ``s_f`` is the 4-bit shift of feed ``f`` (0 to 15). ``rhe`` rounds to the nearest integer with ties to the even one, and ``sat12`` clamps to -2048 to 2047. With ``s_f`` = 0, ``y_f`` is ``x_f`` saturated.
 
-The peak of a sample is the number of significant bits below the sign bit of the larger of I and Q, for the unshifted ``x_f``: for a value v it is the bit length of v when v >= 0 and of -v - 1 when v < 0, so it runs from 0 to 21. Each feed keeps the largest peak seen since its PEAK register was last read.
+The peak of a value v is its number of significant bits below the sign bit, which is the bit length of v when v >= 0 and of -v - 1 when v < 0, so it runs from 0 to 21. The peak of a sample is the larger of the peaks of I and Q of the unshifted ``x_f``. Each feed keeps the largest peak seen since its PEAK register was last read.
 
 Beam input
 ----------
@@ -109,26 +109,26 @@ The engine counts accepted beats from 0 within each block and checks ``beam_tlas
 * ``beam_tlast`` on an earlier beat: the beats received so far are dropped, and the next beat is beat 0 of a new block.
 * No ``beam_tlast`` on beat ``2B-1``: the block is dropped, and so is every beat up to and including the next beat with ``beam_tlast``. The beat after that is beat 0.
 
-Each dropped block adds one to FRAMING_ERRORS, however many beats are discarded with it. After a core reset the count starts at beat 0, so a channelizer that was not reset with the engine is realigned by its next ``beam_tlast`` at the cost of one dropped block.
+Each dropped block adds one to FRAMING_ERRORS, however many beats are discarded with it. FRAMING_ERRORS counts a dropped block one ``core_clk`` cycle after the beat that drops it is accepted, and a missing ``beam_tlast`` is counted at beat ``2B-1``. After a core reset the count starts at beat 0, so a channelizer that was not reset with the engine is realigned by its next ``beam_tlast`` at the cost of one dropped block.
 
 Feeder-link ports
 -----------------
 
 Port k (0 to 7) carries feeds k, k + 8, k + 16, up to k + 120, two per beat. A frame is one time sample and takes eight beats. Beat j (0 to 7) of a frame carries feed ``k + 16j`` in bits ``[23:0]`` and feed ``k + 16j + 8`` in bits ``[47:24]`` of the port's 48-bit slice. ``feed_tlast`` is 1 on beat 7 of every frame. The frames of a block come out in time order, each port on its own.
 
-The ports follow AXI4-Stream: once ``feed_tvalid`` is 1 it stays 1, with ``feed_tdata`` and ``feed_tlast`` unchanged, until the beat is taken. ``feed_tvalid`` is 0 while the core domain is in reset.
+The ports follow AXI4-Stream: once ``feed_tvalid`` is 1 it stays 1, with ``feed_tdata`` and ``feed_tlast`` unchanged, until the beat is taken or a core reset clears it (see Resets). ``feed_tvalid`` is 0 while the core domain is in reset.
 
 Rate
 ~~~~
 
-With blocks arriving back to back, the engine delivers all 128 feeds of one time sample every 64 cycles, so each port carries one beat every eight cycles. A framer that sets ``feed_tready`` in exactly one cycle out of every eight, at any fixed phase, finds ``feed_tvalid`` at 1 in each of those cycles from the first beat of a stream onwards, so it never underruns. A port that is held back catches up once its framer is ready again, at two beats in eight cycles or faster. A port held back for long holds back the start of later blocks, and then ``beam_tready``: nothing is lost, and no port is blocked by another beyond that.
+With a block of ``2B`` beats offered every 512 cycles or faster, the engine delivers all 128 feeds of one time sample every 64 cycles, so each port carries one beat every eight cycles. A framer that sets ``feed_tready`` in exactly one cycle out of every eight, at any fixed phase, finds ``feed_tvalid`` at 1 in each of those cycles from the first beat of a stream onwards, so it never underruns. A port that is held back catches up once its framer is ready again, at up to four beats in eight cycles. While it is a whole frame behind the other ports within a block, it delivers one beat in eight cycles, and it catches up when they wait for the start of the next block. A port held back for long holds back the start of later blocks, and then ``beam_tready``: nothing is lost, and no port is blocked by another beyond that.
 
 When the engine is idle and every port ready, the first beat of a block appears on each port at most 600 cycles after the last beat of that block is accepted.
 
 Register interface
 ------------------
 
-The slave follows AHB-Lite. Only word transfers are served: an access with ``ahb_hsize`` other than 2 (32 bits), with ``ahb_haddr[1:0]`` not zero, to an unmapped address, a write to a read-only register (RO or RC) or a read of the write-only CONTROL register gets a two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY. Reads of ID and CONFIG complete with no wait state. Every other register lives in the core domain: an access to it is passed across to the core domain and back, and completes with OKAY only after the core domain has carried it out. It takes 6 to 9 fabric cycles of wait states when nothing else holds it.
+The slave follows AHB-Lite. Only word transfers are served: an access with ``ahb_hsize`` other than 2 (32 bits), with ``ahb_haddr[1:0]`` not zero, to an unmapped address, a write to a read-only register (RO or RC) or a read of the write-only CONTROL register gets a two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY. Reads of ID and CONFIG complete with no wait state. Every other register lives in the core domain: an access to it is passed across to the core domain and back, and completes with OKAY only after the core domain has carried it out. It takes 6 to 13 fabric cycles of wait states unless SHADOW_BUSY holds it (see Pages and banks) or a reset ends it.
 
 Register map
 ~~~~~~~~~~~~
@@ -195,7 +195,7 @@ Pages and banks
 
 Weights are held in two pages and shifts in two banks. Page p and bank p are used together, and ACTIVE_PAGE (0 after reset) selects them. Each block is tied to the page that is active when it starts and keeps it to its last output, whatever happens to ACTIVE_PAGE meanwhile. The other page and bank are the shadow, and the register interface reads and writes only the shadow.
 
-Writing SWAP inverts ACTIVE_PAGE at once. The write completes without waiting, whether or not a block is running, and the new page applies to every block that starts after it. The page that was active becomes the shadow, but it stays in use until the last sample of the last block tied to it has been scaled; SHADOW_BUSY is 1 for that time. While SHADOW_BUSY is 1, a WEIGHT read or write and a SHIFT write are held with wait states; they complete as soon as SHADOW_BUSY falls. Since a block is never stalled once started, the wait is at most about 530 cycles and needs no beam traffic. SHIFT reads and PEAK reads are never held.
+Writing SWAP inverts ACTIVE_PAGE at once. The write completes without waiting, whether or not a block is running, and the new page applies to every block that starts after it. The page that was active becomes the shadow, but it stays in use until the last sample of the last block tied to it has been scaled; SHADOW_BUSY is 1 for that time. While SHADOW_BUSY is 1, a WEIGHT read or write and a SHIFT write are held with wait states; they complete as soon as SHADOW_BUSY falls. Because a block is never stalled once started, a held access completes at most 530 core cycles after its address phase and needs no beam traffic. SHIFT reads and PEAK reads are never held.
 
 A software sequence for a new weight set is therefore: write the shadow page and bank, write SWAP, and then write the next set when you like; the first write of the next set waits until the old page is free.
 
@@ -239,13 +239,14 @@ Where requests meet
 Resets
 ------
 
-``core_rst_n`` is asynchronous. Hold it low for at least 32 ``core_clk`` cycles and at least 8 ``fabric_clk`` cycles, with both clocks running. ``fabric_rst_n`` is synchronous to ``fabric_clk``; hold it low for at least 4 ``fabric_clk`` cycles with both clocks running. The two resets may be asserted in any order and may overlap.
+``core_rst_n`` is asynchronous and may be asserted and released at any time. Hold it low for at least 32 ``core_clk`` cycles and at least 8 ``fabric_clk`` cycles, with both clocks running. ``fabric_rst_n`` is synchronous to ``fabric_clk``. Hold it low for at least 4 ``fabric_clk`` cycles with both clocks running. The two resets may be asserted in any order and may overlap.
 
 A core reset alone:
 
-* sets ``beam_tready`` and every ``feed_tvalid`` to 0 at the next ``core_clk`` edge, and drops every block held in the engine, complete or not;
-* clears ACTIVE_PAGE, the shift banks, the peaks, CLIP and FRAMING_ERRORS; the weights are kept;
-* ends any access to a core-domain register that is still waiting with ERROR, and answers every such access that starts while the core domain is in reset with ERROR. An access that is in flight when ``core_rst_n`` falls completes with OKAY only if the core domain carried it out before the reset reached it; which of the two happens is free. ID and CONFIG are served throughout.
+* is taken by the whole core domain on one ``core_clk`` edge, the fourth after ``core_rst_n`` falls (the fifth if the fall lies in the setup window of an edge). ``beam_tready`` and every ``feed_tvalid`` fall to 0 on the edge before it. A transfer on an earlier edge completes as usual, and none completes on the edge at which the domain takes its reset or while the domain is in reset.
+* drops every block held in the engine, complete or not.
+* clears ACTIVE_PAGE, the shift banks, the peaks, CLIP and FRAMING_ERRORS. The weights are kept.
+* ends any access to a core-domain register that is still waiting with ERROR, within 6 ``fabric_clk`` cycles after ``core_rst_n`` falls, and answers every such access that starts while the core domain is in reset with ERROR. An access that is in flight when ``core_rst_n`` falls completes with OKAY or with ERROR, and which of the two it gets is free. OKAY means that the core domain carried the access out. An access that a core reset ends with ERROR may still have been carried out, so rewrite a WEIGHT whose write got ERROR. ID and CONFIG are served throughout.
 
 The core domain leaves reset on the second ``core_clk`` edge after ``core_rst_n`` rises (the third if the rise falls in the setup window of an edge). ``beam_tready`` rises one edge later, and the first beat offered then is taken. The register interface sees the release within 4 ``fabric_clk`` cycles: an access that starts more than 4 fabric cycles after ``core_rst_n`` rises completes normally, one that starts earlier may get ERROR.
 

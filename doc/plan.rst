@@ -65,7 +65,7 @@ Units
    * - ``bfn_weight_store``
      - top
      - core
-     - 4 x fakeram_256x128: page (2) x row (2), address = 4 x slot + column; register-side read-modify-write of one 16-bit weight
+     - 4 x fakeram_256x128: page (2) x row (2), address = 4 x slot + column; register-side read-modify-write of one 16-bit weight, written back to the page that it read
    * - ``bfn_sequencer``
      - top
      - core
@@ -167,9 +167,11 @@ Clocks, resets and modes
      - 60 / 10 ps
      - AHB slave and the fabric side of the crossing
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. Every flip-flop outside the reset synchronizer is a scan flip-flop, and each chain stays in one clock domain. Clock gates are the kit's integrated clock-gate cells with their test enable on ``scan_en``: the RTL names ICGx1, and the engine's clock tree stage takes larger ones where their register pins need it for clock slew.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The shift SDCs of both levels leave ``scan_en`` free rather than holding it at 1, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1 and would leave every register behind a gate unclocked. Every register is therefore clocked in ``shift``, and both the SI and the D input of each scan flip-flop are timed at the shift rate. Every flip-flop is a scan flip-flop, and each chain stays in one clock domain. Clock gates are the kit's integrated clock-gate cells with their test enable on ``scan_en``: the RTL names ICGx1, and the engine's clock tree stage takes larger ones where their register pins need it for clock slew.
 
-``core_rst_n`` asserts the core domain at once through ``bfn_reset_sync`` and is released on the second ``core_clk`` edge. ``fabric_rst_n`` is the fabric domain's synchronous reset, with no release synchronizer. Each reset reaches the other side of the register crossing through a two-flop synchronizer, for assertion and release alike, so no reset enters a running domain asynchronously. Register writes are not posted: OKAY is given only once the core domain has carried the write out. The resets' effects and minimum lengths are in the interface specification.
+``core_rst_n`` reaches the core domain through ``bfn_reset_sync``, which takes both of its edges through a two-flop synchronizer (``u_sync``) and delays the assertion by one more flop (``reset_q``). An assertion taken asynchronously would reach the registers on different edges, since the reset net spans the whole domain, whereas the synchronized ``core_reset`` is taken by every core register on the same edge. The early output ``port_reset`` resets the two port handshake registers, ``ready_q`` of ``bfn_beam_in`` (``beam_tready``) and ``out_valid_q`` of each ``bfn_feed_port`` (``feed_tvalid``), one edge before ``core_reset`` reaches the rest of the domain, so no port completes a transfer on the edge at which the domain takes its reset. Both outputs are released on the same edge, the second after ``core_rst_n`` rises, and in test mode both follow ``core_rst_n`` directly. A register access to the weight store keeps the page of its read (``capture_page_q``, then ``finish_page_q``) for its write-back, so the word is written back to the page that was read even if ACTIVE_PAGE changes in between.
+
+``fabric_rst_n`` is the fabric domain's synchronous reset, with no release synchronizer. Each reset reaches the other side of the register crossing through a two-flop synchronizer, for assertion and release alike, so no reset enters a running domain asynchronously. ``fabric_rst_n`` is registered once in the fabric domain (``fabric_reset_n_q``) ahead of the core side's synchronizer, because its AHB-Lite budget of 1.0 ns outside leaves no room for the wire within the one core period that a crossing path is given. Register writes are not posted: OKAY is given only once the core domain has carried the write out. The resets' effects and minimum lengths are in the interface specification.
 
 Floorplan
 ---------
@@ -246,7 +248,7 @@ Budgets
    * - Feeder-link ports, east edge
      - 650 ps outside, 350 ps inside
      - registers at the east edge within 30 ps of the mean clock arrival
-   * - AHB-Lite, north edge
+   * - AHB-Lite and ``fabric_rst_n`` (HRESETn), north edge
      - 1.0 ns outside
      - against ``fabric_clk``
    * - SLVT share

@@ -145,14 +145,12 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 say "read $sdc"
 
-# Hold the scan flops' SE high in place of the scan_en port
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with the case analysis
-# on the port every gated register would go untimed in shift mode. The flops still select SI,
-# and the gates see a free SE, which passes the clock. scan_en stays a constant for the
-# whole shift, so no path starts from it. The shift SDC has already placed its port delays by
-# then, from the registers that were clocked.
+# Hold the scan flops' SE high
+# The shift SDC leaves scan_en free, since OpenSTA passes no rising edge through an ICG whose SE
+# is held at 1. Here the flops alone get SE held, so that they select SI as in the shift, while
+# the gates see a free SE and pass the clock. scan_en stays a constant for the whole shift, so no
+# path starts from it.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
     set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
     set_case_analysis 1 $scan_enables

@@ -130,7 +130,7 @@ name = "shift"
 sdc = ["constraints/bfn_engine.shift.sdc"]
 
 # Scan
-# The flow swaps every flop but the core reset synchronizer for SDFH and stitches all ten chains
+# The flow swaps every flop for SDFH and stitches all ten chains
 # by location after detailed placement. Chains 0 to 7 each start with their tile and go on
 # through a share of the top's core flops, chain 8 holds the rest of the core domain and chain 9
 # the fabric domain. The RTL wires scan_in[7:0] to the tiles and scan_out[7:0] from them, leaves
