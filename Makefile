@@ -398,3 +398,4 @@ include mk/project.mk
 include tb/four_state.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/clocks.mk

@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 # Test mode is high for the whole shift, which hands both resets to the tester past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is high for the whole shift but is left free here. An ICG whose SE is held at 1 passes
-# no clock edge in OpenSTA, which would leave every register behind a clock gate unclocked, so both
-# the SI and the D input of each scan flop are timed at the shift rate instead.
+# no rising clock edge in OpenSTA, which would leave every register behind a clock gate unclocked, so
+# both the SI and the D input of each scan flop are timed at the shift rate instead.
 # The tester holds the core reset inactive while the chains shift.
 set_case_analysis 1 [get_ports core_rst_n]
 # The tester holds the fabric reset inactive while the chains shift.

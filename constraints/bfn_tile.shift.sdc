@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Scan enable is high for the whole shift but is left free here. An ICG whose SE is held at 1 passes
-# no clock edge in OpenSTA, which would leave every register behind a clock gate unclocked, so both
-# the SI and the D input of each scan flop are timed at the shift rate instead.
+# no rising clock edge in OpenSTA, which would leave every register behind a clock gate unclocked, so
+# both the SI and the D input of each scan flop are timed at the shift rate instead.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -21,7 +21,7 @@ start engine-function signoff run signoff/bfn_engine.toml --only lock,design,ben
 start tile-function signoff run signoff/bfn_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
 
 # Layout: the tile through placement with its early sign-off, the top from its netlist
-start layout make --no-print-directory -j 3 tile-place tile-early ci-check-floorplan engine-early-placed
+start layout make --no-print-directory -j 3 tile-place tile-early ci-check-floorplan engine-early-placed check-clocks-synth
 
 # Wait for every check and count
 passed=0
