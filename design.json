@@ -50,7 +50,7 @@
       "+test=regs +seed=8 +phase_ns=0.05",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10 +phase_ns=1.47",
-      "+test=mixed +seed=11 +phase_ns=0.71",
+      "+test=reset_entry +seed=11 +phase_ns=0.71",
       "+test=mixed +seed=12 +phase_ns=1.29 +fabric_ns=1.987"
     ]
   },

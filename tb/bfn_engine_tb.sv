@@ -759,6 +759,9 @@ module bfn_engine_tb;
     // (the edge after the rise in test mode, where the synchronizer is bypassed)
     bit     strict_release = 1'b0;
     int     release_quiet_edges = 3;
+    // Edges after the fall of core_rst_n on which the ports may still complete a transfer. The
+    // domain takes its reset on the edge after them (the raw reset acts at once in test mode).
+    int     entry_edges = 3;
     int     core_low_edges = 0;
     // Mismatches printed before the run fails (+mismatches=N)
     int     mismatch_limit = 1;
@@ -834,14 +837,14 @@ module bfn_engine_tb;
         end
     endfunction
 
-    // Count rising edges through a core reset. A core reset drops every block
-    // in the engine at the first edge.
+    // Count rising edges through a core reset. Beats handed over up to the last entry edge belong
+    // to frames that the reset cuts, and every block is dropped after it.
     always @(posedge core_clk) begin : core_edges
         core_cycle = core_cycle + 1;
         if (!core_rst_n) begin
             core_low_edges++;
             release_edges = 0;
-            if (core_low_edges == 1) begin
+            if (core_low_edges == entry_edges) begin
                 for (int port = 0; port < 8; port++) begin
                     expect_queue[port].delete();
                     expect_deadline[port].delete();
@@ -857,9 +860,9 @@ module bfn_engine_tb;
 
     always @(negedge core_clk) begin : core_monitor
         bit quiet;
-        quiet = core_low_edges > 0 && (!core_rst_n || release_edges < release_quiet_edges);
+        quiet = core_low_edges >= entry_edges && (!core_rst_n || release_edges < release_quiet_edges);
 
-        // Quiet from the first edge after the fall to the third edge after the rise
+        // Quiet from the last entry edge to the third edge after the rise
         if (core_rst_n && core_low_edges > 0 && release_edges >= release_quiet_edges) begin
             if (beam_tready === 1'b1) begin
                 core_low_edges = 0;
@@ -871,7 +874,7 @@ module bfn_engine_tb;
         if (checks_on && quiet && (beam_tready !== 1'b0 || feed_tvalid !== 8'h00)) begin
             fail($sformatf("ports not quiet in core reset: beam_tready %b feed_tvalid %b", beam_tready, feed_tvalid));
         end
-        if (checks_on && !quiet && core_rst_n && $isunknown({beam_tready, feed_tvalid})) begin
+        if (checks_on && !quiet && $isunknown({beam_tready, feed_tvalid})) begin
             fail("beam_tready or feed_tvalid unknown");
         end
 
@@ -899,7 +902,7 @@ module bfn_engine_tb;
             data = feed_tdata[48 * port +: 48];
             valid = feed_tvalid[port] === 1'b1;
             last = feed_tlast[port];
-            if (checks_on && !quiet && core_rst_n) begin
+            if (checks_on && !quiet) begin
                 if (held_valid[port] && (!valid || data !== held_data[port] || last !== held_last[port])) begin
                     fail($sformatf("port %0d: beat changed or withdrawn before it was taken", port));
                 end
@@ -1097,13 +1100,18 @@ module bfn_engine_tb;
         while (fabric_cycle - fabric_start < CORE_RESET_FABRIC_CYCLES) @(posedge core_clk);
         wait_ps(int'(core_period_ns * (50.0 + 0.9 * $urandom_range(1000))));
         core_rst_n = 1'b1;
+        forget_core_state();
+    endtask
+
+    // Follow what a core reset clears
+    function automatic void forget_core_state();
         active_page = 0;
         for (int feed = 0; feed < 128; feed++) begin
             bank_shift[0][feed] = 4'd0;
             bank_shift[1][feed] = 4'd0;
             peak_expected[feed] = 0;
         end
-    endtask
+    endfunction
 
     // Fabric edges after core_rst_n rises, as the register interface counts them
     task automatic wait_core_release_seen();
@@ -2179,16 +2187,116 @@ module bfn_engine_tb;
         note("core reset in test mode");
         @(negedge core_clk);
         test_mode = 1'b1;
+        entry_edges = 1;
         release_quiet_edges = 1;
         core_reset(CORE_RESET_CYCLES, 1'b0);
         wait_core_release_seen();
         @(negedge core_clk);
         test_mode = 1'b0;
+        entry_edges = 3;
         release_quiet_edges = 3;
         check_status(1'b0, 1'b0, "STATUS after a core reset in test mode");
         make_active(case_set(0));
         enqueue_block(case_block(3), 0, 0);
         wait_drained(3000, "core_reset test mode");
+    endtask
+
+    // ------------------------------------------------------------------
+    // reset_entry: handshakes on the edges after core_rst_n falls
+
+    // Handshakes on each edge of a reset, counted from the fall
+    bit  entry_beam_taken [1:CORE_RESET_CYCLES];
+    int  entry_feed_taken [1:CORE_RESET_CYCLES];
+
+    // Drop core_rst_n 300 ps after a rising edge and hold it low for the minimum length
+    // The beats to offer and the framers' ready are set after that edge, so that they apply
+    // from the first edge after the fall. The ports are read just after each falling edge, once
+    // the bench has driven beam_tvalid and feed_tready for the coming rising edge.
+    task automatic entry_reset(input int beam_beats, input bit open_ports, input string what);
+        longint fabric_start;
+        @(posedge core_clk);
+        if (beam_beats > 0) enqueue_junk(beam_beats, beam_beats - 1);
+        if (open_ports) set_all_ready(READY_ALWAYS);
+        wait_ps(int'(300.0 * core_period_ns));
+        core_rst_n = 1'b0;
+        fabric_start = fabric_cycle;
+        for (int edge_index = 1; edge_index <= CORE_RESET_CYCLES; edge_index++) begin
+            @(negedge core_clk);
+            #0.1;
+            entry_beam_taken[edge_index] = beam_tvalid === 1'b1 && beam_tready === 1'b1;
+            entry_feed_taken[edge_index] = $countones(feed_tvalid & feed_tready);
+
+            // Check the edge at which the domain takes its reset and every edge after it
+            if (edge_index > entry_edges && (beam_tready !== 1'b0 || feed_tvalid !== 8'h00)) begin
+                fail($sformatf("%s: beam_tready %b feed_tvalid %b before edge %0d after the fall", what,
+                               beam_tready, feed_tvalid, edge_index));
+            end
+            if (edge_index > entry_edges && (entry_beam_taken[edge_index] || entry_feed_taken[edge_index] > 0)) begin
+                fail($sformatf("%s: handshake on edge %0d after the fall", what, edge_index));
+            end
+        end
+        while (fabric_cycle - fabric_start < CORE_RESET_FABRIC_CYCLES) @(posedge core_clk);
+        @(posedge core_clk);
+        wait_ps(int'(300.0 * core_period_ns));
+        core_rst_n = 1'b1;
+        forget_core_state();
+        wait_core_release_seen();
+    endtask
+
+    function automatic string entry_edges_text(input bit beam);
+        string text;
+        text = "";
+        for (int edge_index = 1; edge_index <= CORE_RESET_CYCLES; edge_index++) begin
+            if (beam && entry_beam_taken[edge_index]) text = $sformatf("%s %0d", text, edge_index);
+            if (!beam && entry_feed_taken[edge_index] > 0) text = $sformatf("%s %0d:%0d", text, edge_index, entry_feed_taken[edge_index]);
+        end
+        return text == "" ? " none" : text;
+    endfunction
+
+    task automatic run_reset_entry();
+        longint start;
+        int     handed;
+        use_case(CASE_SMALL);
+        set_all_ready(READY_ALWAYS);
+
+        note("idle engine, one beat held as core_rst_n falls");
+        start = beats_accepted;
+        entry_reset(1, 1'b0, "one beat held");
+        if (!entry_beam_taken[1]) fail("one beat held: beam_tready 0 before edge 1 after the fall");
+        note($sformatf("beam beat taken on edge%s", entry_edges_text(1'b1)));
+        if (beats_accepted != start + 1) fail($sformatf("one beat held: %0d beats taken", beats_accepted - start));
+        reg_expect(ADDR_FRAMING, 32'd0, "FRAMING_ERRORS after a beat dropped by a core reset");
+
+        // The input pages are free and the domain is not in reset before edge 4, so beam_tready
+        // must stay 1 through edge 3
+        note("idle engine, beats offered on every edge as core_rst_n falls");
+        entry_reset(9, 1'b0, "beats offered");
+        for (int edge_index = 1; edge_index <= entry_edges; edge_index++) begin
+            if (!entry_beam_taken[edge_index]) fail($sformatf("beats offered: beam_tready 0 before edge %0d after the fall", edge_index));
+        end
+        note($sformatf("beam beats taken on edges%s", entry_edges_text(1'b1)));
+        wait_source_empty(200, "reset_entry");
+        wait_core(20);
+        reg_expect(ADDR_FRAMING, 32'd1, "FRAMING_ERRORS after the rest of the cut block");
+
+        // Every port has a beat waiting, which it must hand over on edge 1
+        for (int attempt = 0; attempt < 3; attempt++) begin
+            note($sformatf("feed beats waiting on every port as core_rst_n falls, attempt %0d", attempt + 1));
+            make_active(case_set(0));
+            set_all_ready(READY_STALL);
+            enqueue_block(case_block(attempt), 0, 0);
+            start = core_cycle;
+            while (feed_tvalid !== 8'hFF) begin
+                @(posedge core_clk);
+                if (core_cycle - start > FIRST_BEAT_LATENCY + 100) fail("reset_entry: feed beats did not come");
+            end
+            wait_core(20 * attempt);
+            entry_reset(0, 1'b1, "feed beats waiting");
+            if (entry_feed_taken[1] != 8) fail($sformatf("feed beats waiting: %0d ports handed over their beat on edge 1", entry_feed_taken[1]));
+            handed = 0;
+            for (int edge_index = 1; edge_index <= entry_edges; edge_index++) handed += entry_feed_taken[edge_index];
+            note($sformatf("feed beats handed over (edge:ports)%s, %0d in all", entry_edges_text(1'b0), handed));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2602,6 +2710,7 @@ module bfn_engine_tb;
                 "framing": run_framing();
                 "regs": run_regs();
                 "core_reset": run_core_reset();
+                "reset_entry": run_reset_entry();
                 "fabric_reset": run_fabric_reset();
                 "mixed": run_mixed();
                 default: fail($sformatf("unknown test %s", test_name));
