@@ -396,6 +396,7 @@ tile-signoff: $(TILE)/final.gds $(TILE)/final.odb
 include flow/bfn_engine/engine.mk
 include mk/project.mk
 include tb/four_state.mk
+include tb/unit.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/clocks.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case worked through the plan, and the plan was fixed before the RTL was written. Cases R14 to R17 came from a second reading of the plan and are handled the same way. The last column names the bench run (``+test=NAME`` of ``tb/bfn_engine_tb.sv``) or the flow run that shows the case.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case worked through the plan, and the plan was fixed before the RTL was written. Cases R14 to R17 came from a second reading of the plan and are handled the same way. Cases R23 to R26 are faults of the reset scheme and constraints found in the built design, and R27 to R29 came from a review of the repaired reset scheme by a reviewer who had only the requirements and the plan. The last column names the bench run (``+test=NAME`` of ``tb/bfn_engine_tb.sv``) or the flow run that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +126,49 @@ The plan for the clip register and its ECO was read the same way against the rel
      - Routing only the changed nets stopped on a pin without access point, and routing the whole design again moved the ``feed_tready`` paths by 10 to 20 ps against 3.3 ps of margin.
      - high
      - New cells only where the neighbours keep pin access, checked before routing; every other wire kept: held as fixed copies during the route and checked unchanged after it and in the final DEF; held nets that cross a new cell, that lie in the router's markers, or that the router's check with every net regular names against the base's markers, given back for another route in rounds, at most eight routes and 400 nets, then the stage fails.
-     - ECO stage logs (pin access check, nets given back against their bound), ``eco_wires.py`` on the final DEF files, feed-port slack at SS and FF against the base's port budgets (``make eco-check``); on the 1.0.1 base in the working tree: 8 nets given back in the first run, 7 in the second and third, 0 markers at the end of each (``runs/eco_clip.rst``); the feed-port data paths are the base's, and the first runs' feed-port misses came from the port budgets' reference register, which the new registers moved. Seventh run (working tree at ``f20ffd3``): change route in five routes, repair route in four, 878 nets routed again, 27,157 base nets kept with their wires, the feed-port figures at or above the base's with the budgets at the base's times, and sign-off ``routing``, ``lvs``, ``drc`` and ``frozen`` pass (``runs/excerpts/eco_seventh/``); not yet from a clean checkout
+     - ECO stage logs (pin access check, nets given back against their bound), ``eco_wires.py`` on the final DEF files, feed-port slack at SS and FF against the base's port budgets (``make eco-check``); on the 1.0.1 base in the working tree: 8 nets given back in the first run, 7 in the second and third, 0 markers at the end of each (``runs/eco_clip.rst``); the feed-port data paths are the base's, and the first runs' feed-port misses came from the port budgets' reference register, which the new registers moved. Seventh run (working tree at ``f20ffd3``): change route in five routes, repair route in four, 878 nets routed again, 27,157 base nets kept with their wires, the feed-port figures at or above the base's with the budgets at the base's times, and sign-off ``routing``, ``lvs``, ``drc`` and ``frozen`` pass (``runs/excerpts/eco_seventh/``). Release 1.1 is laid out from its sources, so the ECO is no longer part of the build; its scripts run at ``8c4e765``
    * - R21
      - The nearest clock leaf of a new flop can be a port register's group buffer, where eight more loads move the port registers and their slew.
      - high
      - Each new flop's leaf is chosen by query, never one that clocks a port register or whose pins already exceed 60 ps of slew at SS. The routes of the change keep two tracks from every held clock wire on M4 to M7, and a base net beside a clock net keeps its wires: its new loads take a copy of its driver, and a dead gate on it stays.
-     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``. In the working tree the first run moved port registers 2.86 ps (coupling of new wires to a clock trunk); with the keep-outs all but two stayed within 0.3 ps, and those two moved 2.56 ps where a rerouted base net had left a clock net's side; with the dead gate on that net kept, all 511 stayed within 0.21 ps at SS after the route (fourth run, stopped before its repair; ``runs/eco_clip.rst``). Seventh run, after repair and swaps: all 511 within 0.67 ps at SS and 0.27 ps at FF, clock-pin slew 14.48 ps at worst on the 7 touched clock nets, sign-off ``clocks`` passes (``runs/excerpts/eco_seventh/own_checks.txt``); not yet from a clean checkout
+     - ECO checks: port-register arrivals within 1 ps of the base at SS and FF, clock slew on every leaf that the ECO touched; sign-off ``clocks``. In the working tree the first run moved port registers 2.86 ps (coupling of new wires to a clock trunk); with the keep-outs all but two stayed within 0.3 ps, and those two moved 2.56 ps where a rerouted base net had left a clock net's side; with the dead gate on that net kept, all 511 stayed within 0.21 ps at SS after the route (fourth run, stopped before its repair; ``runs/eco_clip.rst``). Seventh run, after repair and swaps: all 511 within 0.67 ps at SS and 0.27 ps at FF, clock-pin slew 14.48 ps at worst on the 7 touched clock nets, sign-off ``clocks`` passes (``runs/excerpts/eco_seventh/own_checks.txt``). Release 1.1 is laid out from its sources, so the ECO is no longer part of the build; its scripts run at ``8c4e765``
    * - R22
      - Two clean builds could never match byte for byte, since the GDS writer stamps the time into its headers, and a fix that changed no layout left the base at the unfixed release commit.
      - high
      - Both levels stream their GDS without time stamps, the SPEF carries the commit's time, and the synthesized netlist no longer depends on the build path; the commit with these fixes is release 1.0.1 and the base.
      - Two clean builds of ``f1a37a3`` in one piece, all 45 stage outputs of both levels the same byte for byte (``runs/determinism.rst``)
+   * - R23
+     - ``core_rst_n`` falls 300 ps after a core edge while the channelizer holds a beat with ``beam_tready`` at 1, or while every feeder-link port holds a beat with its framer ready. The asynchronous assertion reached every core register before the next edge, but ``beam_tready`` and ``feed_tvalid`` were registers that fell only on that edge, so the beam beat and one beat on each port were handed over on the edge at which the core domain took its reset.
+     - high
+     - The core reset is synchronized on assertion as well as release, and the two port handshake registers take an early copy, so they fall one edge before the edge at which the domain takes its reset.
+     - ``reset_entry``, and the quiet window of every reset run; ``make unit-tests`` (reset synchronizer: both outputs change only at a clock edge, the early copy one edge ahead)
+   * - R24
+     - A WEIGHT write with ACTIVE_PAGE at 1 has read its word from page 0 when ``core_rst_n`` falls late in the merge cycle. A reset net that spans the domain reached the sequencer's active page before the edge and the weight store's write-back after it, and the write-back, which took its page from ACTIVE_PAGE live, wrote page 0's merged word over the live page 1.
+     - high
+     - Every core register takes the synchronized reset on one edge, and the weight store keeps the page of a read-modify-write from its read to its write-back.
+     - ``make unit-tests`` (the weight store with the reset reaching the page one edge early, at TILE_BEAMS 8 and 6)
+   * - R25
+     - In shift mode the SDCs held ``scan_en`` at 1, so OpenSTA passed no rising edge through any clock gate, and every register behind one (all but the tile's three run-enable flops) was left unclocked and untimed in sign-off and in the hand-off SDCs.
+     - medium
+     - The shift SDCs leave ``scan_en`` free, so that both the SI and the D input of every scan flop are timed at the shift rate.
+     - ``make check-clocks`` and its failing case with ``scan_en`` held at 1 (612 of 620 clock pins of the synthesized tile and 4,916 of 5,962 of the engine unclocked); both sign-off runs in shift mode
+   * - R26
+     - ``fabric_rst_n``, the AHB-Lite HRESETn, was given 500 ps outside, so its paths took 1.5 ns inside against the bus's 1.0 ns. At 1.0 ns outside, its direct path into the core side's synchronizer could not meet the one core period of a crossing.
+     - medium
+     - The functional SDC gives it the AHB-Lite budget of 1.0 ns, and it is registered once in the fabric domain ahead of the core side's synchronizer.
+     - engine sign-off, port budgets and slack in ``func``
+   * - R27
+     - A fabric reset one fabric cycle after a WEIGHT write's data phase: the core side still carries the request out after the fabric half has been reset. With reset request fields this would write the reset data to the reset address.
+     - medium
+     - None: the request and response words have no reset and load only with a new request or reply, so the write is carried out in full, as the interface allows.
+     - not covered by a directed run
+   * - R28
+     - A WEIGHT write held by SHADOW_BUSY when a fabric reset of minimum length comes, and a STATUS read after it.
+     - medium
+     - None: the core side's hold state is left on the crossing's abort, which the core side's copy of the fabric reset drives, so the held access is not carried out.
+     - not covered by a directed run
+   * - R29
+     - The interface counted the core reset's edges from the pin, where the wire to the synchronizer is unknown, and left the outcome of an access after a fabric reset while the core domain is in reset open.
+     - low
+     - The edges are counted at the synchronizer, which the SDC places within 500 ps of the pin, and such an access gets ERROR.
+     - ``make unit-tests`` (edge counts); the access case is not covered by a directed run

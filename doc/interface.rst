@@ -243,12 +243,12 @@ Resets
 
 A core reset alone:
 
-* is taken by the whole core domain on one ``core_clk`` edge, the fourth after ``core_rst_n`` falls (the fifth if the fall lies in the setup window of an edge). ``beam_tready`` and every ``feed_tvalid`` fall to 0 on the edge before it. A transfer on an earlier edge completes as usual, and none completes on the edge at which the domain takes its reset or while the domain is in reset.
+* is taken by the whole core domain on one ``core_clk`` edge, the fourth after ``core_rst_n`` falls, or the fifth when the fall reaches the reset synchronizer within the setup and hold window of an edge. The edges are counted at the synchronizer, which the wire from the pin reaches within 500 ps. ``beam_tready`` and every ``feed_tvalid`` fall to 0 on the edge before it. A transfer on an earlier edge completes as usual, and none completes on the edge at which the domain takes its reset or while the domain is in reset.
 * drops every block held in the engine, complete or not.
 * clears ACTIVE_PAGE, the shift banks, the peaks, CLIP and FRAMING_ERRORS. The weights are kept.
 * ends any access to a core-domain register that is still waiting with ERROR, within 6 ``fabric_clk`` cycles after ``core_rst_n`` falls, and answers every such access that starts while the core domain is in reset with ERROR. An access that is in flight when ``core_rst_n`` falls completes with OKAY or with ERROR, and which of the two it gets is free. OKAY means that the core domain carried the access out. An access that a core reset ends with ERROR may still have been carried out, so rewrite a WEIGHT whose write got ERROR. ID and CONFIG are served throughout.
 
-The core domain leaves reset on the second ``core_clk`` edge after ``core_rst_n`` rises (the third if the rise falls in the setup window of an edge). ``beam_tready`` rises one edge later, and the first beat offered then is taken. The register interface sees the release within 4 ``fabric_clk`` cycles: an access that starts more than 4 fabric cycles after ``core_rst_n`` rises completes normally, one that starts earlier may get ERROR.
+The core domain leaves reset on the second ``core_clk`` edge after ``core_rst_n`` rises, or the third when the rise reaches the synchronizer within the window of an edge. ``beam_tready`` rises one edge later, and the first beat offered then is taken. The register interface sees the release within 4 ``fabric_clk`` cycles: an access that starts more than 4 fabric cycles after ``core_rst_n`` rises completes normally, one that starts earlier may get ERROR.
 
 A fabric reset alone:
 
@@ -256,7 +256,7 @@ A fabric reset alone:
 * abandons a core-domain access that is in flight: it has taken effect in full or not at all, and no other access is carried out in its place. For a PEAK or CLIP read, taking effect means that the register was cleared, so its bits are lost; otherwise they stay for the next read;
 * leaves the beam input, the array and the feeder-link ports running undisturbed, and keeps every core-domain register, so PEAK and CLIP go on collecting.
 
-A transfer in the first fabric cycle after ``fabric_rst_n`` rises is taken and completes normally, with wait states while the core side of the crossing finishes its own reset.
+A transfer in the first fabric cycle after ``fabric_rst_n`` rises is taken and completes normally, with wait states while the core side of the crossing finishes its own reset. While the core domain is in reset, an access to a core-domain register gets ERROR whatever the fabric reset did before it.
 
 Test
 ----

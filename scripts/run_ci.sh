@@ -20,6 +20,9 @@ start() {
 start engine-function signoff run signoff/bfn_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function
 start tile-function signoff run signoff/bfn_tile.toml --only lock,design,bench --out build/signoff/ci_tile_function
 
+# Unit tests: the reset synchronizer, the weight store under a split reset, and the bench at TILE_BEAMS 6
+start unit make --no-print-directory unit-tests
+
 # Layout: the tile through placement with its early sign-off, the top from its netlist
 start layout make --no-print-directory -j 3 tile-place tile-early ci-check-floorplan engine-early-placed check-clocks-synth
 
