@@ -3,19 +3,17 @@ Integration notes
 
 ``bfn_engine`` is a hard macro that you place twelve times in the gateway ASIC, once per feeder-link sub-band. It contains eight copies of the hardened tile ``bfn_tile`` and twelve SRAMs, and it has two clocks (``core_clk`` at 1.0 GHz and ``fabric_clk`` at 500 MHz, asynchronous to each other) and two modes (``func`` and ``shift``). What the engine does at its ports is in the interface specification (``doc/interface.rst``). Its architecture, floorplan and budgets are in the design specification (``doc/plan.rst``).
 
-Release 1.1: the clip register
-------------------------------
+Release 1.1: the clip register and the reset repair
+---------------------------------------------------
 
-Release 1.1 adds one register and a new ID, and changes nothing else at the ports (interface specification, "Register map"):
+Release 1.1 adds one register and a new ID, and changes how a core reset is entered and two constraints (interface specification, "Register map" and "Resets"):
 
 * ``CLIP`` at ``0x001C``, read-only and read-clear, reset 0. Bit k is set when a sample of feeder-link port k is saturated by its scaling unit since the last read. The flag is set when the sample is scaled, up to about 920 core cycles before the port sends it, and longer while the port is held back, so a read of ``CLIP`` can report a saturated sample that has not left the port yet. A saturation in the cycle of a read is reported by the next read. A write to ``0x001C`` gets an ERROR response.
 * ``ID`` reads ``0x42464E02`` (release 1.0 and 1.0.1: ``0x42464E01``). Software that checks the ID must accept the new value.
+* The core domain takes a core reset on one ``core_clk`` edge, the fourth after ``core_rst_n`` falls, and ``beam_tready`` and every ``feed_tvalid`` fall on the edge before it. In release 1.0.1 they fell on the first edge, and a transfer could complete on it.
+* ``fabric_rst_n`` has the AHB-Lite budget of 1.0 ns (500 ps in release 1.0.1). The shift-mode SDCs leave ``scan_en`` free, so every register is clocked in shift mode.
 
-The change is a functional ECO on the release 1.0.1 layout: the outline, the pins and their order, the place of every cell of 1.0.1 but the few that the change replaces, and every wire that the change did not route again are kept (``runs/eco_clip.rst``). Some base cells on the changed nets take another threshold voltage, or a larger size in place where it fits; gates of the old logic whose inputs run beside clock nets stay, with their outputs unconnected, so that those nets keep their wires. The tile is that of release 1.0.1, unchanged. Take again from release 1.1:
-
-* the engine's GDS, netlist, SPEF, Liberty views at SS and FF, hand-off SDC and scan-chain list (new flops stand in chains 0, 1, 3 and 7);
-* the engine's LEF is the same as release 1.0.1's: the outline, pins and blockages did not change, and the hand-off check compares the two files;
-* the tile's views are release 1.0.1's.
+The engine is laid out anew from its sources, so take all of its views again. The tile is built by the flow of release 1.0.1 from the same RTL, and its database, GDS, LEF, netlist and Liberty views are those of release 1.0.1 byte for byte. Take again its shift-mode SDC.
 
 Hand-off views
 --------------

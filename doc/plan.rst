@@ -267,7 +267,7 @@ Budgets
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``035da03``, once both levels had been synthesized and placed at full size. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The first full pass called for one change: the engine's whole sign-off run missed setup and hold on the paths from ``feed_tready`` into the feeder-link ports (``runs/engine_routing.rst``), and the ports were changed so that ``feed_tready`` only selects between prepared next states (commits ``1da008e`` and ``9ee04ea``; the ports behave the same cycle for cycle). The RTL is frozen at commit ``9ee04ea``.
+The RTL was first frozen at commit ``035da03``, once both levels had been synthesized and placed at full size. After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The first full pass called for one change: the engine's whole sign-off run missed setup and hold on the paths from ``feed_tready`` into the feeder-link ports (``runs/engine_routing.rst``), and the ports were changed so that ``feed_tready`` only selects between prepared next states (commits ``1da008e`` and ``9ee04ea``; the ports behave the same cycle for cycle). Release 1.1 made two more changes: the CLIP register (commit ``aaad1a4``, below), and the reset repair of commit ``fb18ad3``, whose reasons were failing cases at the ports and in the weight store (design review, R23 to R26). The RTL is frozen at commit ``fb18ad3``.
 
 Sign-off against the budgets
 ----------------------------
@@ -277,7 +277,7 @@ The one-piece ``make signoff`` at commit ``590c158`` (08:59 to 12:17 UTC on 2026
 Release 1.1: clip register
 --------------------------
 
-Release 1.1 adds one core-domain register, CLIP at ``0x001C``, and ID reads ``0x42464E02``. Bit k of CLIP is set when a sample of port k (slot mod 8 = k) is saturated by its scaling unit, and a read returns the bits and clears them. The interface specification gives the register's full behaviour. The gain control needs it because the peak is taken before the shift, and the shift in use changes at a page swap, so the peak alone cannot tell whether samples were clipped. The change is made as a functional ECO on the signed-off layout, so it adds a few cells at the top, leaves every existing register and its name as it was, and does not touch the tile.
+Release 1.1 adds one core-domain register, CLIP at ``0x001C``, and ID reads ``0x42464E02``. Bit k of CLIP is set when a sample of port k (slot mod 8 = k) is saturated by its scaling unit, and a read returns the bits and clears them. The interface specification gives the register's full behaviour. The gain control needs it because the peak is taken before the shift, and the shift in use changes at a page swap, so the peak alone cannot tell whether samples were clipped. It adds a few cells at the top, leaves every existing register and its name as it was, and does not touch the tile. Release 1.1 lays the engine out anew from its sources, with the reset repair, and the tile's layout is that of release 1.0.1.
 
 A sample is saturated when ``sat12`` changes its rounded value in I or in Q. That is the case when the quotient x / 2\ :sup:`s` rounded down is above 2047, is 2047 and rounds up, or is below -2048 unless it is -2049 and rounds up to -2048. The flag is therefore computed in the round stage of ``bfn_scale``, where the whole quotient is known, and registered beside the rounded value. The saturate stage cannot compute it, because the fields registered for it (below, round-up and the low 12 bits) are the same for a quotient of -2049 and one of -6145 when both round up. At shift 1, x = -4097 gives -2048.5, which rounds to the even -2048 and is in range, while x = -12289 gives -6144.5 and saturates, and both reach the saturate stage with the same fields. x = 4095 at shift 1 gives 2047.5, which rounds to 2048 and saturates to 2047, so it sets the flag. x = -6145 at shift 1 (quotient -3073) saturates and sets it too.
 

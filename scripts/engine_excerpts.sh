@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 logs=build/bfn_engine/logs
-out=runs/excerpts
+out=${EXCERPTS_OUT:-runs/excerpts}
 commit=$(git rev-parse --short HEAD)
 for log in 9_cts 10_grt 11_route 11_clock_slew 12_eco 13_swap final_report; do
     [ -s "$logs/$log.log" ] || { echo "engine_excerpts: no $logs/$log.log" >&2; exit 1; }

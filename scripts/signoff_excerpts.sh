@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 run=build/signoff_run
 out=${EXCERPTS_OUT:-runs/excerpts}
 commit=$(git rev-parse --short HEAD)
-for log in tile-checks engine-checks scan-shift four-state flat-timing tile-signoff engine-signoff; do
+for log in tile-checks engine-checks clock-check scan-shift four-state flat-timing tile-signoff engine-signoff; do
     [ -s "$run/$log.log" ] || { echo "signoff_excerpts: no $run/$log.log" >&2; exit 1; }
 done
 [ -s build/checks/flat/summary.txt ] || { echo "signoff_excerpts: no flat timing summary" >&2; exit 1; }
@@ -25,8 +25,9 @@ ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
     echo "make signoff at commit $commit (tile built at $tile_built, engine sign-off ended at $ended UTC): the project's own checks, each with its case that must fail (made by scripts/signoff_excerpts.sh)"
     echo
     echo "step verdicts"
-    for name in $first tile-signoff engine-build engine-signoff eco-checks tile-checks engine-checks scan-shift flat-timing four-state; do
+    for name in $first tile-signoff engine-build engine-signoff eco-checks tile-checks engine-checks clock-check scan-shift flat-timing four-state; do
         [ "$name" = eco-checks ] && [ ! -e "$run/$name.verdict" ] && continue
+        [ "$name" = clock-check ] && [ ! -e "$run/$name.verdict" ] && continue
         echo "  $name: $(cat "$run/$name.verdict" 2>/dev/null || echo none)"
     done
     # The ECO's checks against its base: a step of their own, or within the engine's build
@@ -41,6 +42,10 @@ ended=$(date -u -r "$run/engine-signoff.log" +%H:%M)
         echo "== $name"
         grep -h 'PASS\|FAIL\|must fail' "$run/$name.log" | grep -v '^make'
     done
+    echo
+    echo "== clock-check"
+    grep -h 'clock pins checked\|PASS\|FAIL\|must' "$run/clock-check.log" | grep -v '^make'
+
 } > "$out/own_checks.txt"
 
 {

@@ -42,20 +42,20 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (`make ci`) | The test command: lock, design, bench, coverage and mutants of the engine; lock, design and bench of the tile; the tile through placement with its early sign-off and floorplan check; the engine's early sign-off on its netlist |
+| `.ci/run` (`make ci`) | The test command: lock, design, bench, coverage and mutants of the engine; lock, design and bench of the tile; the unit tests; the tile through placement with its early sign-off and floorplan check; the engine's early sign-off on its netlist; the register clock check of both levels' synthesized netlists with its failing case |
 | `make model` | Regenerates `tests/cases/` from the reference model |
 | `make bench` | Runs the engine bench through `signoff` |
 | `make tile-place`, `make engine-place` | Each level through detailed placement |
 | `make tile-final`, `make tile-views`, `make tile-signoff` | The tile to GDS, its hand-off views (Liberty rewritten with input constraints from the tile's own timing and a slew limit on each input; `make tile-view-margin-negative` shows the check of the rewrite failing on the unwritten view) and its whole sign-off run |
 | `make four-state` | Icarus reset check of the whole engine from unknown state |
+| `make unit-tests` | The reset synchronizer at random phases of its clock, the weight store with a core reset that reaches the active page one edge before the store (at TILE_BEAMS 8 and 6), and the engine bench built at TILE_BEAMS 6 on a copy of the RTL |
+| `make check-clocks`, `make check-clocks-negative` | Every clock pin of every register, clock gate, SRAM and tile clocked in both modes at both levels, on the final netlists; the failing case holds `scan_en` at 1 in shift mode |
 | `make engine-eco`, `make engine-swap` | The engine's ECO on its routed, extracted database (the clock drivers that the clock slew stage lists at TT resized, repair, then a whole reroute on the guides), and the threshold-voltage swaps that change no wire |
 | `make engine-final`, `make engine-views`, `make engine-signoff` | The engine to GDS, its hand-off views and its whole sign-off run |
-| `make signoff` | Release 1.1 from its sources: the base, release 1.0.1, built to its final database by its own rules in a worktree under `build/base` with its tile linked as `build/bfn_tile`; the engine by the ECO on that base with the ECO's own checks (port-register arrivals, feed-port slack, clock-leaf slew, kept wires, the unchanged LEF) and their failing cases; both whole sign-off runs; and the project's own checks with their failing cases: SLVT share, tile outline, register slices after routing, engine floorplan and channels (on the base's placement, which the ECO keeps), scan shift through every chain, flat timing across both levels in both modes at SS and FF, and the four-state reset check. It takes hours and runs outside CI. On the branch `release-1.0.1` it builds both levels from their sources |
+| `make signoff` | Both levels from their sources to GDS with their hand-off views, both whole sign-off runs, and the project's own checks with their failing cases: SLVT share, tile outline, register slices after routing, engine floorplan and channels, register clocks in both modes, scan shift through every chain, flat timing across both levels in both modes at SS and FF, and the four-state reset check. It takes hours and runs outside CI |
 | `scripts/engine_excerpts.sh`, `scripts/signoff_excerpts.sh` | Write the short excerpts in `runs/excerpts/` from the engine's last build and the last `make signoff` |
 | `make handoff` | GDS, LEF, Liberty (SS and FF, each written with its corner alone, its input constraints rewritten from the level's own timing and checked within 0.5 ps), netlists, SPEF and stand-alone SDC (func and shift, written from the final databases) of both levels in `build/handoff/`, and the generated pin-order and clock-latency tables of `doc/integration.rst`; `make handoff-sdc-negative` shows the SDC check failing on an SDC that sources a file |
 | `make handoff-timing` | The engine timed by OpenSTA on the tile's Liberty views at SS and FF in both modes, against the flat timing record |
-| `make base`, `make eco-patch`, `make eco-change`, `make eco-check` | Release 1.1's ECO: release 1.0.1 built by its own rules in a worktree under `build/base`, the patch of the 1.1 netlist against it with its proof, the change on the base's final database with its route, repair, second route and swaps, and the checks against the base (`make eco-check-negative` shows the comparison failing on a moved port register and on other port budgets) |
-| `make eco-access-negative` | The failing case of the ECO's pin-access check: one new cell's placement spoilt four ways. It fails, a listed miss: the router's pin access finds an access point for every pin in all four (`runs/eco_clip.rst`, Open) |
 | `scripts/compare_builds.sh A B` | The SHA-256 of each stage's output of two build folders, which fails on any difference or missing file |
 | `scripts/ir_layers.tcl` | The engine's static drop by layer over a window, with the sign-off run's feed points and power (`runs/engine_routing.rst`) |
 | `scripts/tile_power.tcl` | The tile's pin toggle rates and power by group from a sign-off run's power check (`runs/power.rst`) |
