@@ -12,9 +12,19 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 
 # Test mode is high for the whole shift, which hands both resets to the tester past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high for the whole shift but is left free here. An ICG whose SE is held at 1 passes
-# no rising clock edge in OpenSTA, which would leave every register behind a clock gate unclocked, so
-# both the SI and the D input of each scan flop are timed at the shift rate instead.
+# Scan enable is high for the whole shift. It is held at 1 on the scan flops, which then select SI,
+# and at 0 on the clock gates: an ICG whose SE is held at 1 passes no rising clock edge in OpenSTA,
+# which would leave every register behind it unclocked. Held at 0, the gate passes the clock on the
+# same arc, and its functional enable is timed as well. scan_en then reaches no timed pin, as in
+# the shift, where it moves only between shifts.
+set scan_flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set clock_gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+# SE of every scan flop: held at 1, as in the shift
+if {[llength $scan_flop_enables]} {
+    set_case_analysis 1 $scan_flop_enables
+}
+# SE of every clock gate: held at 0, so that the gate passes the clock to its registers
+set_case_analysis 0 $clock_gate_enables
 # The tester holds the core reset inactive while the chains shift.
 set_case_analysis 1 [get_ports core_rst_n]
 # The tester holds the fabric reset inactive while the chains shift.

@@ -150,7 +150,7 @@ The plan for the clip register and its ECO was read the same way against the rel
    * - R25
      - In shift mode the SDCs held ``scan_en`` at 1, so OpenSTA passed no rising edge through any clock gate, and every register behind one (all but the tile's three run-enable flops) was left unclocked and untimed in sign-off and in the hand-off SDCs.
      - medium
-     - The shift SDCs leave ``scan_en`` free, so that both the SI and the D input of every scan flop are timed at the shift rate.
+     - The tile's shift SDC leaves ``scan_en`` free, so that both the SI and the D input of every scan flop are timed at the shift rate. The engine's holds SE at 1 on its scan flops and at 0 on its clock gates, which pass the clock on the same arc, since a free ``scan_en`` reaches both clock domains.
      - ``make check-clocks`` and its failing case with ``scan_en`` held at 1 (612 of 620 clock pins of the synthesized tile and 4,916 of 5,962 of the engine unclocked); both sign-off runs in shift mode
    * - R26
      - ``fabric_rst_n``, the AHB-Lite HRESETn, was given 500 ps outside, so its paths took 1.5 ns inside against the bus's 1.0 ns. At 1.0 ns outside, its direct path into the core side's synchronizer could not meet the one core period of a crossing.

@@ -11,7 +11,7 @@ Release 1.1 adds one register and a new ID, and changes how a core reset is ente
 * ``CLIP`` at ``0x001C``, read-only and read-clear, reset 0. Bit k is set when a sample of feeder-link port k is saturated by its scaling unit since the last read. The flag is set when the sample is scaled, up to about 920 core cycles before the port sends it, and longer while the port is held back, so a read of ``CLIP`` can report a saturated sample that has not left the port yet. A saturation in the cycle of a read is reported by the next read. A write to ``0x001C`` gets an ERROR response.
 * ``ID`` reads ``0x42464E02`` (release 1.0 and 1.0.1: ``0x42464E01``). Software that checks the ID must accept the new value.
 * The core domain takes a core reset on one ``core_clk`` edge, the fourth after ``core_rst_n`` falls, and ``beam_tready`` and every ``feed_tvalid`` fall on the edge before it. In release 1.0.1 they fell on the first edge, and a transfer could complete on it.
-* ``fabric_rst_n`` has the AHB-Lite budget of 1.0 ns (500 ps in release 1.0.1). The shift-mode SDCs leave ``scan_en`` free, so every register is clocked in shift mode.
+* ``fabric_rst_n`` has the AHB-Lite budget of 1.0 ns (500 ps in release 1.0.1). The shift-mode SDCs no longer hold ``scan_en`` at 1 at the port, so every register is clocked in shift mode.
 
 The engine is laid out anew from its sources, so take all of its views again. The tile is built by the flow of release 1.0.1 from the same RTL, and its database, GDS, LEF, netlist and Liberty views are those of release 1.0.1 byte for byte. Take again its shift-mode SDC.
 
@@ -83,7 +83,7 @@ Each Liberty view is written in an OpenROAD session with its corner alone, from 
 
 The lowest limits are on AHB write-data pins with long wires to their first cell, and a ``BUFx2`` beside the pin, with which the engine is signed off (Port budgets), does not meet all of them at SS. Timed on these views with a ``BUFx2`` at every input, ``ahb_hwdata[2]`` receives 124.7 ps against its limit of 98.6 ps at SS, and every other input meets its limit. At FF the smallest margin is 43.8 ps. In the routed engine the wire loads the driver more, and the ``BUFx2`` exceeds the limits at SS on ``ahb_hwdata[2]``, ``[11]``, ``[12]``, ``[13]`` and ``[15]``, by up to 46 ps. Drive these five pins with a ``BUFx4`` or stronger beside the pin, which meets every limit at both corners (31.3 ps of margin at SS on the views, 21 ps in the routed engine). Note that the limits are pessimistic at long wires, because the timer adds the wire's own slew to an ideal ramp in full. With the ``BUFx2`` the cells behind these pins see at most 258 ps at SS.
 
-The views hold the functional mode only. Time the scan shift on the netlists and parasitics, with the hand-off shift SDCs as they stand. They leave ``scan_en`` free so that the registers behind the clock gates are clocked and timed (design specification, section "Clocks, resets and modes"), so do not hold it at 1 by case analysis.
+The views hold the functional mode only. Time the scan shift on the netlists and parasitics, with the hand-off shift SDCs as they stand. They do not hold ``scan_en`` at 1 at the port, so that the registers behind the clock gates are clocked and timed: the tile's leaves it free, and the engine's holds SE at 1 on its scan flops and at 0 on its clock gates (design specification, section "Clocks, resets and modes"). Do not hold ``scan_en`` at 1 by case analysis at the port.
 
 The constraints are written by ``write_sdc`` from the final database, after the project's SDC has placed its port delays against the built clock tree. They stand alone: each port delay names the register that it counts from (``-reference_pin``), apart from the delay of ``core_rst_n``, which has none because the input is asynchronous (see Port budgets). The times are in ps and the loads in fF (the file opens with ``set_units``), and no file of the build machine is named or sourced. ``make handoff`` fails if a hand-off SDC contains ``/opt/``, ``source`` or ``/var/cache``. The reference register is chosen for SS and FF at once, so a port's slack can differ by about 1 ps from the sign-off run, which chooses it for each corner alone. The reference registers follow OpenSTA's names for the flattened netlist (names such as ``u_spine.skew_stage[1].beams_q[351]$_DFF_P_/CLK``), so check that your timer finds them. Time the engine flat, with the tiles' netlists, from these files and not from the project's SDC: the project's SDC places each budget at the mean clock arrival of the registers that the timer sees, and in a flat netlist those include the tiles' own registers, which moved the feeder-link budgets 4.5 ps later at SS on the third full pass. The project's flat timing check (``make flat-timing``) reads the hand-off SDC for that reason.
 

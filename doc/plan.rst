@@ -167,7 +167,7 @@ Clocks, resets and modes
      - 60 / 10 ps
      - AHB slave and the fabric side of the crossing
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The shift SDCs of both levels leave ``scan_en`` free rather than holding it at 1, because OpenSTA passes no rising clock edge through a clock gate whose SE is held at 1 and would leave every register behind a gate unclocked. Every register is therefore clocked in ``shift``, and both the SI and the D input of each scan flip-flop are timed at the shift rate. Every flip-flop is a scan flip-flop, and each chain stays in one clock domain. Clock gates are the kit's integrated clock-gate cells with their test enable on ``scan_en``: the RTL names ICGx1, and the engine's clock tree stage takes larger ones where their register pins need it for clock slew.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. OpenSTA passes no rising clock edge through a clock gate whose SE is held at 1, so the shift SDCs do not hold ``scan_en`` at 1 at the port, which would leave every register behind a gate unclocked. The tile's shift SDC leaves ``scan_en`` free, so that both the SI and the D input of each scan flip-flop are timed at the shift rate. The engine's holds SE at 1 on its scan flip-flops and at 0 on its clock gates, which pass the clock on the same arc: its ``scan_en`` reaches both clock domains, and a path from it into the other domain would be a crossing with no bound that its 40% shift budget can meet. Every register is clocked in ``shift`` at both levels. Every flip-flop is a scan flip-flop, and each chain stays in one clock domain. Clock gates are the kit's integrated clock-gate cells with their test enable on ``scan_en``: the RTL names ICGx1, and the engine's clock tree stage takes larger ones where their register pins need it for clock slew.
 
 ``core_rst_n`` reaches the core domain through ``bfn_reset_sync``, which takes both of its edges through a two-flop synchronizer (``u_sync``) and delays the assertion by one more flop (``reset_q``). An assertion taken asynchronously would reach the registers on different edges, since the reset net spans the whole domain, whereas the synchronized ``core_reset`` is taken by every core register on the same edge. The early output ``port_reset`` resets the two port handshake registers, ``ready_q`` of ``bfn_beam_in`` (``beam_tready``) and ``out_valid_q`` of each ``bfn_feed_port`` (``feed_tvalid``), one edge before ``core_reset`` reaches the rest of the domain, so no port completes a transfer on the edge at which the domain takes its reset. Both outputs are released on the same edge, the second after ``core_rst_n`` rises, and in test mode both follow ``core_rst_n`` directly. A register access to the weight store keeps the page of its read (``capture_page_q``, then ``finish_page_q``) for its write-back, so the word is written back to the page that was read even if ACTIVE_PAGE changes in between.
 

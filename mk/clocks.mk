@@ -45,8 +45,11 @@ clocks_fail = echo "[clocks] $(2) shift with $(4), which must fail"; \
 	fi
 
 # Write a shift SDC that holds scan_en at 1, as the shift SDCs once did: $(call clocks_held_sdc,LEVEL,GROUP)
+# The port and every clock gate's SE are held, since the engine's own SDC holds the gates' SE at 0.
 clocks_held_sdc = mkdir -p $(CLOCKS)/$(2); \
-	{ cat constraints/$(1).shift.sdc; echo; echo "set_case_analysis 1 [get_ports scan_en]"; } > $(CLOCKS)/$(2)/$(1).shift.sdc
+	{ cat constraints/$(1).shift.sdc; echo; echo "set_case_analysis 1 [get_ports scan_en]"; \
+	echo 'set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]'; \
+	} > $(CLOCKS)/$(2)/$(1).shift.sdc
 
 # Start a group and give its verdict
 clocks_start = mkdir -p $(CLOCKS)/logs; rm -f $(CLOCKS)/$(1).failed

@@ -21,7 +21,7 @@ Causes and repairs
      - Every core register takes the synchronized reset on one edge, and the weight store keeps the page from the read (``capture_page_q``, ``finish_page_q``).
    * - Registers behind clock gates were unclocked in shift mode
      - The shift SDCs held ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose SE is held at 1.
-     - The shift SDCs leave ``scan_en`` free.
+     - The tile's shift SDC leaves ``scan_en`` free. The engine's holds SE at 1 on its scan flops and at 0 on its clock gates, since its ``scan_en`` reaches both clock domains (see below).
    * - ``fabric_rst_n`` had 500 ps outside instead of the AHB-Lite 1.0 ns
      - The SDC gave it the budget of the other reset and test ports.
      - 1.0 ns outside, and the port is registered in the fabric domain (``fabric_reset_n_q``) ahead of the core side's synchronizer, whose crossing path has one core period.

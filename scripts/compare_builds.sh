@@ -19,7 +19,7 @@ tile_files="1_synth.v 1_synth.odb 2_floorplan.odb 3_pins.odb 4_pdn.odb 5_scan.od
     final.spef final.gds views/bfn_tile.lef views/bfn_tile_ss.lib views/bfn_tile_ff.lib views/bfn_tile_tt.lib"
 engine_files="1_synth.v 2_floorplan.odb 3_pins.odb 4_pdn.odb 5_scan.odb 6_gpl.odb 7_dpl.odb 8_chains.odb
     9_cts.odb 10_grt.odb 11_route.odb 11_route.spef 11_clock_drivers.tsv 12_eco.odb 12_eco.spef
-    13_swap.odb final.odb final.def final.v final.spef final.gds scan_chains.tsv"
+    13_swap.odb 14_fix.odb final.odb final.def final.v final.spef final.gds scan_chains.tsv"
 
 differ=0
 missing=0

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 logs=build/bfn_engine/logs
 out=${EXCERPTS_OUT:-runs/excerpts}
 commit=$(git rev-parse --short HEAD)
-for log in 9_cts 10_grt 11_route 11_clock_slew 12_eco 13_swap final_report; do
+for log in 9_cts 10_grt 11_route 11_clock_slew 12_eco 13_swap 14_fix final_report; do
     [ -s "$logs/$log.log" ] || { echo "engine_excerpts: no $logs/$log.log" >&2; exit 1; }
 done
 
@@ -51,9 +51,11 @@ done
 } > "$out/bfn_engine_12_eco.txt"
 
 {
-    echo "bfn_engine final: threshold-voltage swaps and timing on the final extraction (make engine-final at $commit; made by scripts/engine_excerpts.sh)"
+    echo "bfn_engine final: threshold-voltage swaps, the last misses mended, and timing on the final extraction (make engine-final at $commit; made by scripts/engine_excerpts.sh)"
     echo
     grep '^vt_swap:' "$logs/13_swap.log"
+    echo
+    grep '^fix:\|DRT-0199' "$logs/14_fix.log" | cut -c1-300
     echo
     sed -n '/^summary bfn_engine final/,$p' "$logs/final_report.log"
 } > "$out/bfn_engine_final.txt"

@@ -146,10 +146,11 @@ set_propagated_clock [all_clocks]
 say "read $sdc"
 
 # Hold the scan flops' SE high
-# The shift SDC leaves scan_en free, since OpenSTA passes no rising edge through an ICG whose SE
-# is held at 1. Here the flops alone get SE held, so that they select SI as in the shift, while
-# the gates see a free SE and pass the clock. scan_en stays a constant for the whole shift, so no
-# path starts from it.
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1. The engine's shift SDC holds
+# SE on its own scan flops and clock gates, but not on the tiles' flops, which it does not see.
+# Here every scan flop gets SE held, so that it selects SI as in the shift, while the tiles' gates
+# see a free SE and pass the clock. scan_en stays a constant for the whole shift, so no path
+# starts from it.
 if {$mode eq "shift"} {
     set_false_path -from [get_ports scan_en]
     set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]

@@ -143,7 +143,8 @@ reason = "scan flops and all ten chains are inserted by the flow after synthesis
 
 # Crossings
 # In shift mode both resets are held inactive by case analysis, so the reset entries are for the
-# functional mode alone.
+# functional mode, but for the registered fabric reset, which test mode carries past the core
+# side's synchronizer.
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
@@ -157,6 +158,12 @@ from = ["core_rst_n"]
 to = ["u_cdc_regbus.u_fabric_side_reset.u_remote_sync.meta_q"]
 modes = ["func"]
 reason = "the fabric side of the register bus crossing follows the core reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cdc_regbus.fabric_reset_n_q"]
+modes = ["shift"]
+reason = "test mode bypasses the core side's reset synchronizer with the registered fabric reset; in the shift every flop selects SI, so no core register takes it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -21,6 +21,21 @@ set bound 54.0
 set input_db build/bfn_engine/11_route.odb
 set input_spef build/bfn_engine/11_route.spef
 set output build/bfn_engine/11_clock_drivers.tsv
+set faster 0
+set purpose "Clock drivers to resize in the ECO"
+
+# Measure the final wires instead
+# After the swap stage no reroute follows, so the bound is nearer the limit, and a driver that no
+# larger size brings under it may take the same size at a faster threshold voltage, which keeps
+# its outline and pins and so its wires.
+if {[info exists ::env(CLOCK_SLEW_STAGE)] && $::env(CLOCK_SLEW_STAGE) eq "final"} {
+    set bound 57.0
+    set input_db build/bfn_engine/13_swap.odb
+    set input_spef build/bfn_engine/12_eco.spef
+    set output build/bfn_engine/13_clock_drivers.tsv
+    set faster 1
+    set purpose "Clock drivers to change in the fix stage"
+}
 foreach file [list $input_db $input_spef] {
     if {![file readable $file]} {
         error "clock_slew: no file $file"
@@ -84,6 +99,11 @@ foreach name [dict keys $drivers] {
         }
     }
     set after [worst_slew $sinks]
+    if {$after > $bound && $faster && [regexp {^(.*_ASAP7_75t_)L$} $to -> stem]} {
+        replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+        set to ${stem}SL
+        set after [worst_slew $sinks]
+    }
     if {$after > $bound} {
         incr left
         puts [format "clock_slew: %s (%s) left at %.1f ps: no larger size brings it under %.0f ps" \
@@ -99,7 +119,7 @@ foreach name [dict keys $drivers] {
 
 # Write the list
 set channel [open $output.tmp w]
-puts $channel "# Clock drivers to resize in the ECO, written by flow/bfn_engine/clock_slew.tcl"
+puts $channel "# $purpose, written by flow/bfn_engine/clock_slew.tcl"
 puts $channel "# instance\tcell\tnew cell\tworst pin slew at TT before (ps)\tafter, on the routed wires (ps)"
 foreach row $rows {
     puts $channel [join $row \t]

@@ -104,7 +104,7 @@ engine-check-floorplan: $(ENGINE)/8_chains.odb
 # The check must fail on a database with a turned SRAM, a moved beam pin, two swapped feed pins
 # and a cut chain.
 engine-check-floorplan-negative: $(ENGINE)/8_chains.odb
-	$(call logged,bfn_engine,negative_floorplan,$(OPENROAD) flow/bfn_engine/negative_floorplan.tcl)
+	$(call logged,bfn_engine,negative_floorplan,NEGATIVE_DB=$(ENGINE)/8_chains.odb $(OPENROAD) flow/bfn_engine/negative_floorplan.tcl)
 	@echo "[bfn_engine] check_floorplan on the damaged database, which must fail"
 	@if CHECK_LEVEL=bfn_engine CHECK_DB=$(ENGINE)/negative/8_chains_damaged.odb \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(ENGINE)/logs/check_floorplan_negative.log 2>&1; then \
@@ -234,9 +234,30 @@ $(ENGINE)/13_swap.odb: $(ENGINE)/12_eco.odb $(ENGINE)/12_eco.spef flow/bfn_engin
 	$(call logged,bfn_engine,13_swap,$(OPENROAD) flow/bfn_engine/vt_swap.tcl)
 	@grep "^vt_swap: \(before\|round\|after\|left\|[0-9]* swaps\)" $(ENGINE)/logs/13_swap.log
 
+# Register clock-pin slew on the swap stage's wires at the typical corner
+# It lists the clock drivers that the fix stage changes.
+$(ENGINE)/13_clock_drivers.stamp: $(ENGINE)/13_swap.odb $(ENGINE)/12_eco.spef flow/bfn_engine/clock_slew.tcl \
+		flow/bfn_engine/clock_drivers.tcl $(ENGINE_KIT) $(ENGINE_SDC) $(TILE)/views/bfn_tile_tt.lib FORCE
+	$(stamp)
+
+$(ENGINE)/13_clock_drivers.tsv: $(ENGINE)/13_clock_drivers.stamp
+	$(call logged,bfn_engine,13_clock_slew,CLOCK_SLEW_STAGE=final $(OPENROAD) flow/bfn_engine/clock_slew.tcl)
+	@grep "^clock_slew:" $(ENGINE)/logs/13_clock_slew.log
+
+# Last misses on the swap stage's database
+# The listed clock drivers change, the driver of a pin over its slew limit takes a faster cell
+# of its size, and an endpoint still short of hold a delay cell, with only the changed cells'
+# nets routed again.
+$(ENGINE)/14_fix.stamp: $(ENGINE)/13_swap.odb $(ENGINE)/12_eco.spef $(ENGINE)/13_clock_drivers.tsv flow/bfn_engine/fix.tcl $(ENGINE_LAYOUT) $(ENGINE_TIMING) FORCE
+	$(stamp) ENGINE_ROUTE_THREADS=$(ENGINE_ROUTE_THREADS)
+
+$(ENGINE)/14_fix.odb: $(ENGINE)/14_fix.stamp
+	$(call logged,bfn_engine,14_fix,$(ENGINE_ROUTER) flow/bfn_engine/fix.tcl)
+	@grep "^fix: \(before\|after\|HB\|u_\|[0-9]* delay\|[0-9]* drivers\|[0-9]* router\)" $(ENGINE)/logs/14_fix.log | cut -c1-300
+
 # Final database, DEF and netlist
 # One recipe writes all three, so that make sees the DEF and netlist change with the database.
-$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE)/13_swap.odb flow/bfn_engine/final.tcl
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE)/14_fix.odb flow/bfn_engine/final.tcl
 	$(call logged,bfn_engine,final,$(OPENROAD) flow/bfn_engine/final.tcl)
 
 # Timing on the final extraction at both corners

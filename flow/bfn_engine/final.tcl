@@ -1,7 +1,7 @@
 # Engine final database, DEF and netlist
 
 source flow/bfn_engine/engine.tcl
-engine_open_stage build/bfn_engine/13_swap.odb
+engine_open_stage build/bfn_engine/14_fix.odb
 
 # Write the final views of the layout
 write_db build/bfn_engine/final.odb
