@@ -63,3 +63,38 @@ What the tests leave out
 * A beam beat taken on the domain's reset edge and one taken on the three edges before it are both dropped with their block, so the bench sees the order of the two resets only through ``beam_tready``; the unit test of the synchronizer holds the edge counts.
 * Only the weight store is simulated with a split reset. With the synchronized reset no register of the core domain takes it on another edge, and that is not simulated for the other state that a core reset keeps.
 * A pulse on ``core_rst_n`` of about one cycle, below the 32-cycle minimum, resets the port handshake registers without the domain, which then withdraws ``feed_tvalid`` while the data path runs on.
+
+The first make signoff
+----------------------
+
+The first ``make signoff`` of the repaired design ran in a fresh clone of ``00de5a5`` from an empty build folder, 02:20 to 04:42 UTC on 2026-12-28. The clone was pulled forward to ``d815e5d`` at 02:49 UTC, as the tile's sign-off began, to take the bench brought to the new reset entry; no file that a build stage reads changed but comment lines of the two shift SDCs. The tile's database, DEF, netlist, GDS, LEF and Liberty views came out byte for byte those of release 1.0.1 (SHA-256 against ``excerpts/builds_1.0.1.txt``), and the tile passed sign-off. The engine built in 86 minutes: 0 overflow and -16.1 ps at SS after global route (the PEAK merge paths of ``u_channel_regs``), 0 markers after a 28-minute detailed route, -31.2 ps before the ECO's repair and +8.8 ps at SS after the swaps.
+
+Seven of ten steps passed. The engine's sign-off failed on five items, and the floorplan check's failing case could not run (``excerpts/release_1.1/bfn_engine_signoff_first.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sign-off's line
+     - Cause
+     - Fix
+   * - ``hold/func/FF: -0.008125 ns``, ``u_scale_r1.scaled_4_q[3]`` to ``u_corner_out.macro_slot[3].u_sram.u_macro/wd_in[27]``
+     - The SRAM pin needs 50 ps of hold. The ECO repaired hold on the extracted wires of the first route and then routed the whole engine again, which moved this path by 10.7 ps. The swap stage could only make the inverter on the path RVT (-10.7 to -8.1 ps).
+     - A stage on the routed database (``flow/bfn_engine/fix.tcl``, 14_fix) puts a delay cell in front of each endpoint still short of hold where setup has 100 ps to spare, and routes only its two nets again.
+   * - ``slew/func/SS: _27799_/A 0.3226 ns (at most 0.32)``
+     - The net of ``u_ahb_slave.addr_q[12]`` runs to a scan input far away. The swap stage swapped the cell that owns the pin, whose input slew it cannot change, and not the driver.
+     - The fix stage swaps the driver of each pin over its limit, here the register, to the faster cell of its size.
+   * - ``slew/func/TT: 60.298 ps (at most 60), u_spine.tag_q[12]$_DFF_P_/CLK``
+     - The BUFx16f of the column-2 free clock net was already at its largest size, at 59.6 ps on the first route's wires, and the ECO's reroute added 0.7 ps.
+     - The clock slew stage measures the swap stage's wires at TT as well (bound 57 ps), and a driver that no larger size brings under it takes the same size at SLVT, which keeps its wires.
+   * - ``setup/shift/SS: -4.419 ns``, ``scan_en`` to ``u_cdc_regbus.fabric_wdata_q[6]/SE``, 81 endpoints
+     - With ``scan_en`` free, its 4 ns budget against the core clock reached the fabric domain's SE pins through the crossing bound of one core period. A false path there leaves the crossing without a bound, which sign-off's ``constrained`` check refuses.
+     - The engine's shift SDC holds SE at 1 on its scan flops and at 0 on its clock gates, which pass the clock on the same arc.
+   * - ``unlisted/shift``: ``u_cdc_regbus.fabric_reset_n_q`` to ``u_core_regs.state_q[3]``
+     - In test mode the core side's crossing reset bypasses its synchronizer and takes the registered fabric reset.
+     - A ``[[crossing]]`` entry for shift mode, scheme ``other``, with its reason.
+   * - Step ``engine-checks``: ``can't read "::env(NEGATIVE_DB)"``
+     - ``engine.mk`` went back to release 1.0.1's rules, which do not give the damaged floorplan's script the database that it now reads.
+     - ``engine.mk`` passes it.
+
+Flat timing failed on the same hold path at FF in both modes. On a copy of that run's build, the fix stage took 25 minutes at twelve threads (one HB1xp67, hold +11.7 ps at the SRAM pin, the register swapped for slew at 286.1 ps, the clock driver at 59.2 ps, 0 router markers, two nets routed again), and the final extraction gave +8.8 ps of setup at SS and +0.9 ps of hold at FF with no slew miss. Sign-off's ``crossings``, ``constrained``, ``exceptions`` and ``sdc`` checks passed there with the new shift SDC.

@@ -137,13 +137,14 @@ engine-early: $(ENGINE)/1_synth.v
 ENGINE_LAYOUT := flow/bfn_engine/layout.tcl flow/common/report.tcl $(ENGINE_KIT)
 ENGINE_TIMING := $(ENGINE_SDC) $(ENGINE_TILE_LIBS)
 
-.PHONY: engine-chains engine-cts engine-grt engine-route engine-eco engine-swap engine-final
+.PHONY: engine-chains engine-cts engine-grt engine-route engine-eco engine-swap engine-fix engine-final
 engine-chains: $(ENGINE)/8_chains.odb engine-check-floorplan
 engine-cts: $(ENGINE)/9_cts.odb
 engine-grt: $(ENGINE)/10_grt.odb
 engine-route: $(ENGINE)/11_route.odb
 engine-eco: $(ENGINE)/12_eco.odb
 engine-swap: $(ENGINE)/13_swap.odb
+engine-fix: $(ENGINE)/14_fix.odb
 engine-final: $(ENGINE)/final.gds $(ENGINE)/reports/final_timing.rpt
 
 # Scan chains by location

@@ -50,7 +50,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 | `make four-state` | Icarus reset check of the whole engine from unknown state |
 | `make unit-tests` | The reset synchronizer at random phases of its clock, the weight store with a core reset that reaches the active page one edge before the store (at TILE_BEAMS 8 and 6), and the engine bench built at TILE_BEAMS 6 on a copy of the RTL |
 | `make check-clocks`, `make check-clocks-negative` | Every clock pin of every register, clock gate, SRAM and tile clocked in both modes at both levels, on the final netlists; the failing case holds `scan_en` at 1 in shift mode |
-| `make engine-eco`, `make engine-swap` | The engine's ECO on its routed, extracted database (the clock drivers that the clock slew stage lists at TT resized, repair, then a whole reroute on the guides), and the threshold-voltage swaps that change no wire |
+| `make engine-eco`, `make engine-swap`, `make engine-fix` | The engine's ECO on its routed, extracted database (the clock drivers that the clock slew stage lists at TT resized, repair, then a whole reroute on the guides), the threshold-voltage swaps that change no wire, and the last misses mended with only the changed nets routed again (clock drivers listed at TT on the final wires, slew drivers, delay cells for hold) |
 | `make engine-final`, `make engine-views`, `make engine-signoff` | The engine to GDS, its hand-off views and its whole sign-off run |
 | `make signoff` | Both levels from their sources to GDS with their hand-off views, both whole sign-off runs, and the project's own checks with their failing cases: SLVT share, tile outline, register slices after routing, engine floorplan and channels, register clocks in both modes, scan shift through every chain, flat timing across both levels in both modes at SS and FF, and the four-state reset check. It takes hours and runs outside CI |
 | `scripts/engine_excerpts.sh`, `scripts/signoff_excerpts.sh` | Write the short excerpts in `runs/excerpts/` from the engine's last build and the last `make signoff` |
@@ -67,22 +67,16 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 * `doc/plan.rst`: the design specification with floorplan, clocking and budgets.
 * `doc/interface.rst`: ports, formats, registers, resets and the cases where requests meet.
 * `doc/integration.rst`: notes for the chip team, with the pin order of both levels.
-* `doc/release.rst`: the release notes of releases 1.0 and 1.0.1.
+* `doc/release.rst`: the release notes of releases 1.0, 1.0.1 and 1.1.
 * `doc/design_review.rst`: the review findings with the test or run that covers each.
 
 ## Status
 
-The RTL is frozen at commit `9ee04ea`; a later RTL change needs a reason from a report, a review or a failing test. It was first frozen at `035da03`; the one change since, in the feeder-link ports (`1da008e`, `9ee04ea`), answers the engine's timing misses on the `feed_tready` paths and keeps the ports' behaviour cycle for cycle (`doc/plan.rst`, RTL freeze).
+The RTL is frozen at commit `fb18ad3`; a later RTL change needs a reason from a report, a review or a failing test. Since its first freeze at `035da03` it has changed three times: the feeder-link ports (`1da008e`, `9ee04ea`) for the engine's `feed_tready` timing, the CLIP register (`aaad1a4`), and the core reset repair (`fb18ad3`) for the faults R23 to R26 of `doc/design_review.rst` (`doc/plan.rst`, RTL freeze).
 
-The third full pass re-sized the tile from its measured routed area to 58% (81.216 x 54.54 um, under its 4,500 um2 goal), with minimum input delays budgeted from the registers that launch its pins (`runs/tile_outline.rst`), and rebuilt the engine on it from the floorplan (438.048 x 211.41 um, under its 94,000 um2 goal) with a structured core clock tree, a denser power grid and workload power (`runs/engine_clock_tree.rst`, `runs/engine_routing.rst`, `runs/power.rst`).
+The clip register was first made as a functional ECO on the release 1.0.1 layout (`runs/eco_clip.rst`). The reset repair changed the engine's RTL and constraints, so release 1.1 is laid out from its sources instead. The ECO's scripts (`mk/eco.mk`, `flow/bfn_engine/eco_*`, `scripts/eco_excerpts.sh`) stay in the tree outside the build and CI. They run at commit `8c4e765`, where `make signoff` builds the ECO; there `make eco-access-negative`, the failing case of the ECO's pin-access check, does not fail, a listed miss (`runs/eco_clip.rst`, Open).
 
-The fourth pass closed the engine's clock-pin slew (trees on the large gated nets of `fabric_clk` and leaf drivers moved to the centre of their registers, 97.2 to 50.9 ps at TT) and made the flat timing read the engine's hand-off SDC (`runs/engine_clock_tree.rst`, `runs/engine_routing.rst`).
-
-The fifth pass found that the Liberty views of both levels, as `write_timing_model` writes them, leave the 5% on-chip variation and the input's slew out of their setup and hold constraints and give the inputs no slew limit (`runs/hand_off_views.rst`). On the fourth pass's engine, 349 tile pins were over the slew limit of the cell behind them at SS, up to 578.5 ps against 320, which neither the engine's repair nor its sign-off could see, and the engine's boundary paths read up to 52.2 ps optimistic. The tile's views are now rewritten from the routed tile's own timing, as tables over the input's slew, with a slew limit on each pin, and checked within 0.5 ps; the engine's hand-off views are rewritten the same way. The clean run at `89b587c` was the first built on them: the global route read -1.7 ps (the fourth pass's clean run: -31.7 ps), and it missed sign-off by 0.06 ps on one endpoint, which the swap stage's new 3 ps margin answers (`0bab580`). The one-piece run at `0bab580` then met setup by 3.6 ps and missed the clock-pin slew limit at TT on one register by 1.6 ps (`runs/engine_routing.rst`).
-
-The sixth pass found that miss's cause: the register's clock gate drove a routed net that had detoured round its registers, a load that the tree stage's estimate did not count (65.0 ps at TT after detailed routing in that run, where the tree stage's database read under 48 ps on placement estimates). A stage after detailed routing now measures register clock-pin slew at TT on the extracted wires and has the ECO resize each driver over 54 ps. The one-piece run at `590c158` gave SIGNOFF PASS at both levels, with the worst register clock pin at 52.5 ps.
-
-The project's own checks all pass with their failing cases in the clean run at `590c158`: SLVT share, tile outline, register slices, engine floorplan, channels and pin order, the tile views' comparison, scan shift through all ten engine chains and the tile's chain, flat timing and the four-state reset check (`runs/excerpts/own_checks.txt`). The comparison of the engine timed on the tile views with the flat run (`make handoff-timing`) fails on four groups of the release build and stands in `signoff/pending` after three attempts; the flat run, which meets every boundary group by 13.5 ps or more, is the check that counts across the tile boundaries. Release 1.0 and its notes: `doc/release.rst`.
+The run records give the causes and fixes that shaped the flow: the tile's outline (`runs/tile_outline.rst`), the engine's clock tree and routes (`runs/engine_clock_tree.rst`, `runs/engine_routing.rst`), the hand-off views (`runs/hand_off_views.rst`), repeatable builds (`runs/determinism.rst`), power (`runs/power.rst`) and the reset repair with its two `make signoff` runs (`runs/reset_entry.rst`). The comparison of the engine timed on the tile's views with the flat run (`make handoff-timing`) stands in `signoff/pending` after three attempts; the flat run is the check that counts across the tile boundaries.
 
 ![Routed engine: the SRAM spine between the two rows of tiles, from the final GDS](runs/img/bfn_engine_route.png)
 
