@@ -272,7 +272,7 @@ The RTL was first frozen at commit ``035da03``, once both levels had been synthe
 Sign-off against the budgets
 ----------------------------
 
-The one-piece ``make signoff`` at commit ``590c158`` (08:59 to 12:17 UTC on 2026-12-26) gave SIGNOFF PASS at both levels, and its figures stand against the budgets above (``runs/runs.rst``, ``runs/excerpts/``): the tile met setup at SS by 19.4 ps and hold at FF by 9.8 ps; the engine met setup by 3.3 ps and hold by 5.1 ps, and the flat run of both levels met every group across the tile boundaries and channels by 13.5 ps or more. The feeder-link port registers arrived within 32.4 ps of the mean at SS, the worst register clock pin had 52.5 ps of slew at TT, SLVT was 1.7% of the tile's cells and 0.3% of the engine's, and the static drop was 0.30% in the tile and 1.72% (VDD) and 1.44% (VSS) in the engine, at 161.5 mW with the SRAMs counted at their 44 mW.
+The ``make signoff`` of release 1.1 at commit ``b61c823`` (06:15 UTC on 2026-12-28, the second run in its clone) gave SIGNOFF PASS at both levels, and its figures stand against the budgets above (``runs/runs.rst``, ``runs/excerpts/release_1.1/``): the tile met setup at SS by 19.4 ps and hold at FF by 9.8 ps; the engine met setup by 11.4 ps and hold by 0.9 ps, and the flat run of both levels met every group across the tile boundaries and channels by 18.3 ps or more. The feeder-link port registers arrived within 34.6 ps of the mean, the worst register clock pin had 59.2 ps of slew at TT, SLVT was 1.7% of the tile's cells and 0.4% of the engine's, and the static drop was 0.30% in the tile and 1.72% in the engine, at 161.5 mW with the SRAMs counted at their 44 mW.
 
 Release 1.1: clip register
 --------------------------

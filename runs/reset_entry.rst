@@ -98,3 +98,42 @@ Seven of ten steps passed. The engine's sign-off failed on five items, and the f
      - ``engine.mk`` passes it.
 
 Flat timing failed on the same hold path at FF in both modes. On a copy of that run's build, the fix stage took 25 minutes at twelve threads (one HB1xp67, hold +11.7 ps at the SRAM pin, the register swapped for slew at 286.1 ps, the clock driver at 59.2 ps, 0 router markers, two nets routed again), and the final extraction gave +8.8 ps of setup at SS and +0.9 ps of hold at FF with no slew miss. Sign-off's ``crossings``, ``constrained``, ``exceptions`` and ``sdc`` checks passed there with the new shift SDC.
+
+The second make signoff
+-----------------------
+
+The same clone was pulled forward to ``b61c823`` and ran ``make signoff`` again, 05:15 to 06:15 UTC. Every stage whose inputs had not changed in content was kept from the first run: the whole tile, and the engine up to its swap stage (``stamp: 12_eco.stamp unchanged``; the clock slew stage of the first route ran again with its changed script and wrote the same list). The engine's new clock slew stage, the fix stage, the final database, both levels' views and images, both sign-off runs and every own check ran. This is not a run from an empty build folder. The fix stage routed the same two nets with the same markers at each iteration as on the copy (313, 312, 312, 1, 1, 0), in 25 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First run
+     - Second run
+   * - Engine sign-off
+     - FAIL, 25 checks passed
+     - PASS, 29 checks
+   * - Setup at SS (``func``, ``shift``)
+     - +10.9 ps, -4,419 ps
+     - +11.4 ps, +641.2 ps
+   * - Hold at FF
+     - -8.1 ps
+     - +0.9 ps
+   * - Clock-pin slew at TT
+     - 60.3 ps
+     - 59.2 ps
+   * - Slew misses
+     - 1 (322.6 ps)
+     - 0
+   * - Power, IR drop
+     - 161.47 mW, 1.72%
+     - 161.47 mW, 1.72%
+   * - Wire length
+     - 477,488 um
+     - 477,510 um
+   * - Steps of ``make signoff`` passed
+     - 7 of 10
+     - 10 of 10
+
+The tile passed sign-off with 27 checks, since the lock was found this time. The release bars passed for the tile (28 checks, 05:36 to 05:50 UTC) and for the engine (30 checks, 05:51 to 06:35 UTC) (``excerpts/release_1.1/bfn_tile_release.txt``, ``bfn_engine_release.txt``), and ``make handoff`` wrote the views of both levels from the same build (06:17 to 06:22 UTC): the engine's Liberty views matched its timing within 0.00 ps at 875 inputs at each corner, the pin order of both levels came out unchanged, and ``make check-clocks-handoff`` found every clock pin of both levels clocked in both modes under the hand-off SDCs.

@@ -763,6 +763,42 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 
      - 
      - 
+   * - bfn_tile
+     - release 1.1, first ``make signoff``: fresh clone of ``00de5a5`` from an empty build folder, 02:20 UTC on 2026-12-28; tile to GDS and views 02:20 to 02:49 UTC, database, DEF, netlist, GDS, LEF and Liberty views byte for byte release 1.0.1's; SIGNOFF PASS, 26 checks (the lock not found from the clone's folder) (``reset_entry.rst``)
+     - +19.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 19,947
+     - 2,379.6
+   * - bfn_engine
+     - release 1.1, first ``make signoff``, pulled forward to ``d815e5d`` at 02:49 UTC: global route 0 overflow, -16.1 ps (TNS -157.0); detailed route 0 markers in 28 min; ECO before repair -31.2 ps, hold -5.6 ps at FF, then repair and whole reroute; swaps: +8.8 ps at SS, hold -8.1 ps at FF; sign-off 04:15 to 04:42 UTC SIGNOFF FAIL: hold -8.1 ps at FF into an SRAM pin, a 322.6 ps slew, clock-pin slew 60.3 ps at TT, 81 shift-mode setup misses of ``scan_en`` across the clocks, an unlisted shift-mode crossing; flat timing failed on the same hold; 7 of 10 steps (``reset_entry.rst``, ``excerpts/release_1.1/bfn_engine_signoff_first.txt``)
+     - +10.9
+     - 0
+     - -8.1
+     - 0
+     - 0
+     - 25,537
+     - 4,033.4
+   * - bfn_engine
+     - release 1.1, second ``make signoff`` in the same clone, pulled forward to ``b61c823``, 05:15 to 06:15 UTC, unchanged stages kept from the first run: clock slew on the swap stage's wires at TT 60.3 ps, the column-2 driver to SLVT 59.2 ps; fix stage one HB1xp67 at the SRAM pin (hold -8.1 to +11.7 ps before extraction), one register to SLVT for slew, two nets routed again, 0 markers, 25 min; final +8.8 ps at SS, +0.9 ps hold at FF; engine SIGNOFF PASS 29 checks (setup +11.4 ps), tile SIGNOFF PASS 27 checks; all ten steps pass; release bars PASS (tile 28, engine 30 checks); ``make handoff`` (``reset_entry.rst``, ``excerpts/release_1.1/``)
+     - +11.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 25,538
+     - 4,033.5
+   * - all
+     - CI (``.ci/run``) on fresh clones with an empty HOME: ``ac8b63c``, pass, 6 min 8 s; ``b61c823`` beside a ``make signoff``, pass, 8 min 12 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -774,5 +810,6 @@ Records
 * ``hand_off_views.rst``: what the Liberty views of both levels left out (on-chip variation and slew on their input constraints, the tile pins' slew limits), their rewrite and its effect on one engine.
 * ``engine_routing.rst``: the top's global route with its congestion map, and its detailed routes: where their violations lay and what changed for the next.
 * ``determinism.rst``: why clean builds of one commit differed, the fixes, and the two clean builds of release 1.0.1 compared file by file.
-* ``eco_clip.rst``: release 1.1's ECO: the patch, its proof, the change stage's runs and the route in rounds.
+* ``eco_clip.rst``: the clip register's ECO on the release 1.0.1 layout: the patch, its proof, the change stage's runs and the route in rounds (its scripts run at ``8c4e765``).
+* ``reset_entry.rst``: release 1.1's core reset repair and constraint repairs, their tests, and its two ``make signoff`` runs.
 * ``excerpts/``: short report excerpts of the tile's stages and sign-off run, and of the top's tree, routes, ECO, swaps and final timing.

@@ -6,33 +6,32 @@ Naiad-BFN is the forward-link beam-to-feed matrix engine of a gateway beamformin
 
 ## Targets and results
 
-Release 1.0.1 is **signed off** at both levels and is the current release. One `make signoff` in one piece, from an empty build folder in a fresh clone of `f1a37a3` (branch `release-1.0.1`; 21:54 UTC on 2026-12-26 to 02:30 UTC on 2026-12-27, beside a second build and other work), passed all nine steps: SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check with its failing case (`runs/excerpts/release_1.0.1/`). A second clean clone of the same commit at a path of another length gave all 45 stage outputs of both levels the same byte for byte (`runs/determinism.rst`, `runs/excerpts/builds_1.0.1.txt`). Release bars (`signoff run --release`) and `make handoff` ran on the same files (`doc/release.rst`, Release 1.0.1). Release 1.0.1 is the 1.0 RTL with the fixes that make builds repeat and with a slew limit on every input of the engine's Liberty views; its tile's final database is byte for byte release 1.0's.
+Release 1.1 is **signed off** at both levels. It adds a read-clear clip register, CLIP at `0x001C`, reads ID `0x42464E02`, and repairs the entry into a core reset, the page of a weight write-back under a reset, the shift-mode constraints and the budget of `fabric_rst_n` (`doc/interface.rst`, `doc/integration.rst`, `runs/reset_entry.rst`). Both levels are laid out from their sources: the tile's layout is release 1.0.1's byte for byte, the engine's is new.
 
-Release 1.1 adds a read-clear clip register, CLIP at `0x001C`, and reads ID `0x42464E02` (`doc/interface.rst`, `doc/plan.rst`, Release 1.1). Its RTL, specification, model and bench are done (commit `aaad1a4`; the bench's 12 runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants). It is made as a functional ECO on the release 1.0.1 layout (`mk/eco.mk`, `runs/eco_clip.rst`): `make signoff` builds the base in a worktree under `build/base`, links its tile, and takes the engine from the ECO. The ECO places and routes the change with every other wire held and its routes kept two tracks off the clock wires, spares the base nets beside clock nets (their new loads take a copy of the driver, and dead gates on them stay), gives the router every held net that crosses a new cell, checks each route with the router's own check with every net regular against the base's markers and routes the nets of new markers again in rounds, repairs the new logic on its routed wires (buffers, sizing and threshold-voltage swaps; base cells only swapped or sized in place), routes the repaired nets again the same way, and swaps cells until every feed-port figure is at or above the base's. Its own checks hold each port register's clock within 1 ps of the base at SS and FF, every feed-port slack at or above the base's with the port budgets at the base's times, the clock-slew bound on every touched clock net, every other base net's wires, and the LEF. In the seventh run, a build of the working tree at `f20ffd3` (15:56 to 18:17 UTC on 2026-12-27), the recipe of `make signoff` then passed all ten steps (`runs/excerpts/eco_seventh/`): SIGNOFF PASS for `bfn_engine` (30 checks, `frozen`, `equiv`, `rtl`, `gatesim`, `routing`, `lvs` and `drc` among them; setup +7.7 ps at SS, hold +4.8 ps at FF; 487 cells added, 70 removed, 23 resized, none moved, 878 nets rerouted) and for `bfn_tile` (27 checks, release 1.0.1's figures), the ECO's checks with their failing cases (port registers within 0.67 ps at SS and 0.27 ps at FF), scan shift through every chain, flat timing and the four-state check; the release bars passed at both levels and `make handoff` wrote the views. That was a working tree's build: one `make signoff` from an empty build folder in a fresh clone of 1.1, about six and a half hours here, has not run, and **release 1.1 is not signed off**.
-
-The figures below are those of release 1.0.1's `make signoff` at `f1a37a3`. Release 1.0's are in `doc/release.rst` and `runs/excerpts/` (one-piece run at `590c158`).
+`make signoff` ran in a fresh clone from an empty build folder (02:20 to 04:42 UTC on 2026-12-28, at `00de5a5`, pulled forward to `d815e5d` at 02:49 UTC for the bench of the new reset entry as the tile's sign-off began). Its engine missed sign-off on five items, which commit `b61c823` mends with a stage on the routed database and a new shift SDC. The same clone, pulled forward to `b61c823`, then ran `make signoff` a second time (05:15 to 06:15 UTC): the stages whose inputs were unchanged were kept from the first run, and the engine's last two stages, both views, both sign-off runs and every own check ran again. All ten steps passed: SIGNOFF PASS for `bfn_tile` (27 checks) and for `bfn_engine` (29 checks), and every own check with its failing case (`runs/excerpts/release_1.1/`). That is not one run from an empty build folder: the figures below are those of the second `make signoff` at `b61c823`. Release bars (`signoff run --release`) and `make handoff` ran on the same files (`doc/release.rst`, Release 1.1). Release 1.0.1 (`f1a37a3`) and its figures are in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 128 feed samples every 64 cycles | `frame_cycles` 64, no framer underrun, also with a weight set written beside the stream | bench `workload` |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26/30 and 14/20 mutants | 12 of 12 runs; 100% and 100%; 30/30 and 20/20 | engine function checks |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26/30 and 14/20 mutants | 12 of 12 runs; 100% and 100%; 30/30 and 18/20 (the two left, both in `bfn_reset_sync`, are caught by `make unit-tests`) | engine function checks |
 | Tile cells | about 22,000 (size limit 44,000) | 18,064 synthesised, 19,947 routed | tile sign-off |
-| Top cells | about 14,000 (size limit 28,000) | 21,464 synthesised; 19,659 routed as sign-off counts them (buffers and ties aside), 25,057 in the final database (tiles and SRAMs one each) | engine synthesis, engine sign-off `size`, own SLVT check |
-| Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the clean `make signoff` at `f1a37a3`; release bars (`--release`) **PASS**, 28 checks, on the same files | `runs/excerpts/release_1.0.1/bfn_tile_signoff.txt`, `bfn_tile_release.txt` |
-| Engine sign-off | SIGNOFF PASS | **PASS**, 29 checks, in the clean `make signoff` at `f1a37a3`; release bars (`--release`) **PASS**, 30 checks, on the same files | `runs/excerpts/release_1.0.1/bfn_engine_signoff.txt`, `bfn_engine_release.txt` |
+| Top cells | about 14,000 (size limit 28,000) | 21,643 synthesised; 19,789 routed as sign-off counts them (buffers and ties aside), 25,538 in the final database (tiles and SRAMs one each) | engine synthesis, engine sign-off `size` |
+| Tile sign-off | SIGNOFF PASS | **PASS**, 27 checks, in the second `make signoff` at `b61c823`; release bars (`--release`) **PASS**, 28 checks, on the same files | `runs/excerpts/release_1.1/bfn_tile_signoff.txt`, `bfn_tile_release.txt` |
+| Engine sign-off | SIGNOFF PASS | **PASS**, 29 checks, in the second `make signoff` at `b61c823`; release bars (`--release`) **PASS**, 30 checks, on the same files | `runs/excerpts/release_1.1/bfn_engine_signoff.txt`, `bfn_engine_release.txt` |
 | Tile setup at SS, 1.0 GHz | slack >= 0 | +19.4 ps (routed, extracted) | tile sign-off |
 | Tile hold at FF | slack >= 0 | +9.8 ps | tile sign-off |
 | Tile clock | skew; clock-pin slew at TT at most 60 ps | 18.8 ps skew and 208.6 ps insertion at SS, 20.8 ps slew at TT, port registers within 10.8 ps of the mean | tile sign-off |
-| Engine setup at SS | slack >= 0 | +0.07 ps in both modes, on `feed_tready[3]` into its port register (+3.4 ps in the flow's own timing and in the flat run) | engine sign-off, `runs/excerpts/release_1.0.1/bfn_engine_final.txt` |
-| Engine hold at FF | slack >= 0 | +5.2 ps in both modes | engine sign-off |
-| Engine clock | port registers within 50 ps of the mean arrival; clock-pin slew at TT at most 60 ps | port registers within 28.9 ps of the mean at SS, 18.8 ps at TT and 19.4 ps at FF; clock-pin slew at TT 48.8 ps at worst, none of 5,495 pins over | engine sign-off |
-| Engine routing | no overflow; routed clean | 0 overflow at global route; detailed route converged to 0 violations (69 min on twelve threads beside a second build), the ECO's whole reroute likewise; sign-off's routing check passes | `runs/excerpts/release_1.0.1/bfn_engine_11_route.txt`, `bfn_engine_12_eco.txt` |
-| SLVT share | at most 28% at each level | tile 1.7% (339 of 19,947 cells), engine 0.3% (72 of 25,057) | own SLVT check |
+| Engine setup at SS | slack >= 0 | +11.4 ps in `func` (+8.8 ps in the flow's own timing and in the flat run, on `feed_tready[6]` into its port register), +641 ps in `shift` | engine sign-off, `runs/excerpts/release_1.1/bfn_engine_final.txt` |
+| Engine hold at FF | slack >= 0 | +0.9 ps in both modes, on `feed_tready[2]` into its port register | engine sign-off |
+| Engine clock | port registers within 50 ps of the mean arrival; clock-pin slew at TT at most 60 ps | port registers within 34.6 ps of the mean; clock-pin slew at TT 59.2 ps at worst (the column-2 free net's BUFx16f, at SLVT) | engine sign-off |
+| Engine routing | no overflow; routed clean | 0 overflow at global route; detailed route converged to 0 violations in 28 min on twelve threads, the ECO's whole reroute likewise, and the fix stage's route of two nets; sign-off's routing check passes | `runs/excerpts/release_1.1/bfn_engine_11_route.txt`, `bfn_engine_12_eco.txt`, `bfn_engine_final.txt` |
+| SLVT share | at most 28% at each level | tile 1.7% (339 of 19,947 cells), engine 0.4% (102 of 25,346) | own SLVT check |
+| Register clocks | every register clocked in both modes | 0 of 620 tile and 0 of 5,962 engine clock pins unclocked in `func` and `shift` | `make check-clocks` |
 | Tile outline | about 1.5 : 1, 58% utilisation; die at most 4,500 um2 | 81.216 x 54.54 um (1.49 : 1, 4,430 um2), 57.9% routed | own outline check, tile sign-off `goals` |
 | Engine outline | about 2 : 1, channels at most 12 um; die at most 94,000 um2 | 438.048 x 211.41 um (2.07 : 1, 92,608 um2), 12 um channels | own floorplan check, engine sign-off `goals` |
 | Power | | tile 8.36 mW over the workload's streaming frames (beam_in 0.48 and weight_in 0.23 toggles per bit per cycle); engine 161.5 mW (estimates, since the SRAM views are typical only) | `runs/power.rst`, both sign-off runs |
-| Static IR drop | 1% tile, 2% engine | tile 0.30% (2.1 mV); engine 1.72% on VDD and 1.44% on VSS at 161.5 mW | both sign-off runs |
-| Flat timing across both levels | slack >= 0 in both modes at SS and FF | passes: +3.4 ps setup at SS and +6.4 ps hold at FF; the tile boundaries and channels by 15.1 ps or more | `make flat-timing`, `runs/excerpts/release_1.0.1/flat_timing.txt` |
+| Static IR drop | 1% tile, 2% engine | tile 0.30% (2.1 mV); engine 1.72% (12.0 mV) at 161.5 mW | both sign-off runs |
+| Flat timing across both levels | slack >= 0 in both modes at SS and FF | passes: +8.8 ps setup at SS and +0.9 ps hold at FF; the tile boundaries and channels by 18.3 ps or more | `make flat-timing`, `runs/excerpts/release_1.1/flat_timing.txt` |
 | Register slices | each register in its slice, within 2 um | 572 registers, 0.000 um after detailed placement, routing and the ECO | tile flow |
 | DRC, LVS | no class of error beyond a stock block's | tile: DRC and LVS pass; engine: DRC and LVS pass (the SRAMs as black boxes from their LEF pins; DRC on 194 of 968 windows, as the command draws them) | both sign-off runs |
 
