@@ -102,7 +102,7 @@ Flat timing failed on the same hold path at FF in both modes. On a copy of that 
 The second make signoff
 -----------------------
 
-The same clone was pulled forward to ``b61c823`` and ran ``make signoff`` again, 05:15 to 06:15 UTC. Every stage whose inputs had not changed in content was kept from the first run: the whole tile, and the engine up to its swap stage (``stamp: 12_eco.stamp unchanged``; the clock slew stage of the first route ran again with its changed script and wrote the same list). The engine's new clock slew stage, the fix stage, the final database, both levels' views and images, both sign-off runs and every own check ran. This is not a run from an empty build folder. The fix stage routed the same two nets with the same markers at each iteration as on the copy (313, 312, 312, 1, 1, 0), in 25 minutes.
+The same clone was pulled forward to ``b61c823`` and ran ``make signoff`` again, 05:15 to 06:15 UTC. Every stage whose inputs had not changed in content was kept from the first run: the whole tile, and the engine up to its swap stage (``stamp: 12_eco.stamp unchanged``; the clock slew stage of the first route ran again with its changed script and wrote the same list). The engine's new clock slew stage, the fix stage, the final database, both levels' views and images, both sign-off runs and every own check ran. This is not a run from an empty build folder. The fix stage routed the same two nets with the same markers at each iteration as on the copy (313, 312, 312, 1, 1, 0), in 25 minutes. Its database, and the final database, DEF and netlist after it, came out byte for byte those of the run on the copy of the first run's build (SHA-256 ``4110a4305d1d788f`` for ``14_fix.odb`` and ``final.odb``).
 
 .. list-table::
    :header-rows: 1

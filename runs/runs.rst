@@ -791,7 +791,7 @@ Each row is one run of a level's flow, at the slow corner (SS) for setup and the
      - 25,538
      - 4,033.5
    * - all
-     - CI (``.ci/run``) on fresh clones with an empty HOME: ``ac8b63c``, pass, 6 min 8 s; ``b61c823`` beside a ``make signoff``, pass, 8 min 12 s
+     - CI (``.ci/run``) on fresh clones with an empty HOME: ``ac8b63c``, pass, 6 min 8 s; ``b61c823`` beside a ``make signoff``, pass, 8 min 12 s; ``84a777b``, pass, 5 min 28 s
      -
      -
      -
