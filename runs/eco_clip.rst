@@ -1,7 +1,7 @@
 ECO of the clip register (release 1.1)
 ======================================
 
-Release 1.1 adds CLIP as a functional ECO on the release 1.0.1 layout (``doc/plan.rst``, Release 1.1). This record covers the flow of ``mk/eco.mk`` as far as it was run: the patch between the two synthesized netlists, its proof, and a trial of the change stage on the routed engine of release 1.0 (the clean build at ``590c158``), whose layout was at hand while release 1.0.1 was being built. The chain was not run from a clean checkout, and nothing here is signed off.
+Release 1.1 first added CLIP as a functional ECO on the release 1.0.1 layout (``doc/plan.rst``, Release 1.1). The reset repair of ``reset_entry.rst`` then changed the engine's RTL and constraints, so release 1.1 is laid out from its sources, and the ECO is no longer part of the build. Its scripts run at commit ``8c4e765``, where the make targets below exist. This record covers the flow of ``mk/eco.mk`` as far as it was run: the patch between the two synthesized netlists, its proof, and a trial of the change stage on the routed engine of release 1.0 (the clean build at ``590c158``), whose layout was at hand while release 1.0.1 was being built. The chain was not run from a clean checkout, and nothing here is signed off.
 
 The patch
 ---------
